@@ -1,0 +1,224 @@
+Bentong-OIT interface specification
+===================================
+
+Bentong-OIT has three data ports (quads in, cull masks out, resolved pixels out), a
+power-control port, the clock and reset, and the scan port. All are synchronous to
+the rising edge of ``clk``. Every data port uses a valid/ready handshake: a transfer
+happens at a rising edge where both valid and ready are high. A sender holds valid and
+its data until the transfer. The block never lowers ``cull_valid`` or ``resolve_valid``
+before the transfer and never changes their data while valid is high.
+
+Ports
+-----
+
+==================  ====  =====  ==========================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==========================================================
+``clk``             in    1      core clock, 889 ps
+``rst_n``           in    1      top reset, synchronous, active low (also resets the slices)
+``quad_valid``      in    1      a quad or configuration packet is offered
+``quad_data``       in    176    the packet, see `Quad port`_
+``quad_ready``      out   1      the block accepts the packet at this edge
+``cull_valid``      out   1      a cull mask is offered
+``cull_mask``       out   32     samples culled, see `Cull port`_
+``cull_ready``      in    1      the dispatcher takes the mask
+``resolve_valid``   out   1      a resolve beat is offered
+``resolve_data``    out   128    header or pixel beat, see `Resolve port`_
+``resolve_ready``   in    1      the blend unit takes the beat
+``srt_clamp``       in    1      clamp request from the power controller
+``srt_rst_n``       in    1      slice reset from the power controller, synchronous, active low
+``srt_idle``        out   1      no tile and no packet is held in any slice, see `Power control`_
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    36     scan chain inputs (slice ``s`` chains ``4s`` to ``4s+3``, top chains 32 to 35)
+``scan_out``        out   36     scan chain outputs, same numbering
+==================  ====  =====  ==========================================================
+
+``quad_ready`` and ``srt_idle`` come straight from registers. ``cull_valid``,
+``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from the output queues'
+registers.
+
+Quad port
+---------
+
+``quad_data[175]`` is the packet type: 0 for a quad, 1 for a configuration packet.
+Bit 174 is reserved and ignored.
+
+Quad packet
+~~~~~~~~~~~
+
+=========  =====  =========================================================
+Bits       Width  Field
+=========  =====  =========================================================
+175        1      type, 0
+174        1      reserved
+173:162    12     tile y
+161:150    12     tile x
+149:147    3      quad y in the tile
+146:144    3      quad x in the tile
+143:128    16     payload pointer, shared by the four pixels
+127:96     32     coverage masks, pixel ``p`` at ``[96+8p +: 8]``
+95:0       96     depths, pixel ``p`` at ``[24p +: 24]``, unsigned
+=========  =====  =========================================================
+
+A tile is 16 x 16 pixels, so it holds 8 x 8 quads. Pixel ``p`` of the quad at (quad x,
+quad y) is the pixel at ``x = 2 * quad_x + p[0]``, ``y = 2 * quad_y + p[1]`` in the
+tile. Bit ``s`` of a coverage mask is sample ``s``. A smaller depth is nearer.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  =========================================================
+Bits       Width  Field
+=========  =====  =========================================================
+175        1      type, 1
+173:162    12     tile y (TILE_END)
+161:150    12     tile x (TILE_END)
+149:146    4      opcode
+0          1      cull enable (CONTROL)
+=========  =====  =========================================================
+
+=======  ==========  =======================================================
+Opcode   Name        Action
+=======  ==========  =======================================================
+1        TILE_END    ends the tile and starts its resolve, see `Tiles`_
+2        CONTROL     sets the cull enable for every later quad
+other    reserved    accepted and dropped
+=======  ==========  =======================================================
+
+Configuration packets produce no cull mask. The cull enable is 1 after ``rst_n``.
+
+Cull port
+---------
+
+Every accepted quad packet produces exactly one cull mask, in the order in which the
+quads were accepted. ``cull_mask[8p +: 8]`` belongs to pixel ``p``; a set bit means that
+the sample's fragment was culled and need not be shaded. A pixel with zero coverage
+gives a zero byte. A quad whose slice is clamped or in reset when its result is due
+gives all zeros (all-pass) and its fragments are lost.
+
+Without contention (``cull_ready`` high and no other quad ahead), the mask of a quad
+accepted at edge ``t`` is transferred at edge ``t + 10``. The limit is 12.
+
+Resolve port
+------------
+
+Each resolved tile is one header beat followed by 256 pixel beats.
+
+==========  ===================================================================
+Bits        Header beat
+==========  ===================================================================
+127         header flag, 1
+126         last flag, 0
+23:12       tile y
+11:0        tile x
+other       0
+==========  ===================================================================
+
+==========  ===================================================================
+Bits        Pixel beat (SLOTS slots, nearest first)
+==========  ===================================================================
+127         header flag, 0
+126         last flag, 1 on the 256th pixel beat of the tile
+122:120     count of valid slots, 0 to SLOTS
+24i+23:24i  slot ``i``: payload pointer in ``[24i+23 : 24i+8]``, mask in ``[24i+7 : 24i]``
+other       0, also every slot at or above the count
+==========  ===================================================================
+
+Pixel beat ``k`` (0 to 255) is pixel ``p = k mod 4`` of the quad at address ``k div 4``,
+where the address is ``8 * quad_y + quad_x``. Depths are not sent. An empty pixel has a
+count of 0. Tiles come out in the order in which they ended (see `Tiles`_). Beats of one
+tile are never interleaved with another tile's.
+
+Power control
+-------------
+
+=============  ===============================================================
+Signal         Behaviour
+=============  ===============================================================
+``srt_clamp``  sampled every cycle into the clamp enable register, which resets
+               to 1. While it is 1, every slice output is forced to zero and the
+               block runs in bypass.
+``srt_rst_n``  resets the slices. ``rst_n`` resets them too.
+``srt_idle``   1 when no tile is open, ended or being streamed, and no accepted
+               quad or TILE_END is still in the top or on its way to a slice.
+=============  ===============================================================
+
+In bypass every accepted quad is answered with an all-pass mask, one quad per cycle,
+and every configuration packet except CONTROL is dropped.
+
+Tiles
+-----
+
+The top keeps an open-tile table of eight entries, one per slice. An entry is free,
+open (it takes the tile's quads) or ended (it waits for or is in its resolve).
+
+=================================================  ==========================================================
+Event                                              Outcome
+=================================================  ==========================================================
+quad of an open tile                               goes to that tile's slice
+quad of a tile that is not open, a slice free      opens the tile in the lowest-numbered free slice
+quad of a tile that is not open, none free,        waits until a slice is free
+an entry ended
+quad of a tile that is not open, all eight open    the oldest open tile is ended as if its TILE_END had come;
+                                                   the quad then waits for a free slice
+TILE_END of an open tile                           the tile is ended and joins the resolve order
+TILE_END of a tile that is not open                dropped
+quad of a tile whose earlier copy is ended         opens a new entry; the blend unit gets two lists
+=================================================  ==========================================================
+
+Tiles are resolved in the order in which they ended. A slice is free again once the
+last beat of its tile has entered the resolve queue.
+
+Where requests meet
+-------------------
+
+================================================  ============================================================
+Case                                              Outcome
+================================================  ============================================================
+same pixel in successive quads of one slice       each quad sees the list as left by every earlier quad;
+                                                  the cull mask reflects that list
+quad of a new tile while its slice is resolving   the quad waits (see `Tiles`_); quads behind it wait too
+TILE_END behind quads of the same tile            the resolve contains every fragment of every earlier quad
+quads after TILE_END for the same tile            they open a new entry
+``cull_ready`` low                                quads are accepted until the cull queue's credits run out,
+                                                  then ``quad_ready`` falls; nothing is lost or reordered
+``resolve_ready`` low                             streaming stops; quads of open tiles still flow while the
+                                                  cull queue has room
+clamp rises with work in flight                   quads in flight get all-pass masks; every tile in the table
+                                                  is ended and completed by the top with empty pixel beats
+                                                  (and its header if unsent); TILE_END is dropped while clamped
+``srt_rst_n`` low with work in flight              the same as the clamp for tiles and quads in flight;
+                                                  ``quad_ready`` is low while the slices are in reset unless
+                                                  the clamp is on
+``rst_n`` low                                     everything is cleared; no beat or mask of earlier packets
+                                                  appears afterward
+================================================  ============================================================
+
+Resets
+------
+
+Both resets are synchronous and active low and must be held low for at least two
+rising edges of ``clk``.
+
+==============  =====================================================================
+Reset           Effect
+==============  =====================================================================
+``rst_n``       clears the top and the slices: table, queues, credits, pipelines,
+                record valid bits. The clamp enable becomes 1 and the cull enable 1.
+``srt_rst_n``   clears the slices only. The top keeps its queues and counts, answers
+                quads in flight with all-pass masks and completes every tile in the
+                table as in the clamp case.
+==============  =====================================================================
+
+``quad_ready`` is low while ``rst_n`` is low, and, with the clamp off, while any stage of
+the slice reset is asserted. It rises only at an edge from which an accepted quad
+reaches slices that are already out of reset. The cull and resolve ports offer nothing
+that predates a reset.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one flop per clock. Chains ``4s`` to ``4s+3`` run
+through slice ``s``, chains 32 to 35 through the top. The clamp enable register is on no
+chain. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
+undefined.

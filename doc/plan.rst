@@ -1,0 +1,209 @@
+Bentong-OIT specification
+=========================
+
+Bentong-OIT is the order-independent transparency depth sorter of a GPU render
+backend. For each pixel of eight open 16 x 16 tiles it keeps a short list of
+transparent fragments sorted by depth. Quads arrive from the rasterizer, each of their
+four pixels is inserted into its list, a cull mask goes back to the shader dispatcher,
+and at tile end the lists stream to the blend unit, one pixel per clock. The block runs
+at 1.125 GHz (889 ps) in ASAP7 and is built as eight hardened slices on the switched
+rail VDD_SRT and an always-on top on VDD.
+
+The ports, packet formats and the outcome wherever requests meet are in the Interface
+specification. This document gives the rules behind them, the pipeline, the floorplan,
+clocking, power and test.
+
+Levels and modes
+----------------
+
+==========  ===========  ==========================  =========================
+Level       Module       Instances                   Supply
+==========  ===========  ==========================  =========================
+top         ``oit_top``  1                           VDD, always on
+slice       ``oit_slice``  ``u_slice_0`` .. ``u_slice_7``  VDD_SRT, switched
+==========  ===========  ==========================  =========================
+
+==============  ===========  ===============================================================
+Mode            Clock        Held
+==============  ===========  ===============================================================
+``func``        889 ps       ``scan_en`` = 0; the clamp enable is free and timed
+``slices_off``  889 ps       ``scan_en`` = 0, clamp enable = 1; slice outputs end at the clamps
+``shift``       10 ns        ``scan_en`` = 1
+==============  ===========  ===============================================================
+
+The slice has ``func`` and ``shift`` only. The flow itself reads a constraint file with
+``scan_en`` free, so that repair sees both functional and shift paths.
+
+Pixel lists
+-----------
+
+A pixel record holds SLOTS slots and a count. SLOTS is the sizing parameter of the RTL
+package. It is 4 in this version and may be 3 to 5.
+
+==============  ==============================================================
+Field           Bits (SLOTS = 4, 195 in all)
+==============  ==============================================================
+slot ``i``      ``[48i +: 48]``: depth ``[23:0]``, mask ``[31:24]``, pointer ``[47:32]``
+count           ``[48 SLOTS +: 3]``
+==============  ==============================================================
+
+Slots ``0 .. count-1`` are valid and sorted by depth, nearest first. The record sits in
+the low bits of the 256-bit SRAM word; the other bits are written as zero. Each bank
+also keeps a valid bit per word. A word whose valid bit is 0 is read as an empty list,
+whatever the SRAM holds, so the SRAMs are never cleared.
+
+A pixel with coverage ``m``, depth ``d`` and pointer ``q`` is applied to a list of
+``n`` slots as follows.
+
+1. If ``m`` is zero, nothing changes and the cull byte is zero.
+2. The insert position ``k`` is the number of valid slots whose depth is less than or
+   equal to ``d``. Equal depths therefore keep their arrival order.
+3. The cover is the OR of the masks of slots ``0 .. k-1``.
+4. If the cull enable is 1, ``n`` = SLOTS and the cover is ``8'hFF``, the fragment is
+   culled: the list does not change and the cull byte is ``m``.
+5. Otherwise the cull byte is zero and the fragment is inserted:
+
+   - ``n`` < SLOTS: slots ``k .. n-1`` move up by one, the fragment goes to slot ``k``,
+     and the count becomes ``n + 1``.
+   - ``n`` = SLOTS and ``k`` < SLOTS: slots ``k .. SLOTS-2`` move up by one, the
+     fragment goes to slot ``k``, and the fragment that was in slot SLOTS-1 is merged
+     into the new slot SLOTS-1.
+   - ``n`` = SLOTS and ``k`` = SLOTS: the fragment is merged into slot SLOTS-1.
+
+   A merge ORs the displaced mask into the tail slot and keeps the tail slot's depth
+   and pointer, which are the nearer ones.
+
+The reference model in ``model/`` follows these rules and is the bench's scoreboard.
+
+Open-tile table and dispatch
+----------------------------
+
+The top holds one entry per slice: state (free, open, ended), tile x and y, a lost flag
+and its place in two orders, the age order of opening and the resolve order of ending.
+The Interface specification, section Tiles, gives the rules. We add here what the
+hardware does.
+
+- The dispatcher takes one packet per cycle from the head of the input buffer, in
+  order. It issues a quad only if the cull queue has a credit for it and the target
+  slice can accept it.
+- A slice can accept a quad or a TILE_END in a cycle unless it was sent one exactly one
+  or three cycles before. A quad sent at edge ``k`` reads its SRAM words at ``k+1`` and
+  writes them at ``k+4``, so a gap of three would read on the edge of the earlier
+  write, and a gap of one would need a second forward path.
+- At a gap of two the later quad reads before the earlier one writes. If the SRAM
+  address (quad x and y) is the same, the bank takes the last-record register and its
+  valid bit in place of the SRAM data. At larger gaps the later quad reads after the
+  write. One forward path therefore covers every same-pixel hazard.
+- Two tiles whose quads alternate go to two slices, so the input sustains one quad per
+  cycle. One tile alone runs at one quad every two cycles.
+- Lookup ignores ended entries. A new tile takes the lowest-numbered free slice. With
+  none free and none ended, the oldest open tile is ended first.
+- In bypass (clamp on) every quad is issued to no slice and gets an all-pass mask from
+  the expected-return line.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge ``t`` at which a quad is accepted.
+
+=====  =========================================================================
+Edge   Register
+=====  =========================================================================
+t      input buffer (two entries; ``quad_ready`` is its registered space)
+t+1    dispatch register at the west end of the spine
+t+2    spine register, the same single stage for every slice
+t+3    slice input register (e0); SRAM address driven
+t+4    SRAM read (e1)
+t+5    read register (e2)
+t+6    insert A register (e3): insert position, cover, cull decision
+t+7    insert B result written to the SRAM and the last-record register (e4);
+       slice cull output register
+t+8    return collect register at the east end of the spine
+t+9    cull queue entry; ``cull_valid`` is high after this edge
+t+10   transfer on the cull port
+=====  =========================================================================
+
+The latency is 10 cycles against a limit of 12. The slice never stalls, so every
+quad's result reaches the return collect register at ``t+8``. The expected-return line,
+a shift register of issued quads, tells the cull queue at which cycles a result is due;
+the mask taken there is the OR of the clamped slice outputs, which is zero for a slice
+that is clamped or in reset. The cull queue has 16 entries, and a quad is issued only
+when a credit is left, so nothing inside a slice waits for ``cull_ready``.
+
+The resolve reader in a slice starts after TILE_END, once no insert is left in the
+slice's pipeline. It reads the four banks in step, one address every four cycles,
+clears each word's valid bit as it reads it, and raises ``resolve_request``. From then
+on it answers every ``resolve_grant`` with exactly one pixel beat, a fixed two edges
+later at its pins, at up to one beat per cycle. The top sends the header beat itself
+from the table, then grants the slice while the resolve queue (8 entries) has a credit,
+counts the 256 pixel beats as they arrive, and frees the entry after the last one.
+
+A tile marked lost (clamp or slice reset while it was in the table) is completed by the
+top: it stops granting, waits for grants in flight to return, and then writes its
+header if unsent and empty pixel beats up to the last flag.
+
+Resets
+------
+
+``rst_n`` is registered once in the top and clears every top register. The slices'
+reset is ``rst_n & srt_rst_n``, registered in the top, sent through one more stage, and
+registered again at the slice input, so a slice register sees a reset edge three edges
+after the pin. Every register that holds state (valid bits, counters, table, queue
+pointers, record valid bits) is reset directly, so one low edge at the last stage
+clears everything. We set the minimum length of each reset to two edges, one more than
+that, so that a pulse is never shorter than the reset register's own sampling.
+
+``quad_ready`` stays low while ``rst_n`` is low and, with the clamp off, while any
+stage of the slice reset is asserted or for as many cycles after it as a quad needs to
+reach a slice that is out of reset. The bench checks an access in the first cycle after
+each reset ends.
+
+Power-down and power-up
+-----------------------
+
+1. Power-down: the controller waits for ``srt_idle``, raises ``srt_clamp``, waits one
+   cycle and switches VDD_SRT off at the regulator.
+2. Power-up: VDD_SRT is switched on with the clamp still on, ``srt_rst_n`` is held low
+   for at least two cycles, released, and then ``srt_clamp`` is cleared.
+
+The clamps are AND gates in the top on VDD, one per slice output bit, driven by the
+inverted clamp enable. The clamp enable register resets to 1 and is on no scan chain.
+
+Floorplan
+---------
+
+The die holds two rows of four slices, mirrored about a horizontal spine. Quads enter
+on the west edge, cull and resolve outputs leave on the east edge, power control,
+reset, clock and scan enter on the north edge. Every channel and margin is at most
+10 um wide.
+
+A slice places its four SRAMs in two columns against its left and right sides, the
+left column mirrored so that every SRAM's pins face the logic in the middle. Its inner
+edge (toward the spine) takes quads, grant, control, scan and the clock and returns
+cull masks; its outer edge returns resolve beats. The outline is set from the cell
+area at first synthesis so that the routed slice reaches 56% standard-cell
+utilization, counted as standard cells over core area less macro area. Slices route on
+M1 to M6, the top on M1 to M7. Long wires along the spine and margins use M4 and M6.
+
+Clocking
+--------
+
+There is one clock, ``clk``. Slices take it from the top's tree. The top's tree reaches
+each slice's ``clk`` pin early by the slice's own insertion delay, so that registers
+on a cross-level path are clocked within 30 ps of each other. SRAM clock pins hang on
+the register tree. There are no clock gates in this version: the wide pipeline
+registers load on every cycle and their contents are qualified by valid bits.
+
+Power
+-----
+
+Slices and their SRAMs are on VDD_SRT, the top on VDD, both 0.7 V, with a common VSS.
+The IR-drop limit is 3% at 1.25 times the peak load, which is 2.4% at the workload's
+load, shared as 1.8% at the top and 0.6% inside a slice. The peak load is the workload
+run, with quads spread over all eight tiles at one per cycle.
+
+Test
+----
+
+Slice and top chains are kept apart, each on its own ``scan_in`` and ``scan_out``
+pair: four chains per slice and four in the top.

@@ -91,9 +91,12 @@ hardware does.
   writes them at ``k+4``, so a gap of three would read on the edge of the earlier
   write, and a gap of one would need a second forward path.
 - At a gap of two the later quad reads before the earlier one writes. If the SRAM
-  address (quad x and y) is the same, the bank takes the last-record register and its
-  valid bit in place of the SRAM data. At larger gaps the later quad reads after the
-  write. One forward path therefore covers every same-pixel hazard.
+  address (quad x and y) is the same, the read register loads the earlier quad's
+  insert B result, at the edge where that result is written to the SRAM, in place of
+  the SRAM word. The result carries the record's valid state as its count, so a fresh
+  word forwards as an empty list. At larger gaps the later quad reads after the write.
+  One forward path therefore covers every same-pixel hazard. The plan's separate
+  last-record register is not needed and saves 195 flops a bank.
 - Two tiles whose quads alternate go to two slices, so the input sustains one quad per
   cycle. One tile alone runs at one quad every two cycles.
 - Lookup ignores ended entries. A new tile takes the lowest-numbered free slice. With
@@ -116,7 +119,7 @@ t+3    slice input register (e0); SRAM address driven
 t+4    SRAM read (e1)
 t+5    read register (e2)
 t+6    insert A register (e3): insert position, cover, cull decision
-t+7    insert B result written to the SRAM and the last-record register (e4);
+t+7    insert B result written to the SRAM, and forwarded to a gap-2 quad (e4);
        slice cull output register
 t+8    return collect register at the east end of the spine
 t+9    cull queue entry; ``cull_valid`` is high after this edge
@@ -130,8 +133,11 @@ the mask taken there is the OR of the clamped slice outputs, which is zero for a
 that is clamped or in reset. The cull queue has 16 entries, and a quad is issued only
 when a credit is left, so nothing inside a slice waits for ``cull_ready``.
 
-The resolve reader in a slice starts after TILE_END, once no insert is left in the
-slice's pipeline. It reads the four banks in step, one address every four cycles,
+The resolve reader in a slice makes its first read three edges after it captures
+TILE_END. The accept rule keeps TILE_END at least two cycles behind the tile's last
+quad, whose write comes four edges after that quad's capture, so the first read always
+follows the last write. The reader reads the four banks in step, at most one address
+every four cycles once streaming,
 clears each word's valid bit as it reads it, and raises ``resolve_request``. From then
 on it answers every ``resolve_grant`` with exactly one pixel beat, a fixed two edges
 later at its pins, at up to one beat per cycle. The top sends the header beat itself

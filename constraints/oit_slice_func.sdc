@@ -1,0 +1,2 @@
+set slice_mode func
+source constraints/oit_slice.sdc

@@ -1,0 +1,2 @@
+set slice_mode shift
+source constraints/oit_slice.sdc

@@ -1,0 +1,81 @@
+# MODE
+# The flow reads this file as it stands, with scan_en and the clamp enable
+# free. The sign-off modes set top_mode to func, slices_off or shift first.
+if {![info exists top_mode]} {
+  set top_mode flow
+}
+
+# CLOCK
+set clock_period [expr {$top_mode eq "shift" ? 10000.0 : 889.0}]
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# CASE ANALYSIS
+if {$top_mode in {func slices_off}} {
+  # Functional modes hold every scan flop on its data input.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$top_mode eq "shift"} {
+  # Shift mode moves every chain by one flop per clock.
+  set_case_analysis 1 [get_ports scan_en]
+}
+if {$top_mode eq "slices_off"} {
+  # With the slices off the clamp enable register holds 1, so every slice
+  # output ends at its clamp. Flops have QN only, hence 0 on that pin.
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *clamp_enable_q*] -filter "direction == output"]
+}
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$top_mode eq "shift"} {
+  set quad_budget [expr {0.40 * $clock_period}]
+  set cull_budget $quad_budget
+  set resolve_budget $quad_budget
+  set control_budget $quad_budget
+} else {
+  set quad_budget 356
+  set cull_budget 445
+  set resolve_budget 356
+  set control_budget 356
+}
+set scan_budget [expr {0.40 * $clock_period}]
+
+# quads in, west edge
+set_input_delay {*}$outside -max $quad_budget [get_ports {quad_valid quad_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {quad_valid quad_data[*]}]
+set_output_delay {*}$outside -max $quad_budget [get_ports quad_ready]
+set_output_delay {*}$outside -min 0 [get_ports quad_ready]
+
+# cull masks, east edge
+set_input_delay {*}$outside -max $cull_budget [get_ports cull_ready]
+set_input_delay {*}$outside -min 0 [get_ports cull_ready]
+set_output_delay {*}$outside -max $cull_budget [get_ports {cull_valid cull_mask[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cull_valid cull_mask[*]}]
+
+# resolve, east edge
+set_input_delay {*}$outside -max $resolve_budget [get_ports resolve_ready]
+set_input_delay {*}$outside -min 0 [get_ports resolve_ready]
+set_output_delay {*}$outside -max $resolve_budget [get_ports {resolve_valid resolve_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {resolve_valid resolve_data[*]}]
+
+# power control and reset, north edge
+set_input_delay {*}$outside -max $control_budget [get_ports {srt_clamp srt_rst_n rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {srt_clamp srt_rst_n rst_n}]
+set_output_delay {*}$outside -max $control_budget [get_ports srt_idle]
+set_output_delay {*}$outside -min 0 [get_ports srt_idle]
+
+# scan, north edge
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,2 @@
+set top_mode func
+source constraints/oit_top.sdc

@@ -1,0 +1,2 @@
+set top_mode shift
+source constraints/oit_top.sdc

@@ -1,0 +1,2 @@
+set top_mode slices_off
+source constraints/oit_top.sdc

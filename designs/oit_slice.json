@@ -1,0 +1,57 @@
+{
+  "top": "oit_slice",
+  "files": [
+    "rtl/oit_pkg.sv",
+    "rtl/oit_sram_64x256.sv",
+    "rtl/oit_bank_insert_a.sv",
+    "rtl/oit_bank_insert_b.sv",
+    "rtl/oit_bank.sv",
+    "rtl/oit_slice_input.sv",
+    "rtl/oit_resolve_reader.sv",
+    "rtl/oit_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "oit_tb",
+    "files": [
+      "rtl/oit_fifo.sv",
+      "rtl/oit_iso_and.sv",
+      "rtl/oit_clamp.sv",
+      "rtl/oit_power_ctrl.sv",
+      "rtl/oit_input_stage.sv",
+      "rtl/oit_tile_table.sv",
+      "rtl/oit_dispatcher.sv",
+      "rtl/oit_spine_stage.sv",
+      "rtl/oit_cull_return.sv",
+      "rtl/oit_resolve_arbiter.sv",
+      "rtl/oit_top.sv",
+      "model/oit_model.sv",
+      "tb/oit_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=two_tile",
+      "+test=latency",
+      "+test=hazard",
+      "+test=backpressure",
+      "+test=tile_end",
+      "+test=reset_top",
+      "+test=reset_slice",
+      "+test=reset_min",
+      "+test=power",
+      "+test=config",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/oit_model.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/oit_slice/config.mk", "sdc": ["constraints/oit_slice.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

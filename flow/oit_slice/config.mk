@@ -1,0 +1,56 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+SRAM_VIEWS := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = oit_slice
+export DESIGN_NICKNAME = oit_slice
+export PLATFORM = asap7
+
+# SOURCES
+OIT_SLOTS ?= 4
+
+SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/oit_slice.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/, $(SLICE_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/oit_slice.sdc
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram7_64x256.lib
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. SLVT must stay at
+# or below 35% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN, which
+# the scan swap replaces with SDFH. The RVT XOR and XNOR cells of the fast
+# Liberty have arcs that the slow one lacks (STA-1111), which leaves their
+# fast-corner delays unmatched, so only their LVT and SLVT versions are used.
+# The platform assigns this list with =, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+  XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_DEFINES = -D OIT_SLOTS=$(OIT_SLOTS)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_outline.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export PLACE_DENSITY = 0.62
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,70 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = oit_top
+export DESIGN_NICKNAME = oit_top
+export PLATFORM = asap7
+
+# SOURCES
+# The slice RTL is not read. Its Liberty view defines the module.
+OIT_SLOTS ?= 4
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  oit_pkg.sv \
+  oit_fifo.sv \
+  oit_iso_and.sv \
+  oit_clamp.sv \
+  oit_power_ctrl.sv \
+  oit_input_stage.sv \
+  oit_tile_table.sv \
+  oit_dispatcher.sv \
+  oit_spine_stage.sv \
+  oit_cull_return.sv \
+  oit_resolve_arbiter.sv \
+  oit_top.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/oit_top.sdc
+export UPF_FILE = $(PROJECT_ROOT)/upf/oit_top.upf
+
+# SLICE VIEWS
+# The slice flow writes its abstract beside its results. Before the slice
+# is routed, that abstract comes from its placement (ABSTRACT_SOURCE).
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/oit_slice/results/asap7/oit_slice/base
+
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/oit_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/oit_slice_slow.lib
+
+# LIBRARIES
+# Same Vt order and cell bars as the slice, for the same reasons.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/oit_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/oit_slice_fast.lib
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+  XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_DEFINES = -D OIT_SLOTS=$(OIT_SLOTS)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_upf.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

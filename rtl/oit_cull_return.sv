@@ -1,0 +1,47 @@
+// Expected-return line and collect register of the cull masks.
+module oit_cull_return
+  import oit_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              issued,          // quad in the dispatch register
+  input  logic [NUM_SLICES-1:0][CULL_W-1:0] slice_cull_mask,
+  output logic                              push,
+  output logic [CULL_W-1:0]                 push_mask,
+  output logic                              line_busy
+);
+
+  // From the dispatch register (t+1) to the collect register (t+8)
+  localparam int LINE = 7;
+
+  logic [LINE-1:0]   expected_q;
+  logic [CULL_W-1:0] collect_q;
+  logic [CULL_W-1:0] collected;
+
+  // EXPECTED-RETURN LINE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expected_q <= '0;
+    end else begin
+      expected_q <= {expected_q[LINE-2:0], issued};
+    end
+  end
+
+  // RETURN COLLECT
+  // Clamped slices and slices in reset give zero, so a missing result reads as all-pass.
+  always_comb begin
+    collected = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      collected = collected | slice_cull_mask[slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    collect_q <= collected;
+  end
+
+  assign push      = expected_q[LINE-1];
+  assign push_mask = collect_q;
+  assign line_busy = |expected_q;
+
+endmodule

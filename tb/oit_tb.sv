@@ -1,0 +1,706 @@
+module oit_tb;
+  import oit_pkg::*;
+  import oit_model_pkg::*;
+  import oit_tb_pkg::*;
+
+  // CLOCK
+  real period_ns = 0.889;
+  logic clk = 1'b0;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic                 rst_n = 1'b0;
+  logic                 quad_valid = 1'b0;
+  logic [QUAD_W-1:0]    quad_data = '0;
+  logic                 quad_ready;
+  logic                 cull_valid;
+  logic [CULL_W-1:0]    cull_mask;
+  logic                 cull_ready = 1'b0;
+  logic                 resolve_valid;
+  logic [RESOLVE_W-1:0] resolve_data;
+  logic                 resolve_ready = 1'b0;
+  logic                 srt_clamp = 1'b1;
+  logic                 srt_rst_n = 1'b0;
+  logic                 srt_idle;
+  logic                 scan_en = 1'b0;
+  logic [SCAN_W-1:0]    scan_in = '0;
+  logic [SCAN_W-1:0]    scan_out;
+
+  oit_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .quad_valid    (quad_valid),
+    .quad_data     (quad_data),
+    .quad_ready    (quad_ready),
+    .cull_valid    (cull_valid),
+    .cull_mask     (cull_mask),
+    .cull_ready    (cull_ready),
+    .resolve_valid (resolve_valid),
+    .resolve_data  (resolve_data),
+    .resolve_ready (resolve_ready),
+    .srt_clamp     (srt_clamp),
+    .srt_rst_n     (srt_rst_n),
+    .srt_idle      (srt_idle),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // SCOREBOARD AND DRIVER
+  oit_bench bench = new();
+
+  // Outputs are sampled and inputs driven with nonblocking assignments at the rising edge.
+  always @(posedge clk) begin
+    bench.step(rst_n, srt_rst_n, srt_clamp, quad_valid, quad_data, quad_ready, cull_valid, cull_mask,
+               cull_ready, resolve_valid, resolve_data, resolve_ready, srt_idle);
+    quad_valid <= bench.drive_valid;
+    quad_data <= bench.drive_data;
+    cull_ready <= bench.drive_cull_ready;
+    resolve_ready <= bench.drive_resolve_ready;
+  end
+
+  // STIMULUS HELPERS
+  // Tests run on the falling edge, away from the edge where the DUT and the scoreboard act.
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (!bench.sent())
+      @(negedge clk);
+  endtask
+
+  task automatic drain();
+    int start = bench.cycle;
+    while (!bench.all_out()) begin
+      if (bench.cycle - start > 8000) begin
+        bench.fail($sformatf("drain timed out: %0d masks and %0d tiles outstanding",
+                             bench.cull_expected.size(), bench.model.required_tiles()));
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // drain, then some idle cycles in which nothing may come out
+  task automatic settle();
+    drain();
+    cycles(20);
+  endtask
+
+  task automatic traffic(int count);
+    repeat (count) begin
+      bench.traffic_cycle();
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_idle(int limit);
+    int start = bench.cycle;
+    while (!srt_idle) begin
+      if (bench.cycle - start > limit) begin
+        bench.fail("srt_idle never rose");
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_streaming(int beats);
+    int start = bench.cycle;
+    while (!bench.streaming(beats)) begin
+      if (bench.cycle - start > 4000) begin
+        bench.fail("bench fault: no tile streamed");
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_quads(int count);
+    while (bench.quads_accepted < count)
+      @(negedge clk);
+  endtask
+
+  // RESETS AND POWER
+  task automatic power_on();
+    rst_n = 1'b0;
+    srt_rst_n = 1'b0;
+    srt_clamp = 1'b1;
+    cycles(4);
+    rst_n = 1'b1;
+    cycles(3);
+    srt_rst_n = 1'b1;
+    cycles(1);
+    srt_clamp = 1'b0;
+    cycles(4);
+  endtask
+
+  // Traffic goes on through every reset, so that a packet waits at the port for the first
+  // cycle in which quad_ready is high again.
+  task automatic pulse_top_reset(int length);
+    rst_n = 1'b0;
+    traffic(length);
+    rst_n = 1'b1;
+  endtask
+
+  // The quad offered at the first edge of the reset and the one behind it open fresh tiles, so
+  // that no quad after the reset is aimed at a tile that a lost quad may have opened.
+  task automatic pulse_slice_reset(int length, bit with_top);
+    logic [QUAD_W-1:0] first = bench.random_quad(bench.fresh_tile());
+    logic [QUAD_W-1:0] second = bench.random_quad(bench.fresh_tile());
+    int start = bench.cycle;
+    bench.send(first);
+    bench.send(second);
+    while (!(bench.offering && bench.offer_data == first)) begin
+      if (bench.cycle - start > 3000) begin
+        bench.fail("bench fault: quad port never reached the marked quad");
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+    srt_rst_n = 1'b0;
+    if (with_top)
+      rst_n = 1'b0;
+    traffic(length);
+    srt_rst_n = 1'b1;
+    rst_n = 1'b1;
+    bench.flush_tainted();
+  endtask
+
+  // Bypass quads leave the input buffer before the clamp falls, so that none is dispatched on
+  // the far side of the edge.
+  task automatic power_up(int reset_length);
+    wait_sent();
+    while (bench.cull_expected.size() > 0)
+      @(negedge clk);
+    cycles(2);
+    srt_rst_n = 1'b0;
+    cycles(reset_length);
+    srt_rst_n = 1'b1;
+    cycles(1);
+    srt_clamp = 1'b0;
+    cycles(2);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    tile_t tiles [8];
+    int rate;
+    realtime start_ns;
+    for (int i = 0; i < 8; i++)
+      tiles[i] = bench.make_tile(3 * i + (i == 7 ? 4000 : 0), 5 * i + 1);
+    for (int round = 0; round < 400; round++)
+      for (int i = 0; i < 8; i++)
+        bench.send(bench.random_quad(tiles[i], 256));
+    wait_quads(100);
+    bench.open_window();
+    start_ns = $realtime;
+    wait_quads(3100);
+    rate = bench.window_rate();
+    $display("FIGURE workload_quad_rate_pct %0d", rate);
+    $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+    if (rate < 100)
+      bench.fail($sformatf("eight-tile workload accepted %0d quads per 100 cycles, expected 100", rate));
+    for (int i = 0; i < 8; i++)
+      bench.send(bench.tile_end(tiles[i]));
+    settle();
+  endtask
+
+  task automatic test_two_tile();
+    tile_t pairs [4];
+    int rate;
+    pairs[0] = bench.make_tile(0, 0);
+    pairs[1] = bench.make_tile(4, 0);
+    pairs[2] = bench.make_tile(8, 16);
+    pairs[3] = bench.make_tile(0, 16);
+    for (int i = 0; i < 1200; i++)
+      bench.send(bench.random_quad(pairs[i % 2]));
+    wait_quads(100);
+    bench.open_window();
+    wait_quads(1100);
+    rate = bench.window_rate();
+    $display("FIGURE two_tile_quad_rate_pct %0d", rate);
+    if (rate < 100)
+      bench.fail($sformatf("two alternating tiles accepted %0d quads per 100 cycles, expected 100", rate));
+    bench.send(bench.tile_end(pairs[0]));
+    bench.send(bench.tile_end(pairs[1]));
+
+    // second pair while the first still streams
+    for (int i = 0; i < 400; i++)
+      bench.send(bench.random_quad(pairs[2 + i % 2]));
+    bench.send(bench.tile_end(pairs[3]));
+    bench.send(bench.tile_end(pairs[2]));
+    settle();
+  endtask
+
+  task automatic test_latency();
+    tile_t tiles [3];
+    tiles[0] = bench.make_tile(1, 1);
+    tiles[1] = bench.make_tile(2, 1);
+    tiles[2] = bench.make_tile(1, 2);
+    bench.measure_latency = 1;
+    for (int i = 0; i < 40; i++)
+      bench.send(bench.random_quad(tiles[i % 3]), 16 + $urandom_range(4));
+    drain();
+    bench.measure_latency = 0;
+    bench.report_latency();
+    if (bench.latency_samples != 40)
+      bench.fail($sformatf("latency measured on %0d quads, expected 40", bench.latency_samples));
+    for (int i = 0; i < 3; i++)
+      bench.send(bench.tile_end(tiles[i]));
+    settle();
+  endtask
+
+  task automatic test_hazard();
+    tile_t first = bench.make_tile(0, 0);
+    tile_t second = bench.make_tile(1, 0);
+    tile_t third = bench.make_tile(2, 0);
+
+    // same pixel at input gaps 1 to 5
+    for (int gap = 1; gap <= 5; gap++)
+      for (int n = 0; n < 3 * SLOTS; n++)
+        bench.send(bench.quad_at(first, gap, 1, 0, 24), n == 0 ? 0 : gap - 1);
+
+    // equal depths keep arrival order
+    for (int n = 0; n < SLOTS + 2; n++)
+      bench.send(bench.quad_fixed(first, 0, 2, MASK_W'(1 << n), 100), 1);
+
+    // zero coverage into full lists
+    for (int n = 0; n < SLOTS; n++)
+      bench.send(bench.quad_fixed(first, 3, 3, '1, 50 + 10 * n), 1);
+    for (int gap = 2; gap <= 5; gap++) begin
+      logic [QUAD_W-1:0] data = bench.quad_fixed(first, 3, 3, '1, 1);
+      data[Q_MASK_LSB +: 2*MASK_W] = '0;
+      data[Q_MASK_LSB + 3*MASK_W +: MASK_W] = '0;
+      bench.send(data, gap - 1);
+    end
+
+    // full lists, with culls behind full cover and merges into the tail
+    for (int n = 0; n < SLOTS; n++)
+      bench.send(bench.quad_fixed(first, 4, 4, '1, 10 * (n + 1)), 1);
+    bench.send(bench.quad_fixed(first, 4, 4, 8'h0F, 1000), 1);
+    bench.send(bench.quad_fixed(first, 4, 4, 8'h30, 5), 2);
+    bench.send(bench.quad_fixed(first, 4, 4, 8'hC0, 1000), 3);
+    bench.send(bench.quad_fixed(first, 4, 4, 8'h01, 15), 4);
+    for (int n = 0; n < SLOTS; n++)
+      bench.send(bench.quad_fixed(first, 5, 4, 8'h11 << (n % 4), 10 * (n + 1)), 1);
+    bench.send(bench.quad_fixed(first, 5, 4, 8'h80, 1000), 1);
+    bench.send(bench.quad_fixed(first, 5, 4, 8'h40, 1000), 1);
+
+    // a second tile alternating on the same address
+    for (int n = 0; n < 12; n++)
+      bench.send(bench.quad_at(n % 2 ? third : first, 6, 6, 0, 16));
+    bench.send(bench.tile_end(first));
+    bench.send(bench.tile_end(third));
+    settle();
+
+    // A fresh tile in the slice that held the first one. At a gap of two the forward must carry
+    // the record valid bit, or the later quad sees the stale SRAM word or an empty list.
+    for (int address = 0; address < 8; address++) begin
+      logic [QUAD_W-1:0] data = bench.quad_at(second, address % 6, 1 + address / 6, 0, 24);
+      if (address % 2)
+        data[Q_MASK_LSB +: MASK_W] = '0;
+      bench.send(data, 2);
+      bench.send(bench.quad_at(second, address % 6, 1 + address / 6, 0, 24), 1);
+      bench.send(bench.quad_at(second, address % 6, 1 + address / 6, 0, 24), 1);
+    end
+    bench.send(bench.tile_end(second));
+    settle();
+
+    // random hazards over a few addresses of two tiles
+    for (int n = 0; n < 600; n++)
+      bench.send(bench.quad_at(n % 3 ? first : second, $urandom_range(1), $urandom_range(1), 0, 32),
+                 $urandom_range(3) == 0 ? $urandom_range(1, 4) : 0);
+    bench.send(bench.tile_end(first));
+    bench.send(bench.tile_end(second));
+    settle();
+  endtask
+
+  task automatic test_backpressure();
+    bench.traffic_tiles = 4;
+    bench.traffic_end_pm = 10;
+    bench.traffic_gap_pct = 5;
+    traffic(200);
+    bench.cull_ready_pct = 0;
+    traffic(300);
+    bench.cull_ready_pct = 30;
+    traffic(500);
+    bench.cull_ready_pct = 100;
+    bench.resolve_ready_pct = 0;
+    bench.traffic_end_pm = 20;
+    traffic(700);
+    bench.resolve_ready_pct = 100;
+    traffic(300);
+    bench.cull_ready_pct = 50;
+    bench.resolve_ready_pct = 50;
+    traffic(1200);
+    bench.resolve_ready_pct = 5;
+    traffic(400);
+    bench.resolve_ready_pct = 60;
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_tile_end();
+    tile_t tiles [9];
+
+    // TILE_END right behind the last quad, then a new tile on the same address
+    for (int gap = 1; gap <= 4; gap++) begin
+      tile_t ending = bench.make_tile(10 + gap, 5);
+      tile_t beside = bench.make_tile(20 + gap, 5);
+      tile_t after = bench.make_tile(30 + gap, 5);
+      for (int n = 0; n < 4; n++)
+        bench.send(bench.quad_at(ending, 2, 5, 0, 16), 1);
+      bench.send(bench.tile_end(ending), gap - 1);
+      for (int n = 0; n < 4; n++)
+        bench.send(bench.quad_at(beside, 2, 5, 0, 16));
+      wait_sent();
+      while (bench.model.required_tiles() > 0 || bench.in_tile)
+        @(negedge clk);
+      for (int n = 0; n < 4; n++)
+        bench.send(bench.quad_at(after, 2, 5, 0, 16), 1);
+      bench.send(bench.tile_end(after));
+      bench.send(bench.tile_end(beside));
+      settle();
+    end
+
+    // quads of new tiles while slices are resolving
+    bench.resolve_ready_pct = 0;
+    for (int i = 0; i < 8; i++) begin
+      tiles[i] = bench.make_tile(100 + i, 7);
+      bench.send(bench.random_quad(tiles[i]));
+    end
+    for (int i = 0; i < 4; i++)
+      bench.send(bench.tile_end(tiles[i]));
+    for (int n = 0; n < 40; n++)
+      bench.send(bench.random_quad(bench.make_tile(200 + n % 4, 7)));
+    for (int n = 0; n < 20; n++)
+      bench.send(bench.random_quad(tiles[4 + n % 4]));
+    cycles(300);
+    bench.resolve_ready_pct = 70;
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+    bench.resolve_ready_pct = 100;
+
+    // nine tiles: the oldest is ended, and its later quads open a new entry
+    for (int i = 0; i < 9; i++) begin
+      tiles[i] = bench.make_tile(300 + 8 * i, 0);
+      for (int n = 0; n < 3; n++)
+        bench.send(bench.random_quad(tiles[i]));
+    end
+    for (int n = 0; n < 6; n++)
+      bench.send(bench.random_quad(tiles[0]));
+
+    // a TILE_END for a tile never opened is dropped
+    bench.send(bench.tile_end(bench.make_tile(4095, 4095)));
+    for (int n = 0; n < 6; n++)
+      bench.send(bench.random_quad(tiles[n % 9]));
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+
+    // TILE_END of the sixth tile, then a ninth tile, which waits for that slice and ends nothing
+    for (int i = 0; i < 9; i++)
+      tiles[i] = bench.make_tile(500 + i, 3);
+    for (int i = 0; i < 8; i++)
+      for (int n = 0; n < 3; n++)
+        bench.send(bench.random_quad(tiles[i]));
+    bench.send(bench.tile_end(tiles[5]));
+    bench.send(bench.random_quad(tiles[8]));
+    for (int n = 0; n < 8; n++)
+      bench.send(bench.random_quad(tiles[n % 2 ? 0 : 8]));
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_reset_top();
+    bench.traffic_tiles = 3;
+    bench.traffic_end_pm = 15;
+    traffic(300);
+    pulse_top_reset(3);
+    traffic(300);
+
+    // mid-resolve
+    wait_sent();
+    bench.end_open_tiles();
+    bench.resolve_ready_pct = 70;
+    wait_streaming(50);
+    pulse_top_reset(2);
+    traffic(200);
+
+    // both resets together, then rst_n in mid-traffic with resolve stalled
+    rst_n = 1'b0;
+    srt_rst_n = 1'b0;
+    traffic(3);
+    rst_n = 1'b1;
+    srt_rst_n = 1'b1;
+    traffic(250);
+    bench.resolve_ready_pct = 0;
+    bench.traffic_end_pm = 50;
+    traffic(150);
+    pulse_top_reset(4);
+    bench.resolve_ready_pct = 100;
+    bench.traffic_end_pm = 15;
+    traffic(200);
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_reset_slice();
+    tile_t reused;
+    bench.traffic_tiles = 3;
+    bench.traffic_end_pm = 10;
+    traffic(300);
+    pulse_slice_reset(3, 0);
+    traffic(300);
+
+    // mid-resolve, with a second TILE_END queued behind
+    wait_sent();
+    if (bench.model.open_tiles.size() < 2)
+      bench.send(bench.random_quad(bench.fresh_tile()));
+    bench.send(bench.random_quad(bench.fresh_tile()));
+    wait_sent();
+    reused = bench.open_tile(0);
+    bench.end_open_tiles();
+    bench.resolve_ready_pct = 60;
+    wait_streaming(40);
+    pulse_slice_reset(2, 0);
+    bench.resolve_ready_pct = 100;
+
+    // the lost tile again, which starts empty
+    if (!bench.model.is_tainted(reused.x, reused.y))
+      for (int n = 0; n < 8; n++)
+        bench.send(bench.random_quad(reused));
+    traffic(300);
+
+    // long reset in mid-traffic with masks held back
+    bench.cull_ready_pct = 20;
+    traffic(100);
+    pulse_slice_reset(6, 0);
+    bench.cull_ready_pct = 100;
+    traffic(300);
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_reset_min();
+    bench.traffic_tiles = 3;
+    bench.traffic_end_pm = 15;
+    for (int n = 0; n < 10; n++) begin
+      int kind = $urandom_range(2);
+      bench.resolve_ready_pct = $urandom_range(1) ? 100 : 50;
+      traffic($urandom_range(40, 200));
+      if ($urandom_range(2) == 0) begin
+        wait_sent();
+        bench.end_open_tiles();
+        if (bench.model.expected.size() > 0)
+          wait_streaming($urandom_range(1, 200));
+      end
+      case (kind)
+        0: pulse_top_reset(2);
+        1: pulse_slice_reset(2, 0);
+        default: pulse_slice_reset(2, 1);
+      endcase
+      traffic(60);
+    end
+    bench.resolve_ready_pct = 100;
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_power();
+    tile_t kept [3];
+    int bypass_first;
+    int bypass_cycles;
+    kept[0] = bench.make_tile(40, 40);
+    kept[1] = bench.make_tile(41, 40);
+    kept[2] = bench.make_tile(40, 41);
+
+    // traffic, then power-down once idle
+    bench.traffic_pool = '{kept[0], kept[1], kept[2]};
+    bench.traffic_tiles = 3;
+    bench.traffic_end_pm = 10;
+    traffic(300);
+    wait_sent();
+    bench.end_open_tiles();
+    wait_idle(6000);
+    srt_clamp = 1'b1;
+    cycles(3);
+
+    // bypass at one quad per cycle, TILE_END dropped, CONTROL kept
+    bench.send(bench.random_quad(kept[0]));
+    wait_sent();
+    bypass_first = bench.quads_accepted;
+    bench.open_window();
+    for (int n = 0; n < 120; n++) begin
+      if (n == 40)
+        bench.send(bench.tile_end(kept[1]));
+      if (n == 60)
+        bench.send(bench.control(0));
+      if (n == 80)
+        bench.send(bench.control(1));
+      bench.send(bench.random_quad(kept[n % 3]));
+    end
+    wait_sent();
+    bypass_cycles = bench.cycle - bench.window_start_cycle;
+    if (bypass_cycles > bench.quads_accepted - bypass_first + 3 + 2)
+      bench.fail($sformatf("bypass took %0d cycles for %0d quads and 3 packets", bypass_cycles,
+                           bench.quads_accepted - bypass_first));
+    power_up(3);
+
+    // the same tiles start empty after power-up
+    traffic(300);
+
+    // clamp in mid-resolve, with quads in flight
+    wait_sent();
+    bench.end_open_tiles();
+    bench.traffic_end_pm = 0;
+    bench.resolve_ready_pct = 50;
+    while (!bench.streaming(60))
+      traffic(1);
+    srt_clamp = 1'b1;
+    traffic(80);
+    power_up(2);
+    bench.resolve_ready_pct = 100;
+    bench.traffic_end_pm = 10;
+    traffic(300);
+
+    // srt_idle stays low while ended tiles wait for resolve_ready
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+    bench.resolve_ready_pct = 0;
+    bench.send(bench.random_quad(kept[0]));
+    bench.send(bench.random_quad(kept[1]));
+    bench.send(bench.tile_end(kept[0]));
+    bench.send(bench.tile_end(kept[1]));
+    cycles(300);
+    bench.resolve_ready_pct = 100;
+    settle();
+    wait_idle(40);
+
+    // clamp with tiles open and nothing streaming, then bypass with masks held back
+    traffic(200);
+    wait_sent();
+    bench.cull_ready_pct = 30;
+    srt_clamp = 1'b1;
+    traffic(150);
+    bench.cull_ready_pct = 100;
+    power_up(2);
+    traffic(200);
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_config();
+    tile_t tile = bench.make_tile(7, 9);
+
+    // cull enable off, then on again, on full lists
+    for (int n = 0; n < SLOTS; n++)
+      for (int address = 0; address < 4; address++)
+        bench.send(bench.quad_fixed(tile, address, 0, '1, 10 + n));
+    bench.send(bench.control(0));
+    for (int address = 0; address < 4; address++)
+      bench.send(bench.quad_fixed(tile, address, 0, 8'h0F, 900));
+    bench.send(bench.control(1));
+    for (int address = 0; address < 4; address++)
+      bench.send(bench.quad_fixed(tile, address, 0, 8'hF0, 900));
+
+    // reserved opcodes, some naming the open tile, change nothing
+    for (int n = 0; n < 16; n++) begin
+      logic [QUAD_W-1:0] data = bench.reserved_packet();
+      if (n % 2) begin
+        data[Q_TILE_X_LSB +: TILE_W] = tile.x;
+        data[Q_TILE_Y_LSB +: TILE_W] = tile.y;
+      end
+      data[Q_CULL_EN] = 1'b0;
+      bench.send(data);
+      bench.send(bench.quad_fixed(tile, n % 8, 1, '1, 5 + n));
+    end
+    for (int address = 0; address < 4; address++)
+      bench.send(bench.quad_fixed(tile, address, 0, 8'h01, 1000));
+    bench.send(bench.tile_end(tile));
+    settle();
+
+    // random mix
+    bench.traffic_tiles = 4;
+    bench.traffic_end_pm = 15;
+    bench.traffic_config_pm = 120;
+    traffic(1500);
+    wait_sent();
+    bench.send(bench.control(1));
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  task automatic test_random();
+    for (int i = 0; i < 12; i++)
+      bench.traffic_pool.push_back(bench.make_tile($urandom_range(3) == 0 ? 4095 - i : 4 * i, i % 3));
+    bench.traffic_tiles = 10;
+    bench.traffic_end_pm = 15;
+    bench.traffic_config_pm = 40;
+    bench.traffic_gap_pct = 20;
+    for (int phase = 0; phase < 20; phase++) begin
+      int cull_pick = $urandom_range(9);
+      int resolve_pick = $urandom_range(9);
+      bench.cull_ready_pct = cull_pick == 0 ? 0 : cull_pick <= 2 ? 40 : 100;
+      bench.resolve_ready_pct = resolve_pick == 0 ? 10 : resolve_pick <= 3 ? 60 : 100;
+      traffic($urandom_range(100, 300));
+    end
+    bench.cull_ready_pct = 100;
+    bench.resolve_ready_pct = 100;
+    wait_sent();
+    bench.send(bench.control(1));
+    bench.end_open_tiles();
+    settle();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", bench.max_cycles));
+    void'($urandom(seed));
+    $display("test %s seed %0d SLOTS %0d period %0.3f ns", bench.test_name, seed, SLOTS, period_ns);
+
+    power_on();
+    case (bench.test_name)
+      "workload":     test_workload();
+      "two_tile":     test_two_tile();
+      "latency":      test_latency();
+      "hazard":       test_hazard();
+      "backpressure": test_backpressure();
+      "tile_end":     test_tile_end();
+      "reset_top":    test_reset_top();
+      "reset_slice":  test_reset_slice();
+      "reset_min":    test_reset_min();
+      "power":        test_power();
+      "config":       test_config();
+      "random":       test_random();
+      default:        bench.fail($sformatf("unknown test %s", bench.test_name));
+    endcase
+    bench.report_end();
+  end
+
+endmodule

@@ -127,7 +127,8 @@ other       0, also every slot at or above the count
 Pixel beat ``k`` (0 to 255) is pixel ``p = k mod 4`` of the quad at address ``k div 4``,
 where the address is ``8 * quad_y + quad_x``. Depths are not sent. An empty pixel has a
 count of 0. Tiles come out in the order in which they ended (see `Tiles`_). Beats of one
-tile are never interleaved with another tile's.
+tile are never interleaved with another tile's. ``resolve_valid`` may be low between
+beats and between tiles (about six cycles between tiles in this version).
 
 Power control
 -------------
@@ -144,7 +145,10 @@ Signal         Behaviour
 =============  ===============================================================
 
 In bypass every accepted quad is answered with an all-pass mask, one quad per cycle,
-and every configuration packet except CONTROL is dropped.
+and every configuration packet except CONTROL is dropped. A packet is bypassed if the
+clamp enable is 1 when it is accepted or when it is dispatched. The slices' contents
+are undefined after the clamp has been on, so the power controller must reset the
+slices with ``srt_rst_n`` before it clears ``srt_clamp``.
 
 Tiles
 -----
@@ -212,8 +216,14 @@ Reset           Effect
 
 ``quad_ready`` is low while ``rst_n`` is low, and, with the clamp off, while any stage of
 the slice reset is asserted. It rises only at an edge from which an accepted quad
-reaches slices that are already out of reset. The cull and resolve ports offer nothing
-that predates a reset.
+reaches slices that are already out of reset. With the reset sampled low at edges
+``a`` to ``b-1``, the first edge that can accept a quad is ``b+3`` for ``srt_rst_n``
+with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is high).
+
+The output queues are cleared by the top's reset register, so ``cull_valid`` and
+``resolve_valid`` fall in the cycle after the first edge at which ``rst_n`` is sampled
+low. A transfer at that first edge completes normally. Nothing that predates a reset is
+offered after that.
 
 Scan
 ----

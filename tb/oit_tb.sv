@@ -179,19 +179,32 @@ module oit_tb;
     bench.flush_tainted();
   endtask
 
-  // Bypass quads leave the input buffer before the clamp falls, so that none is dispatched on
-  // the far side of the edge.
+  // Bypass traffic runs through the slice reset. It then leaves the input buffer before the
+  // clamp falls, so that no packet is dispatched on the far side of that edge, and the next
+  // packet is offered from the edge after it.
   task automatic power_up(int reset_length);
+    srt_rst_n = 1'b0;
+    traffic(reset_length);
+    srt_rst_n = 1'b1;
+    traffic(2);
     wait_sent();
     while (bench.cull_expected.size() > 0)
       @(negedge clk);
     cycles(2);
-    srt_rst_n = 1'b0;
-    cycles(reset_length);
-    srt_rst_n = 1'b1;
-    cycles(1);
     srt_clamp = 1'b0;
-    cycles(2);
+    bench.traffic_cycle();
+  endtask
+
+  // Two tiles fill one row of quads with near fragments of full coverage, then take far
+  // fragments there at one quad per cycle, every one of them culled.
+  task automatic culled_stream(tile_t first, tile_t second, int count);
+    for (int address = 0; address < 4; address++)
+      for (int n = 0; n < SLOTS; n++) begin
+        bench.send(bench.quad_fixed(first, address, 7, '1, 10 + n));
+        bench.send(bench.quad_fixed(second, address, 7, '1, 10 + n));
+      end
+    for (int n = 0; n < count; n++)
+      bench.send(bench.quad_fixed(n % 2 ? second : first, n / 2 % 4, 7, '1, 500));
   endtask
 
   // TESTS
@@ -467,6 +480,7 @@ module oit_tb;
     tile_t reused;
     bench.traffic_tiles = 3;
     bench.traffic_end_pm = 10;
+    bench.traffic_config_pm = 20;
     traffic(300);
     pulse_slice_reset(3, 0);
     traffic(300);
@@ -490,6 +504,12 @@ module oit_tb;
         bench.send(bench.random_quad(reused));
     traffic(300);
 
+    // culled quads in flight
+    wait_sent();
+    culled_stream(bench.fresh_tile(), bench.fresh_tile(), 40);
+    pulse_slice_reset(2, 0);
+    traffic(100);
+
     // long reset in mid-traffic with masks held back
     bench.cull_ready_pct = 20;
     traffic(100);
@@ -504,8 +524,9 @@ module oit_tb;
   task automatic test_reset_min();
     bench.traffic_tiles = 3;
     bench.traffic_end_pm = 15;
+    bench.traffic_config_pm = 20;
     for (int n = 0; n < 10; n++) begin
-      int kind = $urandom_range(2);
+      int kind = n % 3;
       bench.resolve_ready_pct = $urandom_range(1) ? 100 : 50;
       traffic($urandom_range(40, 200));
       if ($urandom_range(2) == 0) begin
@@ -607,6 +628,16 @@ module oit_tb;
     bench.cull_ready_pct = 100;
     power_up(2);
     traffic(200);
+
+    // culled quads in flight when the clamp rises, then culled quads in bypass
+    wait_sent();
+    culled_stream(kept[0], kept[2], 60);
+    wait_quads(bench.quads_accepted + 8 * SLOTS + 30);
+    srt_clamp = 1'b1;
+    wait_sent();
+    power_up(2);
+    bench.traffic_end_pm = 10;
+    traffic(100);
     wait_sent();
     bench.end_open_tiles();
     settle();

@@ -55,6 +55,13 @@ package oit_tb_pkg;
     bit             measure_latency = 0;
     int             latency_max = 0;
     int             latency_samples = 0;
+    int             lost_tiles = 0;
+    int             emptied_tiles = 0;
+    int             uncertain_masks = 0;
+    int             all_pass_masks = 0;
+    int             first_accesses = 0;
+    int             missed_first_accesses = 0;
+    bit             after_reset = 0;
 
     // Pin histories, bit 0 sampled at this edge. They start at 1 so that nothing is judged
     // before the power-on reset has acted.
@@ -171,6 +178,11 @@ package oit_tb_pkg;
       if (mask != entry.mask && !(entry.uncertain && (mask == '0 || mask == entry.alternative)))
         fail($sformatf("cull mask of quad %0d: expected %h%s, seen %h", entry.seq, entry.mask,
                        entry.uncertain ? " or all-pass" : "", mask));
+      if (entry.uncertain) begin
+        uncertain_masks++;
+        if (mask == '0 && entry.mask != '0)
+          all_pass_masks++;
+      end
       latency = cycle - entry.cycle;
       if (measure_latency) begin
         latency_samples++;
@@ -242,6 +254,10 @@ package oit_tb_pkg;
           end
         if (!chosen.lost && chosen.end_seq >= 0)
           retire_inflight(chosen.end_seq);
+        if (chosen.lost)
+          lost_tiles++;
+        if (chosen.diverged)
+          emptied_tiles++;
         model.retire(chosen);
         candidates.delete();
         in_tile = 0;
@@ -286,6 +302,9 @@ package oit_tb_pkg;
     endfunction
 
     // IDLE
+    // The delay of srt_idle is not specified. It must be low from the third cycle after a tile
+    // opens until fewer than 16 beats of every ended tile are left to come out, more than the
+    // resolve queue and its pipeline hold, and high after eight quiet cycles.
     function void check_idle(logic srt_idle);
       bit busy = 0;
       bit quiet;
@@ -300,8 +319,9 @@ package oit_tb_pkg;
           busy = 1;
       if (busy && srt_idle)
         fail("srt_idle high while a tile is open or not yet streamed");
-      quiet = cycle - last_accept_cycle >= 8 && cycle - last_output_cycle >= 8 && cull_expected.size() == 0 && model.expected.size() == 0 &&
-              !in_tile && model.open_tiles.size() == 0 && model.tainted.size() == 0 &&
+      quiet = cycle - last_accept_cycle >= 8 && cycle - last_output_cycle >= 8 &&
+              cull_expected.size() == 0 && model.expected.size() == 0 && !in_tile &&
+              model.open_tiles.size() == 0 && model.tainted.size() == 0 &&
               rst_history == '1 && slice_history == '1;
       if (quiet && !srt_idle)
         fail("srt_idle low with no work in the block");
@@ -327,7 +347,10 @@ package oit_tb_pkg;
       void_top = !rst_history[0] || !rst_history[1];
       cleared = !rst_history[2];
 
-      // ports in reset
+      // Ports in reset. rst_n acts through one register, so the ports are judged from the
+      // second edge after it is sampled low, and transfers while it or its register is low are
+      // void. quad_ready may also lag the first slice reset stage by one edge, but a quad taken
+      // then must still reach a slice out of reset, which the scoreboard checks.
       if (cleared && (quad_ready || cull_valid || resolve_valid))
         fail($sformatf("port active during rst_n: quad_ready %0d cull_valid %0d resolve_valid %0d",
                        quad_ready, cull_valid, resolve_valid));
@@ -335,7 +358,8 @@ package oit_tb_pkg;
         fail("quad_ready high while a stage of the slice reset is asserted");
 
       // output handshakes, which a reset may cut from the first low edge on
-      if (rst_history[2:1] == 2'b11 && last_cull_valid && !last_cull_ready && (!cull_valid || cull_mask != last_cull_mask))
+      if (rst_history[2:1] == 2'b11 && last_cull_valid && !last_cull_ready &&
+          (!cull_valid || cull_mask != last_cull_mask))
         fail($sformatf("cull offer %h withdrawn or changed before transfer", last_cull_mask));
       if (rst_history[2:1] == 2'b11 && last_resolve_valid && !last_resolve_ready &&
           (!resolve_valid || resolve_data != last_resolve_data))
@@ -361,6 +385,17 @@ package oit_tb_pkg;
         end
       end
 
+      // first cycle of quad_ready after a reset
+      if (!rst_n || !srt_rst_n)
+        after_reset = 1;
+      else if (after_reset && quad_ready) begin
+        after_reset = 0;
+        if (quad_valid)
+          first_accesses++;
+        else
+          missed_first_accesses++;
+      end
+
       if (quad_valid && quad_ready) begin
         taken = 1;
         last_progress_cycle = cycle;
@@ -368,7 +403,7 @@ package oit_tb_pkg;
           accept_packet(quad_data);
       end
       if (cull_expected.size() > 18)
-        fail($sformatf("%0d quads accepted without their masks, more than the cull queue and input buffer hold",
+        fail($sformatf("%0d quads without their masks, more than the cull queue and input buffer hold",
                        cull_expected.size()));
 
       if (!rst_n)
@@ -425,7 +460,9 @@ package oit_tb_pkg;
       end
 
       drive_valid = offering;
-      drive_data = offering ? offer_data : QUAD_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      drive_data = offer_data;
+      if (!offering)
+        drive_data = QUAD_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
       drive_cull_ready = cull_ready_pct >= 100 || $urandom_range(99) < cull_ready_pct;
       drive_resolve_ready = resolve_ready_pct >= 100 || $urandom_range(99) < resolve_ready_pct;
     endfunction
@@ -468,6 +505,12 @@ package oit_tb_pkg;
       if (model.expected.size() > model.required_tiles())
         $display("note: %0d optional tiles did not come out", model.expected.size() - model.required_tiles());
       $display("%0d quads, %0d tiles, %0d clamp or slice reset events", quads_accepted, tiles_done, events);
+      if (events > 0)
+        $display("%0d lost tiles, %0d of them cut short, %0d masks in flight, %0d of them all-pass",
+                 lost_tiles, emptied_tiles, uncertain_masks, all_pass_masks);
+      if (first_accesses + missed_first_accesses > 0)
+        $display("first cycle of quad_ready after a reset: %0d with a packet offered, %0d without",
+                 first_accesses, missed_first_accesses);
       finish_run();
     endfunction
 

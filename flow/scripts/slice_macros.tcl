@@ -11,7 +11,7 @@ set srams [lsort -dictionary -index 0 $srams]
 
 # COLUMNS
 # Banks 0 and 2 go in the left column, 1 and 3 in the right, each column a
-# pair of SRAMs centred on the core's height. The macro pins lie on its
+# pair of SRAMs centered on the core's height. The macro pins lie on its
 # left edge, so the left column is mirrored to face the logic in the middle.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -25,9 +25,9 @@ set sram_height [expr {double([$master getHeight]) / $dbu}]
 set row_height 0.27
 set stack_bottom [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - 2 * $sram_height) / 2 / $row_height)}]
 
+set bank 0
 foreach entry $srams {
   lassign $entry name inst
-  set bank [lsearch -exact $srams $entry]
   set y [expr {$stack_bottom + ($bank / 2) * $sram_height}]
   if {$bank % 2 == 0} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
@@ -35,4 +35,5 @@ foreach entry $srams {
     place_macro -macro_name $name -location [list [expr {$core_right - $sram_width}] $y] -orientation R0
   }
   $inst setPlacementStatus FIRM
+  incr bank
 }

@@ -22,12 +22,32 @@
     "rtl/oit_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "srt_rst_n", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "srt_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "oit_tb",
-    "files": ["model/oit_model.sv", "tb/oit_tb.sv"],
+    "files": [
+      "model/oit_model.sv",
+      "tb/oit_tb_pkg.sv",
+      "tb/oit_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -44,13 +64,28 @@
       "+test=power",
       "+test=config",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/oit_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256",
+    "oit_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/oit_top/config.mk", "sdc": ["constraints/oit_top.sdc"]},
-  "goal": {"figure": "bench_two_tile_quad_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/oit_top/config.mk",
+    "sdc": [
+      "constraints/oit_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_two_tile_quad_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -86,6 +86,7 @@ other    reserved    accepted and dropped
 =======  ==========  =======================================================
 
 Configuration packets produce no cull mask. The cull enable is 1 after ``rst_n``.
+Bits that the table above does not name are ignored.
 
 Cull port
 ---------
@@ -190,7 +191,9 @@ quads after TILE_END for the same tile            they open a new entry
                                                   cull queue has room
 clamp rises with work in flight                   quads in flight get all-pass masks; every tile in the table
                                                   is ended and completed by the top with empty pixel beats
-                                                  (and its header if unsent); TILE_END is dropped while clamped
+                                                  (and its header if unsent); TILE_END is dropped while clamped;
+                                                  tiles ended this way come out after those already ended,
+                                                  in a free order among themselves
 ``srt_rst_n`` low with work in flight              the same as the clamp for tiles and quads in flight;
                                                   ``quad_ready`` is low while the slices are in reset unless
                                                   the clamp is on
@@ -220,10 +223,11 @@ reaches slices that are already out of reset. With the reset sampled low at edge
 ``a`` to ``b-1``, the first edge that can accept a quad is ``b+3`` for ``srt_rst_n``
 with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is high).
 
-The output queues are cleared by the top's reset register, so ``cull_valid`` and
-``resolve_valid`` fall in the cycle after the first edge at which ``rst_n`` is sampled
-low. A transfer at that first edge completes normally. Nothing that predates a reset is
-offered after that.
+The output queues are cleared by the top's reset register, which samples ``rst_n``.
+``cull_valid`` and ``resolve_valid`` are therefore low after the second edge at which
+``rst_n`` is sampled low, and transfers at the first two low edges complete normally.
+Nothing that predates a reset is offered after that. A packet still in the input buffer
+when a slice reset starts is dispatched after it, against the table as it stands then.
 
 Scan
 ----

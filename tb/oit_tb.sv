@@ -179,20 +179,13 @@ module oit_tb;
     bench.flush_tainted();
   endtask
 
-  // Bypass traffic runs through the slice reset. It then leaves the input buffer before the
-  // clamp falls, so that no packet is dispatched on the far side of that edge, and the next
-  // packet is offered from the edge after it.
+  // Traffic runs on through the slice reset and the fall of the clamp.
   task automatic power_up(int reset_length);
     srt_rst_n = 1'b0;
     traffic(reset_length);
     srt_rst_n = 1'b1;
-    traffic(2);
-    wait_sent();
-    while (bench.cull_expected.size() > 0)
-      @(negedge clk);
-    cycles(2);
+    traffic(1 + $urandom_range(2));
     srt_clamp = 1'b0;
-    bench.traffic_cycle();
   endtask
 
   // Two tiles fill one row of quads with near fragments of full coverage, then take far

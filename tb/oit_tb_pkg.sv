@@ -68,6 +68,7 @@ package oit_tb_pkg;
     logic [7:0] rst_history = '1;
     logic [7:0] srt_history = '1;
     logic [7:0] slice_history = '1;   // rst_n & srt_rst_n
+    logic [7:0] clamp_history = '1;
     logic [7:0] enable_history = '1;  // clamp enable register
 
     logic                 last_cull_valid = 0;
@@ -100,8 +101,8 @@ package oit_tb_pkg;
     tile_t traffic_pool [$];          // tiles to draw from, fresh tiles when empty
 
     // RATE WINDOW
-    int  window_start_cycle;
-    int  window_start_count;
+    int  window_start_cycle = 0;
+    int  window_start_count = 0;
 
     // RUN CONTROL
     function void finish_run();
@@ -129,9 +130,7 @@ package oit_tb_pkg;
     function void accept_packet(logic [QUAD_W-1:0] data);
       packet_record_t record;
       bit bypass;
-      if (enable_history[1] && !enable_history[0])
-        fail("bench fault: packet accepted at the edge where the clamp enable falls");
-      bypass = enable_history[1] && enable_history[0];
+      bypass = enable_history[1] || enable_history[0];
       packet_seq++;
       record.seq = packet_seq;
       record.data = data;
@@ -333,8 +332,6 @@ package oit_tb_pkg;
                        logic [QUAD_W-1:0] quad_data, logic quad_ready, logic cull_valid,
                        logic [CULL_W-1:0] cull_mask, logic cull_ready, logic resolve_valid,
                        logic [RESOLVE_W-1:0] resolve_data, logic resolve_ready, logic srt_idle);
-      bit void_top;
-      bit cleared;
       bit taken = 0;
 
       if (finished)
@@ -343,29 +340,32 @@ package oit_tb_pkg;
       rst_history = {rst_history[6:0], rst_n};
       srt_history = {srt_history[6:0], srt_rst_n};
       slice_history = {slice_history[6:0], rst_n & srt_rst_n};
+      clamp_history = {clamp_history[6:0], srt_clamp};
       enable_history = {enable_history[6:0], rst_history[1] ? srt_clamp : 1'b1};
-      void_top = !rst_history[0] || !rst_history[1];
-      cleared = !rst_history[2];
 
-      // Ports in reset. rst_n acts through one register, so the ports are judged from the
-      // second edge after it is sampled low, and transfers while it or its register is low are
-      // void. quad_ready may also lag the first slice reset stage by one edge, but a quad taken
-      // then must still reach a slice out of reset, which the scoreboard checks.
-      if (cleared && (quad_ready || cull_valid || resolve_valid))
-        fail($sformatf("port active during rst_n: quad_ready %0d cull_valid %0d resolve_valid %0d",
-                       quad_ready, cull_valid, resolve_valid));
-      if (enable_history[4:1] == 4'h0 && (!slice_history[2] || !slice_history[3]) && quad_ready)
+      // Ports in reset. With rst_n sampled low from edge a to edge b-1, the top's reset register
+      // clears the output queues at edge a+1, so transfers at edges a and a+1 complete as usual
+      // and nothing is offered from edge a+2. quad_ready is low from edge a+1, and no quad is
+      // taken before edge b+3 (b+2 with the clamp on). With the clamp off, no quad is taken
+      // while a stage of the slice reset is asserted.
+      if ((!rst_history[1] || !rst_history[2]) && quad_ready)
+        fail("quad_ready high in rst_n");
+      if (!rst_history[2] && (cull_valid || resolve_valid))
+        fail($sformatf("output offered in rst_n: cull_valid %0d resolve_valid %0d", cull_valid, resolve_valid));
+      if (!rst_history[3] && clamp_history[3:1] == 3'b000 && quad_ready)
+        fail("quad_ready high at the second edge after rst_n");
+      if (enable_history[4:1] == 4'h0 && slice_history[3:1] != 3'b111 && quad_ready)
         fail("quad_ready high while a stage of the slice reset is asserted");
 
-      // output handshakes, which a reset may cut from the first low edge on
-      if (rst_history[2:1] == 2'b11 && last_cull_valid && !last_cull_ready &&
+      // output handshakes
+      if (rst_history[2] && last_cull_valid && !last_cull_ready &&
           (!cull_valid || cull_mask != last_cull_mask))
         fail($sformatf("cull offer %h withdrawn or changed before transfer", last_cull_mask));
-      if (rst_history[2:1] == 2'b11 && last_resolve_valid && !last_resolve_ready &&
+      if (rst_history[2] && last_resolve_valid && !last_resolve_ready &&
           (!resolve_valid || resolve_data != last_resolve_data))
         fail($sformatf("resolve offer %h withdrawn or changed before transfer", last_resolve_data));
 
-      if (!void_top) begin
+      if (rst_history[2]) begin
         if (cull_valid && cull_ready) begin
           take_cull(cull_mask);
           last_progress_cycle = cycle;
@@ -399,16 +399,16 @@ package oit_tb_pkg;
       if (quad_valid && quad_ready) begin
         taken = 1;
         last_progress_cycle = cycle;
-        if (!void_top)
+        if (rst_history[1:0] == 2'b11)
           accept_packet(quad_data);
       end
       if (cull_expected.size() > 18)
         fail($sformatf("%0d quads without their masks, more than the cull queue and input buffer hold",
                        cull_expected.size()));
 
-      if (!rst_n)
+      if (!rst_history[1])
         clear_scoreboard();
-      else if (!rst_history[1])
+      else if (!rst_n)
         ;
       else if (enable_history[0] && !enable_history[1])
         lose_in_flight(0);

@@ -1,0 +1,62 @@
+#!/bin/bash
+# The landing checks, one line each, and a closing count. Logs go to build/ci/.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+        tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Must fail: the command succeeding is the failure.
+step_fails() {
+    local name=$1
+    local says=$2
+    shift 2
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s): passed on a bad input"
+    elif grep -q "$says" "build/ci/$name.log"; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s): failed as it must, with '$says'"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s): failed without '$says'"
+    fi
+}
+
+SLICE_RESULTS=build/oit_slice/results/asap7/oit_slice/base
+
+# FUNCTION
+step top_function signoff run signoff/oit_top.toml --only lock,design,bench --out build/ci/signoff_top_function
+step slice_function signoff run signoff/oit_slice.toml --only lock,design,bench --out build/ci/signoff_slice_function
+step slots make slots
+
+# SLICE THROUGH PLACEMENT
+step slice_place make slice-place
+step slice_floorplan_check env ODB=$SLICE_RESULTS/3_place.odb CONFIG=flow/oit_slice/config.mk \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+step slice_fault_prepare env ODB=$SLICE_RESULTS/3_place.odb BAD_ODB=build/ci/turned_sram.odb \
+    openroad -exit -no_init scripts/fault_floorplan.tcl
+step_fails slice_floorplan_fault "FAIL orientation" env ODB=build/ci/turned_sram.odb CONFIG=flow/oit_slice/config.mk \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# CONSTRAINTS BEFORE ROUTING
+step slice_early signoff run signoff/oit_slice.toml --early $SLICE_RESULTS/3_place.odb --out build/ci/signoff_slice_early
+step top_early make top-early
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -38,10 +38,12 @@ Pixel lists
 -----------
 
 A pixel record holds SLOTS slots and a count. SLOTS is the sizing parameter of the RTL
-package. It is 4 in this version and may be 3 to 5.
+package and may be 3 to 5. At first synthesis the slice came to 15,874 cells at
+SLOTS = 3, 20,156 at 4 and 23,409 at 5 (run records, slice synthesis). The planned size
+is 26,000 cells a slice, so this version uses SLOTS = 5.
 
 ==============  ==============================================================
-Field           Bits (SLOTS = 4, 195 in all)
+Field           Bits (SLOTS = 5, 243 in all)
 ==============  ==============================================================
 slot ``i``      ``[48i +: 48]``: depth ``[23:0]``, mask ``[31:24]``, pointer ``[47:32]``
 count           ``[48 SLOTS +: 3]``
@@ -96,7 +98,7 @@ hardware does.
   the SRAM word. The result carries the record's valid state as its count, so a fresh
   word forwards as an empty list. At larger gaps the later quad reads after the write.
   One forward path therefore covers every same-pixel hazard. The plan's separate
-  last-record register is not needed and saves 195 flops a bank.
+  last-record register is not needed and saves 243 flops a bank.
 - Two tiles whose quads alternate go to two slices, so the input sustains one quad per
   cycle. One tile alone runs at one quad every two cycles.
 - Lookup ignores ended entries. A new tile takes the lowest-numbered free slice. With

@@ -2,7 +2,7 @@
 package oit_pkg;
 
 `ifndef OIT_SLOTS
-`define OIT_SLOTS 4
+`define OIT_SLOTS 5
 `endif
 
   // SIZING

@@ -39,5 +39,11 @@ reason = "scan chains are stitched in the flow after placement"
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["resolve_data[125]", "resolve_data[124]", "resolve_data[123]", "resolve_data[119]", "resolve_data[118]", "resolve_data[117]", "resolve_data[116]", "resolve_data[115]", "resolve_data[114]", "resolve_data[113]", "resolve_data[112]", "resolve_data[111]", "resolve_data[110]", "resolve_data[109]", "resolve_data[108]", "resolve_data[107]", "resolve_data[106]", "resolve_data[105]", "resolve_data[104]", "resolve_data[103]", "resolve_data[102]", "resolve_data[101]", "resolve_data[100]", "resolve_data[99]", "resolve_data[98]", "resolve_data[97]", "resolve_data[96]"]
-reason = "bits that the resolve beat leaves zero at SLOTS = 4 (Interface specification, section Resolve port)"
+names = ["resolve_data[125]", "resolve_data[124]", "resolve_data[123]"]
+reason = "bits that every resolve beat leaves zero (Interface specification, section Resolve port)"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

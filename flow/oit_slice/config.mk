@@ -7,7 +7,8 @@ export DESIGN_NICKNAME = oit_slice
 export PLATFORM = asap7
 
 # SOURCES
-OIT_SLOTS ?= 4
+# SLOTS comes from the RTL package unless OIT_SLOTS is given.
+OIT_SLOTS ?=
 
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/oit_slice.json"))["files"]))')
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/, $(SLICE_FILES))
@@ -35,7 +36,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_DEFINES = -D OIT_SLOTS=$(OIT_SLOTS)
+export VERILOG_DEFINES = $(if $(OIT_SLOTS),-D OIT_SLOTS=$(OIT_SLOTS))
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
@@ -53,4 +54,5 @@ export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_supplies.tcl
 export MAX_ROUTING_LAYER = M6

@@ -7,7 +7,8 @@ export PLATFORM = asap7
 
 # SOURCES
 # The slice RTL is not read. Its Liberty view defines the module.
-OIT_SLOTS ?= 4
+# SLOTS comes from the RTL package unless OIT_SLOTS is given.
+OIT_SLOTS ?=
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   oit_pkg.sv \
@@ -46,7 +47,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_DEFINES = -D OIT_SLOTS=$(OIT_SLOTS)
+export VERILOG_DEFINES = $(if $(OIT_SLOTS),-D OIT_SLOTS=$(OIT_SLOTS))
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
@@ -66,6 +67,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_region_members.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -11,13 +11,12 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set band [expr {round(100.0 * $dbu)}]
 set spine_centre [expr {[[$block getDieArea] yCenter]}]
 
 set region [odb::dbRegion_create $block resolve_queue]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$slice_right + $halo}] [expr {$spine_centre - $band}] [$core xMax] [expr {$spine_centre + $band}]
+odb::dbBox_create $region $slice_right [expr {$spine_centre - $band}] [$core xMax] [expr {$spine_centre + $band}]
 set group [odb::dbGroup_create $region resolve_queue]
 
 set members 0

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are setup at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps uncertainty; hold is the
+worst hold slack at the fast corner. Before the clock tree, hold is read with ideal
+clocks and is not yet repaired. Figures that rest on the SRAM's typical-only Liberty
+are estimates. Area is standard-cell area without fill. Each run names the commit of
+its RTL and scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `s01 <s01_slice_slots.rst>`_
+     - slice
+     - a8ebf11
+     - synthesis, SLOTS 3/4/5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,870 / 20,152 / 23,405
+     - 1,880 / 2,344 / 2,768
+   * - `s02 <s02_slice_place.rst>`_
+     - slice
+     - a8ebf11
+     - placement, SLOTS 4
+     - +223.5
+     - 0
+     - -5.2 (ideal clock)
+     - not run
+     - not run
+     - 18,527 + 1,096 taps
+     - 2,240
+   * - `s02 <s02_slice_place.rst>`_
+     - slice
+     - a8ebf11
+     - placement, SLOTS 5
+     - +211.9
+     - 0
+     - not read
+     - not run
+     - not run
+     - 21,255
+     - not read
+   * - `s02 <s02_slice_place.rst>`_
+     - slice
+     - a8ebf11
+     - placement, SLOTS 4, no SLVT
+     - +151.6
+     - 0
+     - not read
+     - not run
+     - not run
+     - 18,712
+     - not read

@@ -193,6 +193,37 @@ area at first synthesis so that the routed slice reaches 56% standard-cell
 utilization, counted as standard cells over core area less macro area. Slices route on
 M1 to M6, the top on M1 to M7. Long wires along the spine and margins use M4 and M6.
 
+Slice outline
+~~~~~~~~~~~~~
+
+The outline is computed by the floorplan script from the synthesized netlist. It adds
+to the synthesized cell area the growth that is still to come: every flop becomes a
+scan flop (SDFHx1 in place of DFFHQNx1), each SRAM input may take five hold buffers
+(a 50 ps hold requirement against a fast clock-to-output), and the tree, repair and
+taps take about another tenth. The core is the square whose area less the four SRAMs
+holds that total at 56%, rounded up to two rows. At SLOTS = 5 this gives a die of
+116.10 um square. The SRAMs are 33.25 um wide, so the logic column between the two SRAM
+columns is about 47 um wide, and the bands above and below the SRAM stacks are about
+8 um high.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's ports are timed against the mean clock arrival at its registers, with a
+``BUFx4_ASAP7_75t_R`` driver and 5 fF on every port.
+
+===========================  ======  ===================================================
+Ports                        Budget  Reason
+===========================  ======  ===================================================
+all inputs                   30%     driven by the spine or margin register beside the
+                                     inner edge: clock-to-output, up to 60 um of wire and
+                                     a buffer take 110 to 150 ps
+``resolve_*``, ``scan_out``  30%     to the margin register beside the outer edge
+``cull_mask``                60%     about 500 um of repeated wire to the return collect
+                                     register at the east end of the spine, the OR chain
+                                     and setup; the slice keeps 40% (356 ps)
+===========================  ======  ===================================================
+
 Clocking
 --------
 

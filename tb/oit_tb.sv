@@ -200,6 +200,79 @@ module oit_tb;
       bench.send(bench.quad_fixed(n % 2 ? second : first, n / 2 % 4, 7, '1, 500));
   endtask
 
+  // Slot masks for every_slice_lists. List k gains one sample a slot until slot k covers the
+  // rest, and list SLOTS never covers every sample.
+  function automatic logic [MASK_W-1:0] cover_step(int list, int slot);
+    if (slot < list || list == SLOTS)
+      return MASK_W'(1) << slot;
+    if (slot == list)
+      return {MASK_W{1'b1}} << slot;
+    return MASK_W'(1);
+  endfunction
+
+  // With an empty table eight fresh tiles take slices 0 to 7, and every bank of each gets
+  // SLOTS + 1 full lists. In list k a fragment lands just behind slot k, where the cover first
+  // becomes full, and is culled. In list SLOTS it lands behind every slot and merges into the tail.
+  task automatic every_slice_lists();
+    tile_t tiles [NUM_SLICES];
+    foreach (tiles[slice])
+      tiles[slice] = bench.make_tile(60 + slice, 9);
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int list = 0; list <= SLOTS; list++)
+        foreach (tiles[slice])
+          bench.send(bench.quad_fixed(tiles[slice], list, 6, cover_step(list, slot), 10 * (slot + 1)));
+    for (int list = 0; list <= SLOTS; list++)
+      foreach (tiles[slice])
+        if (list == SLOTS)
+          bench.send(bench.quad_fixed(tiles[slice], list, 6, 8'h80, 1000));
+        else
+          bench.send(bench.quad_fixed(tiles[slice], list, 6, 8'hA5, 10 * (list + 1) + 5));
+    foreach (tiles[slice])
+      bench.send(bench.tile_end(tiles[slice]));
+    settle();
+  endtask
+
+  // With an empty table the tiles open in slices 0 to 7. The streaming slice is resolving its
+  // tile, the slices 1, 2 and 4 places further on wait with their tiles ended, and the other four
+  // are open when the clamp rises. The waiting tiles must come out next, in the order in which
+  // they ended. Over the eight calls every ordered pair of slices is once waiting and open.
+  task automatic clamp_order(int streaming);
+    tile_t tiles [NUM_SLICES];
+    int waiting [3] = '{1, 2, 4};
+    int open [4] = '{3, 5, 6, 7};
+    foreach (tiles[slice]) begin
+      tiles[slice] = bench.make_tile(800 + NUM_SLICES * streaming + slice, 12);
+      bench.send(bench.random_quad(tiles[slice]));
+    end
+    bench.send(bench.tile_end(tiles[streaming]));
+    foreach (waiting[i])
+      bench.send(bench.tile_end(tiles[(streaming + waiting[i]) % NUM_SLICES]));
+
+    // Near fragments of full coverage in the open tiles. Their masks retire the TILE_END packets,
+    // so that the bench knows they came ahead of the clamp.
+    for (int n = 0; n < SLOTS; n++)
+      foreach (open[i])
+        bench.send(bench.quad_fixed(tiles[(streaming + open[i]) % NUM_SLICES], 0, 7, '1, 10 + n));
+    while (!bench.sent() || bench.cull_expected.size() > 0)
+      @(negedge clk);
+
+    // Far fragments at one quad per cycle, every one culled. The open slices have results in
+    // flight when the clamp rises, and each must come back whole or all-pass.
+    for (int n = 0; n < 24; n++)
+      bench.send(bench.quad_fixed(tiles[(streaming + open[n % 4]) % NUM_SLICES], 0, 7, '1, 500));
+    wait_quads(bench.quads_accepted + 12);
+    srt_clamp = 1'b1;
+    wait_sent();
+
+    cycles(4);
+    srt_rst_n = 1'b0;
+    cycles(2);
+    srt_rst_n = 1'b1;
+    cycles(2);
+    srt_clamp = 1'b0;
+    settle();
+  endtask
+
   // TESTS
   task automatic test_workload();
     tile_t tiles [8];
@@ -549,6 +622,10 @@ module oit_tb;
     kept[1] = bench.make_tile(41, 40);
     kept[2] = bench.make_tile(40, 41);
 
+    // ended tiles ahead of open ones at the clamp, from an empty table
+    for (int streaming = 0; streaming < NUM_SLICES; streaming++)
+      clamp_order(streaming);
+
     // traffic, then power-down once idle
     bench.traffic_pool = '{kept[0], kept[1], kept[2]};
     bench.traffic_tiles = 3;
@@ -665,6 +742,9 @@ module oit_tb;
       bench.send(bench.quad_fixed(tile, address, 0, 8'h01, 1000));
     bench.send(bench.tile_end(tile));
     settle();
+
+    // every slice and bank, from an empty table
+    every_slice_lists();
 
     // random mix
     bench.traffic_tiles = 4;

@@ -66,3 +66,14 @@ its RTL and scripts.
      - not run
      - 18,712
      - not read
+   * - `f01 <f01_mutants.rst>`_
+     - top bench
+     - bench of this commit
+     - coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30, 18 of 20 mutants
+     - n/a

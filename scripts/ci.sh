@@ -41,7 +41,7 @@ step_fails() {
 SLICE_RESULTS=build/oit_slice/results/asap7/oit_slice/base
 
 # FUNCTION
-step top_function signoff run signoff/oit_top.toml --only lock,design,bench --out build/ci/signoff_top_function
+step top_function signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 step slice_function signoff run signoff/oit_slice.toml --only lock,design,bench --out build/ci/signoff_slice_function
 step slots make slots
 

@@ -82,4 +82,6 @@ ci:
 check-floorplan: oit_slice-place
 	ODB=$(SLICE_RESULTS)/3_place.odb CONFIG=flow/oit_slice/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
+include mk/verify.mk
+
 FORCE:

@@ -1,0 +1,58 @@
+# PROJECT CHECKS
+# The simulations and layout figures that signoff does not measure. Every script prints a PASS
+# or FAIL line per item and exits non-zero on any FAIL, and every check is also run on a bad
+# input, on which it must fail.
+VERIFY_DIR := build/verify
+VERIFY_SLICE_ODB ?= build/oit_slice/results/asap7/oit_slice/base/6_final.odb
+VERIFY_TOP_ODB ?= build/oit_top/results/asap7/oit_top/base/6_final.odb
+VERIFY_OPENROAD := openroad -exit -no_init -threads 1
+
+# must_fail NAME TEXT COMMAND: passes when COMMAND fails and its log holds TEXT
+must_fail = if $(3) > $(VERIFY_DIR)/$(1).log 2>&1; then \
+    echo "FAIL $(1): passed on its bad input"; exit 1; \
+  elif grep -q "$(2)" $(VERIFY_DIR)/$(1).log; then \
+    echo "PASS $(1): fails on its bad input with '$(2)'"; \
+  else \
+    echo "FAIL $(1): failed without '$(2)', see $(VERIFY_DIR)/$(1).log"; exit 1; \
+  fi
+
+.PHONY: verify verify-reset verify-isolation verify-scan verify-scan-top verify-vt verify-utilization \
+  verify-channels
+
+verify: verify-reset verify-isolation verify-scan verify-vt verify-utilization verify-channels
+
+# SIMULATIONS
+verify-reset:
+	scripts/sim_reset.sh
+
+verify-isolation:
+	scripts/sim_isolation.sh
+
+verify-scan:
+	scripts/sim_scan.sh slice fault
+
+verify-scan-top:
+	scripts/sim_scan.sh top
+
+# LAYOUT FIGURES
+verify-vt:
+	mkdir -p $(VERIFY_DIR)
+	ODB=$(VERIFY_SLICE_ODB) BAD_ODB=$(VERIFY_DIR)/slice_all_slvt.odb FAULT=vt \
+	  $(VERIFY_OPENROAD) scripts/fault_layout.tcl > $(VERIFY_DIR)/slice_all_slvt.log
+	@$(call must_fail,vt_fault,FAIL slvt_share,ODB=$(VERIFY_DIR)/slice_all_slvt.odb $(VERIFY_OPENROAD) scripts/check_vt.tcl)
+	ODB=$(VERIFY_SLICE_ODB) $(VERIFY_OPENROAD) scripts/check_vt.tcl
+	ODB=$(VERIFY_TOP_ODB) $(VERIFY_OPENROAD) scripts/check_vt.tcl
+
+verify-utilization:
+	mkdir -p $(VERIFY_DIR)
+	ODB=$(VERIFY_SLICE_ODB) BAD_ODB=$(VERIFY_DIR)/slice_half_cells.odb FAULT=utilization \
+	  $(VERIFY_OPENROAD) scripts/fault_layout.tcl > $(VERIFY_DIR)/slice_half_cells.log
+	@$(call must_fail,utilization_fault,FAIL slice_utilization,ODB=$(VERIFY_DIR)/slice_half_cells.odb $(VERIFY_OPENROAD) scripts/check_utilization.tcl)
+	ODB=$(VERIFY_SLICE_ODB) $(VERIFY_OPENROAD) scripts/check_utilization.tcl
+
+verify-channels:
+	mkdir -p $(VERIFY_DIR)
+	ODB=$(VERIFY_TOP_ODB) BAD_ODB=$(VERIFY_DIR)/top_moved_slice.odb FAULT=channel \
+	  $(VERIFY_OPENROAD) scripts/fault_layout.tcl > $(VERIFY_DIR)/top_moved_slice.log
+	@$(call must_fail,channel_fault,FAIL channel u_slice_0 west,ODB=$(VERIFY_DIR)/top_moved_slice.odb $(VERIFY_OPENROAD) scripts/check_channels.tcl)
+	ODB=$(VERIFY_TOP_ODB) $(VERIFY_OPENROAD) scripts/check_channels.tcl

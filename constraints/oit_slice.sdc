@@ -1,6 +1,7 @@
 # MODE
 # The flow reads this file as it stands, with scan_en free. The sign-off
-# modes set slice_mode to func or shift before sourcing it.
+# modes set slice_mode to func or shift before sourcing it, and the abstract
+# sets it to abstract.
 if {![info exists slice_mode]} {
   set slice_mode flow
 }
@@ -21,8 +22,19 @@ if {$slice_mode eq "func"} {
 }
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The abstract is written with clk undriven, because write_timing_model
+# would count that driver into every arc of the view.
+set driven_inputs [all_inputs]
+if {$slice_mode eq "abstract"} {
+  set driven_inputs [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
+
+# DESIGN RULES
+# Select nets of a hundred loads were routed as long chains whose extracted
+# slew broke the 320 ps Liberty limit, so repair splits every net at 32.
+set_max_fanout 32 [current_design]
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -21,8 +21,9 @@ if {$top_mode in {func slices_off}} {
 }
 if {$top_mode eq "slices_off"} {
   # With the slices off the clamp enable register holds 1, so every slice
-  # output ends at its clamp. Flops have QN only, hence 0 on that pin.
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *clamp_enable_q*] -filter "direction == output"]
+  # output ends at its clamp. Synthesis names the register after the
+  # clamp_enable wire that it drives, and the flop has only QN, hence 0.
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *clamp_enable* -filter "ref_name =~ DFF*"] -filter "direction == output"]
 }
 
 # DRIVE AND LOAD

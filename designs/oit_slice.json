@@ -11,26 +11,39 @@
     "rtl/oit_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "oit_tb",
     "files": [
-      "rtl/oit_fifo.sv",
       "rtl/oit_iso_and.sv",
       "rtl/oit_clamp.sv",
-      "rtl/oit_power_ctrl.sv",
+      "rtl/oit_fifo.sv",
       "rtl/oit_input_stage.sv",
       "rtl/oit_tile_table.sv",
       "rtl/oit_dispatcher.sv",
       "rtl/oit_spine_stage.sv",
       "rtl/oit_cull_return.sv",
       "rtl/oit_resolve_arbiter.sv",
+      "rtl/oit_power_ctrl.sv",
       "rtl/oit_top.sv",
       "model/oit_model.sv",
+      "tb/oit_tb_pkg.sv",
       "tb/oit_tb.sv"
     ],
     "inc": [],
+    "data": [],
+    "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
@@ -44,14 +57,25 @@
       "+test=reset_min",
       "+test=power",
       "+test=config",
-      "+test=random"
-    ]
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/oit_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/oit_slice/config.mk", "sdc": ["constraints/oit_slice.sdc"]},
+  "flow": {
+    "config": "flow/oit_slice/config.mk",
+    "sdc": [
+      "constraints/oit_slice.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

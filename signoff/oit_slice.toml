@@ -37,3 +37,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow; the RTL ties scan_out low"
+
+# POWER
+# The slice is tested where it stands, so its activity is slice 0's in the
+# top bench's eight-tile workload, over the window that the run prints.
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

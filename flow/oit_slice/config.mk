@@ -25,6 +25,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN, which
 # the scan swap replaces with SDFH. The RVT XOR and XNOR cells of the fast
@@ -45,6 +46,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -52,7 +54,27 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slice_scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_supplies.tcl
 export MAX_ROUTING_LAYER = M6
+
+# TIMING REPAIR
+# Hold is repaired to 12 ps, which leaves about 6 ps for the difference that
+# flat timing of the whole block shows against the slice alone.
+export HOLD_SLACK_MARGIN = 12
+# Extracted slews on the wide select nets came out 10% above the estimates
+# that repair works from, so slews are repaired to 80% of the Liberty limit.
+export SLEW_MARGIN = 20
+
+# CLOCK TREE
+# Port budgets count from the built tree, so timing is repaired only after
+# the constraints are read again in the post-tree hook.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/slice_rc.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_sram_clock.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC = $(SDC_FILE)
+

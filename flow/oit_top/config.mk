@@ -67,7 +67,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_region_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_regions.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -23,12 +23,19 @@ set master [[lindex $srams 0 1] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set row_height 0.27
-set stack_bottom [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - 2 * $sram_height) / 2 / $row_height)}]
+
+# The lowest output pin of an SRAM lies 48 nm above its bottom edge, too near
+# for a wire beside the obstruction of an SRAM abutting below it. The upper
+# SRAM of a column therefore starts at least four rows above the lower one,
+# on the row grid.
+set stack_pitch [expr {$row_height * ceil(($sram_height + 4 * $row_height) / $row_height)}]
+set stack_height [expr {$stack_pitch + $sram_height}]
+set stack_bottom [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - $stack_height) / 2 / $row_height)}]
 
 set bank 0
 foreach entry $srams {
   lassign $entry name inst
-  set y [expr {$stack_bottom + ($bank / 2) * $sram_height}]
+  set y [expr {$stack_bottom + ($bank / 2) * $stack_pitch}]
   if {$bank % 2 == 0} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   } else {

@@ -53,8 +53,8 @@ set gap [expr {($die_height - 2 * $slice_height) / 3}]
 set channel_pitch [expr {$slice_height + $gap}]
 
 # ALWAYS-ON GRID IN THE CHANNELS
-# M5 and M6 straps run to the slice halos and no further, which keeps M7
-# free and leaves the slice pins reachable from the channel.
+# In the channels the grid uses M1 to M6 and stops at the slice halos, so
+# M7 stays free for signals and the slice pins stay reachable.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

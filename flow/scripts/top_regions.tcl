@@ -1,7 +1,8 @@
 # EAST MARGIN
 # Left alone, the placer pulls the resolve queue into the east half of the
 # spine, whose tracks the quad broadcast and cull return need. An inclusive
-# region keeps the queue in the east margin, about the resolve port.
+# region holds the queue in the east margin, about the resolve port, during
+# global placement. It is released before legalization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_right 0
@@ -12,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set band [expr {round(100.0 * $dbu)}]
-set spine_centre [expr {[[$block getDieArea] yCenter]}]
+set spine_centre [[$block getDieArea] yCenter]
 
 set region [odb::dbRegion_create $block resolve_queue]
 $region setRegionType INCLUSIVE

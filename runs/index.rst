@@ -77,3 +77,14 @@ its RTL and scripts.
      - n/a
      - 29 of 30, 18 of 20 mutants
      - n/a
+   * - `t01 <t01_top_place.rst>`_
+     - top
+     - 906d8e3
+     - placement (run E)
+     - -286.8
+     - -2425.4
+     - +5.2 (ideal clock)
+     - 2 on M2 (run B, trial)
+     - not run
+     - 15,378 top cells
+     - 1,941 (synthesis)

@@ -48,39 +48,73 @@ clean:
 # Each stage reruns when the content of its inputs changes: the stage's stamp depends on a
 # hash file that is rewritten only when the hash of the inputs (and of the stage before)
 # differs, so a fresh checkout over an old build folder redoes nothing that is current.
+# The variant "base" is the design; "ci" is the landing checks' own copy through placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
+TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
 FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk $(wildcard flow/scripts/slice_*.tcl) \
   $(wildcard constraints/oit_slice*.sdc)
 FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk $(wildcard flow/scripts/top_*.tcl) \
   $(wildcard constraints/oit_top*.sdc) $(wildcard upf/*.upf)
+OIT_SLOTS_FLOW ?=
 
-# $(1) level, $(2) stage, $(3) stage before, $(4) ORFS targets, $(5) further inputs
+# $(1) level, $(2) variant, $(3) stage, $(4) stage before, $(5) ORFS targets, $(6) further inputs,
+# $(7) further ORFS variables
 define flow_stage
-build/hash/$(1)_$(2): $(if $(3),build/stamp/$(1)_$(3)) FORCE
-	@HASH_EXTRA="$$(OIT_SLOTS_FLOW)" scripts/hash_inputs.sh $$@ $(if $(3),build/hash/$(1)_$(3)) $$(FLOW_FILES_$(1)) $(5)
-build/stamp/$(1)_$(2): build/hash/$(1)_$(2)
-	$(foreach target,$(4),flow/orfs.sh $(1) $(target) OIT_SLOTS=$$(OIT_SLOTS_FLOW) &&) true
+build/hash/$(1)_$(2)_$(3): $(if $(4),build/stamp/$(1)_$(2)_$(4)) FORCE
+	@HASH_EXTRA="$$(OIT_SLOTS_FLOW) $(7)" scripts/hash_inputs.sh $$@ $(if $(4),build/hash/$(1)_$(2)_$(4)) $$(FLOW_FILES_$(1)) $(6)
+build/stamp/$(1)_$(2)_$(3): build/hash/$(1)_$(2)_$(3)
+	$(foreach target,$(5),flow/orfs.sh $(1) $(target) FLOW_VARIANT=$(2) OIT_SLOTS=$$(OIT_SLOTS_FLOW) $(7) &&) true
 	mkdir -p $$(@D) && cp $$< $$@
-.PHONY: $(1)-$(2)
-$(1)-$(2): build/stamp/$(1)_$(2)
+.PHONY: $(1)-$(2)-$(3)
+$(1)-$(2)-$(3): build/stamp/$(1)_$(2)_$(3)
 endef
 
-OIT_SLOTS_FLOW ?=
-$(eval $(call flow_stage,oit_slice,synth,,clean_synth synth,$(SLICE_RTL)))
-$(eval $(call flow_stage,oit_slice,floorplan,synth,clean_floorplan do-floorplan))
-$(eval $(call flow_stage,oit_slice,place,floorplan,clean_place do-place))
+SLICE_VIEWS_base := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/base
+SLICE_VIEWS_ci := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/ci
 
-.PHONY: slice-place
-slice-place: oit_slice-place
+# slice
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),synth,,clean_synth synth,$(SLICE_RTL))))
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),floorplan,synth,clean_floorplan do-floorplan)))
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),place,floorplan,clean_place do-place)))
+$(eval $(call flow_stage,oit_slice,base,cts,place,clean_cts do-cts))
+$(eval $(call flow_stage,oit_slice,base,route,cts,clean_route do-route))
+$(eval $(call flow_stage,oit_slice,base,finish,route,clean_finish do-finish do-gds))
+# Liberty views one corner per session, so that each keeps its own clock-to-output
+$(eval $(call flow_stage,oit_slice,base,views,finish,do-generate_abstract,,CORNERS=slow))
+$(eval $(call flow_stage,oit_slice,base,views_fast,views,do-generate_abstract,,CORNERS=fast))
+$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,do-generate_abstract,,CORNERS=typ))
+# Before routing, the landing checks take views of the placed slice
+$(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
+$(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))
+
+# top, on the slice views of the same variant
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_fast,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
+build/hash/oit_top_base_synth: build/stamp/oit_slice_base_views_typ
+build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_fast
+$(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+$(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+$(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+$(eval $(call flow_stage,oit_top,base,route,cts,clean_route do-route,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+$(eval $(call flow_stage,oit_top,base,finish,route,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+
+.PHONY: slice-place slice top
+slice-place: oit_slice-ci-place
+slice: oit_slice-base-views_typ
+top: oit_top-base-finish
 
 # CHECKS
 SLICE_RESULTS := build/oit_slice/results/asap7/oit_slice/base
-.PHONY: ci check-floorplan
+SLICE_CI := build/oit_slice/results/asap7/oit_slice/ci
+.PHONY: ci check-floorplan top-early
 ci:
 	scripts/ci.sh
 
-check-floorplan: oit_slice-place
-	ODB=$(SLICE_RESULTS)/3_place.odb CONFIG=flow/oit_slice/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+top-early: oit_top-ci-synth
+	signoff run signoff/oit_top.toml --early build/oit_top/results/asap7/oit_top/ci/1_2_yosys.v -j $(NUM_CORES) \
+	  --out build/ci/signoff_top_early
+
+check-floorplan: oit_slice-ci-place
+	ODB=$(SLICE_CI)/3_place.odb CONFIG=flow/oit_slice/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 include mk/verify.mk
 

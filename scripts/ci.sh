@@ -38,7 +38,7 @@ step_fails() {
     fi
 }
 
-SLICE_RESULTS=build/oit_slice/results/asap7/oit_slice/base
+SLICE_RESULTS=build/oit_slice/results/asap7/oit_slice/ci
 
 # FUNCTION
 step top_function signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
@@ -56,7 +56,14 @@ step_fails slice_floorplan_fault "FAIL orientation" env ODB=build/ci/turned_sram
 
 # CONSTRAINTS BEFORE ROUTING
 step slice_early signoff run signoff/oit_slice.toml --early $SLICE_RESULTS/3_place.odb --out build/ci/signoff_slice_early
+step top_synth make oit_top-ci-synth
 step top_early make top-early
+step top_isolation env ODB=build/oit_top/results/asap7/oit_top/ci/1_synth.odb \
+    openroad -exit -no_init scripts/check_isolation.tcl
+step top_isolation_fault_prepare env ODB=build/oit_top/results/asap7/oit_top/ci/1_synth.odb BAD_ODB=build/ci/no_clamp.odb \
+    openroad -exit -no_init scripts/fault_isolation.tcl
+step_fails top_isolation_fault "ISOLATION FAIL" env ODB=build/ci/no_clamp.odb \
+    openroad -exit -no_init scripts/check_isolation.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -63,13 +63,14 @@ package oit_tb_pkg;
     int             missed_first_accesses = 0;
     bit             after_reset = 0;
 
-    // Pin histories, bit 0 sampled at this edge. They start at 1 so that nothing is judged
-    // before the power-on reset has acted.
+    // Pin histories, bit 0 sampled at this edge. They start at 1 so that the checks of the
+    // reset itself begin only with the first low sample.
     logic [7:0] rst_history = '1;
     logic [7:0] srt_history = '1;
     logic [7:0] slice_history = '1;   // rst_n & srt_rst_n
     logic [7:0] clamp_history = '1;
     logic [7:0] enable_history = '1;  // clamp enable register
+    bit         reset_acted = 0;      // outputs are judged only once the power-on reset has cleared them
 
     logic                 last_cull_valid = 0;
     logic                 last_cull_ready = 0;
@@ -307,7 +308,7 @@ package oit_tb_pkg;
     function void check_idle(logic srt_idle);
       bit busy = 0;
       bit quiet;
-      if (rst_history[3:0] != 4'hF)
+      if (!reset_acted || rst_history[3:0] != 4'hF)
         return;
       foreach (model.open_tiles[i])
         if (model.open_tiles[i].open_cycle <= cycle - 3)
@@ -342,6 +343,8 @@ package oit_tb_pkg;
       slice_history = {slice_history[6:0], rst_n & srt_rst_n};
       clamp_history = {clamp_history[6:0], srt_clamp};
       enable_history = {enable_history[6:0], rst_history[1] ? srt_clamp : 1'b1};
+      if (!rst_history[2])
+        reset_acted = 1;
 
       // Ports in reset. With rst_n sampled low from edge a to edge b-1, the top's reset register
       // clears the output queues at edge a+1, so transfers at edges a and a+1 complete as usual
@@ -358,14 +361,14 @@ package oit_tb_pkg;
         fail("quad_ready high while a stage of the slice reset is asserted");
 
       // output handshakes
-      if (rst_history[2] && last_cull_valid && !last_cull_ready &&
+      if (reset_acted && rst_history[2] && last_cull_valid && !last_cull_ready &&
           (!cull_valid || cull_mask != last_cull_mask))
         fail($sformatf("cull offer %h withdrawn or changed before transfer", last_cull_mask));
-      if (rst_history[2] && last_resolve_valid && !last_resolve_ready &&
+      if (reset_acted && rst_history[2] && last_resolve_valid && !last_resolve_ready &&
           (!resolve_valid || resolve_data != last_resolve_data))
         fail($sformatf("resolve offer %h withdrawn or changed before transfer", last_resolve_data));
 
-      if (rst_history[2]) begin
+      if (reset_acted && rst_history[2]) begin
         if (cull_valid && cull_ready) begin
           take_cull(cull_mask);
           last_progress_cycle = cycle;

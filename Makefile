@@ -79,10 +79,12 @@ $(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),place,fl
 $(eval $(call flow_stage,oit_slice,base,cts,place,clean_cts do-cts))
 $(eval $(call flow_stage,oit_slice,base,route,cts,clean_route do-route))
 $(eval $(call flow_stage,oit_slice,base,finish,route,clean_finish do-finish do-gds))
-# Liberty views one corner per session, so that each keeps its own clock-to-output
-$(eval $(call flow_stage,oit_slice,base,views,finish,do-generate_abstract,,CORNERS=slow))
-$(eval $(call flow_stage,oit_slice,base,views_fast,views,do-generate_abstract,,CORNERS=fast))
-$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,do-generate_abstract,,CORNERS=typ))
+# Liberty views one corner per session, so that each keeps its own clock-to-output, from the
+# constraints' abstract mode, which leaves clk without a driving cell
+VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl
+$(eval $(call flow_stage,oit_slice,base,views,finish,run,,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+$(eval $(call flow_stage,oit_slice,base,views_fast,views,run,,$(VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
 # Before routing, the landing checks take views of the placed slice
 $(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
 $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))

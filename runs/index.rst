@@ -88,3 +88,14 @@ its RTL and scripts.
      - not run
      - 15,378 top cells
      - 1,941 (synthesis)
+   * - `s03 <s03_slice_signoff.rst>`_
+     - slice
+     - 55d473b
+     - GDS, sign-off PASS
+     - +176.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 23,636
+     - 3,137

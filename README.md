@@ -10,44 +10,53 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 (`oit_slice`, four 64x256 SRAMs each, on the switched rail VDD_SRT) and an always-on top
 (`oit_top`, on VDD).
 
-![placed slice](runs/oit_slice_place.png)
+![routed slice](runs/oit_slice_route.png)
 
-The placed slice at SLOTS = 4 (run s02): SRAMs in two columns with their pins facing the
-logic in the middle, quads and cull masks on the south edge, resolve beats on the north.
+The routed slice (run s03): SRAMs in two columns with their pins facing the logic in the
+middle, quads and cull masks on the south edge, resolve beats on the north.
 
 ## Targets and results
 
-Figures come from commit a8ebf11 (slice RTL) and the bench at commit 12e63a3, run by the
-runs named in the last column. The design is not signed off.
+The slice figures come from sign-off run s03 at commit 55d473b, the bench figures from
+the same commit, the top figures from run t01 at commit 906d8e3. Figures that rest on
+the SRAM's typical-only Liberty are estimates. The block as a whole is not signed off:
+the slice passes sign-off, the top has not yet been through it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice placed at +211.9 ps setup slack (SLOTS 5, before clock tree, estimate) | s02 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +176.3 ps setup, +8.2 ps hold at FF (signed off); top: -286.8 ps after placement, before the tree and repair | s03, t01 |
+| Scan shift clock | 100 MHz | slice: +3.83 ns setup; top not run | s03 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100 | bench `test=two_tile` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=latency` |
-| Slice cells (planned 26,000) | SLOTS 3 to 5 | 23,405 at SLOTS 5 | s01 |
-| Slice utilization (cells over core less SRAMs) | 56% routed | 39.0% after placement, before scan, tree and repair | s02 |
-| SLVT share | at most 35% of cells | 26.0% after placement (slice) | s02 |
-| Static IR drop at 1.25 times the workload | 3% per rail | not run | |
-| Timing in func, slices_off, shift | closed | not run past placement | |
-| Channels | at most 10 um | top floorplan in progress | |
+| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s01 |
+| Slice utilization (cells over core less SRAMs) | 56% | 46.4% routed (signoff's utilisation_pct, with SRAMs: 72.1%) | s03, open |
+| Channels and margins | at most 10 um | 9.68 to 9.76 um | t01 |
+| SLVT share | at most 35% of cells | slice 23.5%; top 33.4% at synthesis | s03, t01 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.39% at the workload (0.49% at 1.25 times); top not run | s03 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open | s03 |
 
 ## Status
 
-Closed:
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and design review
-  (`doc/design_review.rst`).
-- Full RTL of both levels; reference model; self-checking top bench with twelve runs,
-  passing under `signoff run --only lock,design,bench`; coverage and mutants pass their
-  bars (five mutants survived and are being answered with better tests).
-- Slice floorplan and placement at the specification's clock; the floorplan check and
-  the isolation check, each seen to fail on a bad input.
+RTL freeze: commit 8d06ca4. Later RTL changes need a reason from a report, a review or a
+failing test.
 
-Open:
-- Scan chains, clock trees, routing, GDS and abstracts at both levels.
-- The top level past floorplan, the UPF, power and IR drop, and the whole sign-off run.
-- The project's own scripts for flat timing, the scan shift simulation, four-state
-  isolation simulation, SLVT share and IR sum.
+Closed:
+- Specification, interface and design review (`doc/`), integration notes.
+- Full RTL of both levels; reference model; self-checking top bench with twelve runs;
+  coverage 100% of lines and branches; mutants 29 of 30 and 18 of 20 caught, with the
+  three survivors argued in run f01.
+- The slice: scan, clock tree, routing, GDS, LEF and Liberty at three corners, and
+  `signoff run` with SIGNOFF PASS (run s03).
+- Own checks, each seen to fail on a bad input: floorplan targets, isolation (netlist
+  script and four-state simulation), four-state reset, scan shift (slice), SLVT share,
+  utilization, channel widths.
+
+Open (also in `signoff/pending`):
+- Slice utilization 46.4% against 56%; the outline overestimated growth.
+- The top: clock tree, routing, GDS, its scan chains and its whole sign-off run; flat
+  timing of the block and the IR sum of both levels, which need the routed top.
+- UPF is read and checked by the flow's own script only (OpenROAD's `read_upf` knows no
+  supply commands).
 
 ## Tools
 
@@ -60,7 +69,9 @@ copied from the PDK or the flow into this repository.
 
     make sim            # the bench's twelve runs at SLOTS = 5
     make slots          # elaboration and short runs at SLOTS 3, 4 and 5
-    make slice-place    # the slice through placement, in build/oit_slice
+    make slice          # the slice to GDS and views, in build/oit_slice
+    make top            # the top to GDS, on the slice's views
+    make verify         # the project's own checks on the final databases
     make ci             # the landing checks, as .ci/run calls them
 
 `make ci` is the test command of the continuous integration. `build/` may be a link to

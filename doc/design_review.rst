@@ -74,7 +74,7 @@ Findings
      - SRAM power counted twice (Liberty plus a locked macro figure).
      - serious
      - No macro power in the limits; the Liberty's 1.345 pJ a clock edge stands.
-     - the power runs of both levels (not run yet)
+     - the slice's power run (s03: 3.2 mW a SRAM from the Liberty); the top's not run yet
    * - R10
      - The locked cell counts are twice the estimates.
      - note
@@ -90,17 +90,17 @@ Findings
      - minor
      - Standard cells over core less macros; the README names which figure it
        compares.
-     - slice utilization script (not written yet)
+     - the slice utilization check (s03)
    * - R13
      - SRAM inputs need 50 ps of hold at every corner.
      - minor
      - The outline leaves room for hold buffers beside the pins.
-     - slice utilization after hold repair (not run yet)
+     - slice after hold repair (s03: 1,111 hold buffers, utilization 46.4%)
    * - R14
      - No clock budget between top and slice registers.
      - minor
      - Cross-level registers within 30 ps; about 6 ps of hold kept for flat timing.
-     - flat timing script (not written yet)
+     - flat timing script (written, not run: needs the routed top)
    * - R15
      - Case analysis on ``scan_en`` hides shift paths from repair.
      - minor

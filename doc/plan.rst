@@ -9,6 +9,9 @@ and at tile end the lists stream to the blend unit, one pixel per clock. The blo
 at 1.125 GHz (889 ps) in ASAP7 and is built as eight hardened slices on the switched
 rail VDD_SRT and an always-on top on VDD.
 
+RTL freeze is at commit 8d06ca4. Later RTL changes need a reason from a report, a review
+or a failing test.
+
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
 clocking, power and test.

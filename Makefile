@@ -118,6 +118,35 @@ top-early: oit_top-ci-synth
 check-floorplan: oit_slice-ci-place
 	ODB=$(SLICE_CI)/3_place.odb CONFIG=flow/oit_slice/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, then the project's
+# own checks: flat timing of the whole block in every mode and corner, and the IR sum.
+SIGNOFF_OUT := build/signoff
+FLAT_MODES := func slices_off shift
+FLAT_CORNERS := slow fast
+.PHONY: signoff signoff-slice signoff-top flat-timing ir-sum
+
+signoff-slice: slice
+	signoff run signoff/oit_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_slice
+
+signoff-top: top signoff-slice
+	signoff run signoff/oit_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_top
+
+flat-timing:
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=$(mode) CORNER=$(corner) \
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_$(mode)_$(corner).log 2>&1; \
+	  grep '^FLAT' build/flat_$(mode)_$(corner).log;))
+	! grep -l 'FLAT FAIL' build/flat_*.log
+	grep -l 'FLAT PASS' build/flat_*.log | wc -l | grep -qx 6
+
+ir-sum:
+	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json
+	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json
+
+signoff: signoff-top
+	$(MAKE) -k verify flat-timing ir-sum
+
 include mk/verify.mk
 
 FORCE:

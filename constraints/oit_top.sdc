@@ -80,3 +80,15 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SCAN PORTS IN THE FLOW
+# scan_en, scan_in and scan_out change or are sampled only while the 10 ns
+# shift clock runs, and the functional modes hold scan_en at 0. The flow
+# still times them at 889 ps, so they get the shift period (11 cycles for
+# setup, the hold check stays at the launch edge).
+if {$top_mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold 10 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
+}

@@ -29,7 +29,7 @@ export UPF_FILE = $(PROJECT_ROOT)/upf/oit_top.upf
 # SLICE VIEWS
 # The slice flow writes its abstract beside its results. Before the slice
 # is routed, that abstract comes from its placement (ABSTRACT_SOURCE).
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/oit_slice/results/asap7/oit_slice/base
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/oit_slice/results/asap7/oit_slice/base
 
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/oit_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/oit_slice_slow.lib
@@ -56,7 +56,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_upf.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_slices.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
@@ -66,8 +66,42 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_regions.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# TIMING REPAIR
+# Hold is repaired to 12 ps, as in the slice, which leaves about 6 ps for
+# the difference that flat timing shows.
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 20
+
+# CLOCK TREE
+# Port budgets count from the built tree, so timing is repaired only after
+# the constraints are read again in the post-tree hook.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# Timing is repaired after the tree, and the top's global route is slow,
+# so it is not repeated after global routing. A route that ends with
+# overflow still writes its database and congestion report for inspection.
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# The router stops after 20 passes, so that a congested run still ends with
+# a database and a marker count to judge.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# FINISH
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds

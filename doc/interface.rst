@@ -234,5 +234,6 @@ Scan
 
 ``scan_en`` high shifts every chain by one flop per clock. Chains ``4s`` to ``4s+3`` run
 through slice ``s``, chains 32 to 35 through the top. The clamp enable register is on no
-chain. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
+chain, and neither is the top's reset register, from which the clamp enable loads; so
+shifting never moves a clamp. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
 undefined.

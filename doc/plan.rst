@@ -248,4 +248,9 @@ Test
 ----
 
 Slice and top chains are kept apart, each on its own ``scan_in`` and ``scan_out``
-pair: four chains per slice and four in the top.
+pair: four chains per slice and four in the top. The clamp enable register and the top
+reset register, which feeds it, stay off the chains.
+
+The top's tree reaches each slice's ``clk`` pin early by the mean of the slice view's
+clock-to-register arcs (178 ps at the slow corner in run t02), since the view gives a
+range (157 to 199 ps) rather than one insertion delay.

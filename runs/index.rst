@@ -99,3 +99,14 @@ its RTL and scripts.
      - 0
      - 23,636
      - 3,137
+   * - `t02 <t02_top_route.rst>`_
+     - top
+     - 9459395
+     - global route, not converged
+     - -0.1 (after tree)
+     - -0.1
+     - +12.0
+     - 41,728
+     - not run
+     - 29,010 top cells
+     - not read

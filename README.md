@@ -18,13 +18,13 @@ middle, quads and cull masks on the south edge, resolve beats on the north.
 ## Targets and results
 
 The slice figures come from sign-off run s03 at commit 55d473b, the bench figures from
-the same commit, the top figures from run t01 at commit 906d8e3. Figures that rest on
+the same commit, the top figures from runs t01 (commit 906d8e3) and t02 (commit 9459395). Figures that rest on
 the SRAM's typical-only Liberty are estimates. The block as a whole is not signed off:
 the slice passes sign-off, the top has not yet been through it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +176.3 ps setup, +8.2 ps hold at FF (signed off); top: -286.8 ps after placement, before the tree and repair | s03, t01 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +176.3 ps setup, +8.2 ps hold at FF (signed off); top: -0.1 ps after the tree and repair, not routed | s03, t02 |
 | Scan shift clock | 100 MHz | slice: +3.83 ns setup; top not run | s03 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100 | bench `test=two_tile` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=latency` |
@@ -53,8 +53,11 @@ Closed:
 
 Open (also in `signoff/pending`):
 - Slice utilization 46.4% against 56%; the outline overestimated growth.
-- The top: clock tree, routing, GDS, its scan chains and its whole sign-off run; flat
-  timing of the block and the IR sum of both levels, which need the routed top.
+- The top: global route ends at overflow 41,728, mostly over the slices (run t02), so
+  there is no detailed route, GDS or whole sign-off run of `oit_top` yet; slices 0 and 4
+  are clocked 81 ps after the top registers beside them (budget 30 ps). Flat timing and
+  the IR sum of both levels need the routed top. The top's scan chains and clock tree
+  are built.
 - UPF is read and checked by the flow's own script only (OpenROAD's `read_upf` knows no
   supply commands).
 

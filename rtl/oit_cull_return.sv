@@ -5,7 +5,7 @@ module oit_cull_return
   input  logic                              clk,
   input  logic                              reset_n,
   input  logic                              issued,          // quad in the dispatch register
-  input  logic [NUM_SLICES-1:0][CULL_W-1:0] slice_cull_mask,
+  input  logic [CULL_W-1:0]                 chain_mask,      // end of the OR chain along the spine
   output logic                              push,
   output logic [CULL_W-1:0]                 push_mask,
   output logic                              line_busy
@@ -16,7 +16,6 @@ module oit_cull_return
 
   logic [LINE-1:0]   expected_q;
   logic [CULL_W-1:0] collect_q;
-  logic [CULL_W-1:0] collected;
 
   // EXPECTED-RETURN LINE
   always_ff @(posedge clk) begin
@@ -29,15 +28,8 @@ module oit_cull_return
 
   // RETURN COLLECT
   // Clamped slices and slices in reset give zero, so a missing result reads as all-pass.
-  always_comb begin
-    collected = '0;
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      collected = collected | slice_cull_mask[slice];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    collect_q <= collected;
+    collect_q <= chain_mask;
   end
 
   assign push      = expected_q[LINE-1];

@@ -12,8 +12,10 @@ module oit_resolve_arbiter
   output logic [NUM_SLICES-1:0]             turn,
   output logic [NUM_SLICES-1:0]             free_select,
   input  logic [NUM_SLICES-1:0]             slice_request,
-  input  logic [NUM_SLICES-1:0]             slice_valid,
-  input  logic [NUM_SLICES-1:0][BEAT_W-1:0] slice_beat,
+  input  logic                              north_valid,   // ends of the rows' OR chains
+  input  logic                              south_valid,
+  input  logic [BEAT_W-1:0]                 north_beat,
+  input  logic [BEAT_W-1:0]                 south_beat,
   output logic [NUM_SLICES-1:0]             grant,
   output logic                              push,
   output logic [BEAT_W:0]                   push_data,     // {header flag, beat}
@@ -24,7 +26,6 @@ module oit_resolve_arbiter
   localparam int LINE     = 4;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int INDEX_W  = $clog2(PIXEL_BEATS);
-  localparam int ROW      = NUM_SLICES / 2;
 
   logic [NUM_SLICES-1:0] request_q;
   logic [NUM_SLICES-1:0] turn_q;
@@ -49,10 +50,6 @@ module oit_resolve_arbiter
   logic                  last_pixel;
   logic                  token;
   logic                  done;
-  logic                  north_valid;
-  logic                  south_valid;
-  logic [BEAT_W-1:0]     north_beat;
-  logic [BEAT_W-1:0]     south_beat;
   logic                  arrived;
   logic [BEAT_W:0]       header_beat;
   logic [BEAT_W:0]       slice_beat_entry;
@@ -115,19 +112,6 @@ module oit_resolve_arbiter
   end
 
   // RETURN COLLECT
-  always_comb begin
-    north_valid = 1'b0;
-    south_valid = 1'b0;
-    north_beat  = '0;
-    south_beat  = '0;
-    for (int slice = 0; slice < ROW; slice++) begin
-      north_valid = north_valid | slice_valid[slice];
-      south_valid = south_valid | slice_valid[slice + ROW];
-      north_beat  = north_beat | slice_beat[slice];
-      south_beat  = south_beat | slice_beat[slice + ROW];
-    end
-  end
-
   always_ff @(posedge clk) begin
     north_valid_q <= north_valid;
     south_valid_q <= south_valid;

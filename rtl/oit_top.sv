@@ -75,6 +75,8 @@ module oit_top
   logic [NUM_SLICES-1:0]                  clamped_valid;
   logic [NUM_SLICES-1:0][BEAT_W-1:0]      clamped_beat;
   logic [NUM_SLICES-1:0][SLICE_CHAINS-1:0] clamped_scan_out;
+  logic [NUM_SLICES-1:0][CULL_W-1:0]      cull_chain;
+  logic [NUM_SLICES-1:0][BEAT_W:0]        beat_chain;
 
   logic                                   cull_push;
   logic [CULL_W-1:0]                      cull_push_mask;
@@ -323,12 +325,40 @@ module oit_top
 
   assign scan_out = {{TOP_CHAINS{1'b0}}, clamped_scan_out};
 
+  // RETURN CHAINS
+  // The cull masks run east along the spine through one OR stage beside every slice, taking
+  // the north and south slice of each column in turn. The resolve beats run east along the
+  // north and south margins, one chain a row. The chains end at the east end.
+  for (genvar step = 0; step < NUM_SLICES; step++) begin : g_cull_chain
+    localparam int SLICE = step / 2 + (step % 2) * (NUM_SLICES / 2);
+
+    oit_or_stage #(
+      .WIDTH (CULL_W)
+    ) u_stage (
+      .chain_in  (step == 0 ? CULL_W'(0) : cull_chain[step == 0 ? step : step - 1]),
+      .data      (clamped_cull_mask[SLICE]),
+      .chain_out (cull_chain[step])
+    );
+  end
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_beat_chain
+    localparam bit FIRST = (slice % (NUM_SLICES / 2)) == 0;
+
+    oit_or_stage #(
+      .WIDTH (BEAT_W + 1)
+    ) u_stage (
+      .chain_in  (FIRST ? (BEAT_W + 1)'(0) : beat_chain[FIRST ? slice : slice - 1]),
+      .data      ({clamped_valid[slice], clamped_beat[slice]}),
+      .chain_out (beat_chain[slice])
+    );
+  end
+
   // CULL RETURN
   oit_cull_return u_cull_return (
     .clk             (clk),
     .reset_n         (reset_n),
     .issued          (dispatch_quad),
-    .slice_cull_mask (clamped_cull_mask),
+    .chain_mask      (cull_chain[NUM_SLICES - 1]),
     .push            (cull_push),
     .push_mask       (cull_push_mask),
     .line_busy       (cull_line_busy)
@@ -359,8 +389,10 @@ module oit_top
     .turn          (turn),
     .free_select   (free_select),
     .slice_request (clamped_request),
-    .slice_valid   (clamped_valid),
-    .slice_beat    (clamped_beat),
+    .north_valid   (beat_chain[NUM_SLICES/2 - 1][BEAT_W]),
+    .south_valid   (beat_chain[NUM_SLICES - 1][BEAT_W]),
+    .north_beat    (beat_chain[NUM_SLICES/2 - 1][BEAT_W-1:0]),
+    .south_beat    (beat_chain[NUM_SLICES - 1][BEAT_W-1:0]),
     .grant         (grant),
     .push          (resolve_push),
     .push_data     (resolve_push_data),

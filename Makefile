@@ -48,12 +48,15 @@ clean:
 # Each stage reruns when the content of its inputs changes: the stage's stamp depends on a
 # hash file that is rewritten only when the hash of the inputs (and of the stage before)
 # differs, so a fresh checkout over an old build folder redoes nothing that is current.
+# The level's configuration and hooks are inputs of every stage; a script that only a late
+# stage runs is an input of that stage, and so of those after it.
 # The variant "base" is the design; "ci" is the landing checks' own copy through placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
 FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk $(wildcard flow/scripts/slice_*.tcl) \
   $(wildcard constraints/oit_slice*.sdc)
-FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk $(wildcard flow/scripts/top_*.tcl) \
+FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk \
+  $(filter-out flow/scripts/top_abstract.tcl,$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
   $(wildcard constraints/oit_top*.sdc) $(wildcard upf/*.upf)
 OIT_SLOTS_FLOW ?=
 
@@ -69,22 +72,33 @@ build/stamp/$(1)_$(2)_$(3): build/hash/$(1)_$(2)_$(3)
 $(1)-$(2)-$(3): build/stamp/$(1)_$(2)_$(3)
 endef
 
+# The placer, router and repair give thread-dependent results, so each level of the design
+# runs at a fixed thread count.
+SLICE_THREADS := NUM_CORES=6
+TOP_THREADS := NUM_CORES=8
+THREADS_base := $(SLICE_THREADS)
+THREADS_ci :=
+
+# The last timing repair is an ECO on the routed database, on extracted parasitics.
+ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 SLICE_VIEWS_base := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/base
 SLICE_VIEWS_ci := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/ci
 
 # slice
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),synth,,clean_synth synth,$(SLICE_RTL))))
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),floorplan,synth,clean_floorplan do-floorplan)))
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),place,floorplan,clean_place do-place)))
-$(eval $(call flow_stage,oit_slice,base,cts,place,clean_cts do-cts))
-$(eval $(call flow_stage,oit_slice,base,route,cts,clean_route do-route))
-$(eval $(call flow_stage,oit_slice,base,finish,route,clean_finish do-finish do-gds))
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),synth,,clean_synth synth,$(SLICE_RTL),$(THREADS_$(variant)))))
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),floorplan,synth,clean_floorplan do-floorplan,,$(THREADS_$(variant)))))
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),place,floorplan,clean_place do-place,,$(THREADS_$(variant)))))
+$(eval $(call flow_stage,oit_slice,base,cts,place,clean_cts do-cts,,$(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,route,cts,clean_route do-route,,$(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,eco,route,run,flow/scripts/eco.tcl,$(ECO_SCRIPT) $(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,finish,eco,clean_finish do-finish do-gds,,$(SLICE_THREADS)))
 # Liberty views one corner per session, so that each keeps its own clock-to-output, from the
 # constraints' abstract mode, which leaves clk without a driving cell
 VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl
-$(eval $(call flow_stage,oit_slice,base,views,finish,run,,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
-$(eval $(call flow_stage,oit_slice,base,views_fast,views,run,,$(VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
-$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(eval $(call flow_stage,oit_slice,base,views,finish,run,,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow $(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,views_fast,views,run,,$(VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast $(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ $(SLICE_THREADS)))
 # Before routing, the landing checks take views of the placed slice
 $(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
 $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))
@@ -93,16 +107,42 @@ $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABS
 $(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_fast,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
 build/hash/oit_top_base_synth: build/stamp/oit_slice_base_views_typ
 build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_fast
-$(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
-$(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
-$(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
-$(eval $(call flow_stage,oit_top,base,route,cts,clean_route do-route,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
-$(eval $(call flow_stage,oit_top,base,finish,route,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base)))
+$(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+# Global route is a stage of its own, so that it is judged, and detailed routing restarted,
+# without repeating the other.
+$(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/eco.tcl,$(ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+# The block's own views for chip integration, one corner per session as for the slice
+TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
+$(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+$(eval $(call flow_stage,oit_top,base,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
 slice: oit_slice-base-views_typ
 top: oit_top-base-finish
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, parasitics and abstract, the constraints of every mode and the
+# power intent, gathered from the routed levels.
+HANDOFF := build/handoff
+TOP_RESULTS := build/oit_top/results/asap7/oit_top/base
+.PHONY: handoff
+handoff: slice oit_top-base-views_typ
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
+	cp $(SLICE_VIEWS_base)/6_final.gds $(SLICE_VIEWS_base)/6_final.v $(SLICE_VIEWS_base)/6_final.spef \
+	  $(SLICE_VIEWS_base)/oit_slice.lef $(SLICE_VIEWS_base)/oit_slice_slow.lib $(SLICE_VIEWS_base)/oit_slice_typ.lib \
+	  $(SLICE_VIEWS_base)/oit_slice_fast.lib $(HANDOFF)/oit_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/oit_top.lef \
+	  $(TOP_RESULTS)/oit_top_slow.lib $(TOP_RESULTS)/oit_top_typ.lib $(TOP_RESULTS)/oit_top_fast.lib $(HANDOFF)/oit_top/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp upf/*.upf $(HANDOFF)/upf/
+	cd $(HANDOFF) && find . -type f | sort > MANIFEST
 
 # CHECKS
 SLICE_RESULTS := build/oit_slice/results/asap7/oit_slice/base
@@ -129,16 +169,29 @@ FLAT_CORNERS := slow fast
 signoff-slice: slice
 	signoff run signoff/oit_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_slice
 
+# The sign-off configuration must feed the grid at the bumps that the floorplan placed.
+TOP_BUMPS := build/oit_top/reports/asap7/oit_top/base/power_sources.toml
+.PHONY: power-sources
+power-sources: oit_top-base-floorplan
+	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml
+
 signoff-top: top signoff-slice
+	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
 	signoff run signoff/oit_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_top
 
 flat-timing:
+	mkdir -p build/flat
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=$(mode) CORNER=$(corner) \
-	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_$(mode)_$(corner).log 2>&1; \
-	  grep '^FLAT' build/flat_$(mode)_$(corner).log;))
-	! grep -l 'FLAT FAIL' build/flat_*.log
-	grep -l 'FLAT PASS' build/flat_*.log | wc -l | grep -qx 6
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$(mode)_$(corner).log 2>&1; \
+	  grep '^FLAT' build/flat/$(mode)_$(corner).log;))
+	! grep -l 'FLAT FAIL' build/flat/*.log
+	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 6
+	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
+	  EXTRA_SDC=tests/cases/flat_slow_cells.sdc sta -no_init -exit scripts/flat_timing.tcl > build/flat_bad_input.log 2>&1
+	grep -q '^FLAT FAIL func slow: setup' build/flat_bad_input.log
 
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json

@@ -1,6 +1,7 @@
 # MODE
 # The flow reads this file as it stands, with scan_en and the clamp enable
-# free. The sign-off modes set top_mode to func, slices_off or shift first.
+# free. The sign-off modes set top_mode to func, slices_off or shift first,
+# and the hand-off views set it to abstract.
 if {![info exists top_mode]} {
   set top_mode flow
 }
@@ -12,7 +13,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
-if {$top_mode in {func slices_off}} {
+if {$top_mode in {func slices_off abstract}} {
   # Functional modes hold every scan flop on its data input.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$top_mode eq "shift"} {
@@ -27,7 +28,13 @@ if {$top_mode eq "slices_off"} {
 }
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The abstract is written with clk undriven, because write_timing_model
+# would count that driver into every arc of the view.
+set driven_inputs [all_inputs]
+if {$top_mode eq "abstract"} {
+  set driven_inputs [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # DERATES

@@ -10,7 +10,14 @@ at 1.125 GHz (889 ps) in ASAP7 and is built as eight hardened slices on the swit
 rail VDD_SRT and an always-on top on VDD.
 
 RTL freeze is at commit 8d06ca4. Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test. Since the freeze:
+
+- The cull masks and resolve beats are ORed in chains of one stage per slice
+  (``oit_or_stage``) in place of one OR over all eight slices at the collect registers.
+  The function and the cycle timing are unchanged. Reason: the global route of run t05
+  overflowed in and beside the spine, where 8 x 32 cull mask wires and 8 x 130 beat
+  wires converged on single collect points, against about 400 horizontal tracks in a
+  10 um channel.
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -186,7 +193,11 @@ Floorplan
 The die holds two rows of four slices, mirrored about a horizontal spine. Quads enter
 on the west edge, cull and resolve outputs leave on the east edge, power control,
 reset, clock and scan enter on the north edge. Every channel and margin is at most
-10 um wide.
+10 um wide. The input stage and the open-tile table sit at the west end of the spine.
+The cull masks return east along the spine, and the resolve beats along the north and
+south margins, each through one OR stage beside every slice, to the cull collect
+register and queue at the spine's east end and to the resolve arbiter and queue in the
+east margin.
 
 A slice places its four SRAMs in two columns against its left and right sides, the
 left column mirrored so that every SRAM's pins face the logic in the middle. Its inner
@@ -194,20 +205,30 @@ edge (toward the spine) takes quads, grant, control, scan and the clock and retu
 cull masks; its outer edge returns resolve beats. The outline is set from the cell
 area at first synthesis so that the routed slice reaches 56% standard-cell
 utilization, counted as standard cells over core area less macro area. Slices route on
-M1 to M6, the top on M1 to M7. Long wires along the spine and margins use M4 and M6.
+M1 to M6, the top on M1 to M7. Long wires along the spine and margins use M4 and M6,
+and M7 carries signals across the slices.
+
+The global router gives no capacity on the layer just above a block's highest
+obstruction when that layer is the top routing layer, so with the slice abstract as it
+is, the top saw no M7 tracks over the slices (run t03). The top's flow therefore reads
+a copy of the abstract without its M6 obstruction and blocks M6 over each slice with a
+routing obstruction of its own. The hand-off abstract keeps the obstruction.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 The outline is computed by the floorplan script from the synthesized netlist. It adds
 to the synthesized cell area the growth that is still to come: every flop becomes a
-scan flop (SDFHx1 in place of DFFHQNx1), each SRAM input may take five hold buffers
-(a 50 ps hold requirement against a fast clock-to-output), and the tree, repair and
-taps take about another tenth. The core is the square whose area less the four SRAMs
-holds that total at 56%, rounded up to two rows. At SLOTS = 5 this gives a die of
-116.10 um square. The SRAMs are 33.25 um wide, so the logic column between the two SRAM
-columns is about 47 um wide, and the bands above and below the SRAM stacks are about
-8 um high.
+scan flop (SDFHx1 in place of DFFHQNx1), and the tree, hold buffers and repair then add
+3.5% to the scan netlist, as in run s03. The core is the square whose area less the
+four SRAMs holds that total at 56%, rounded down to two rows. At SLOTS = 5 this gives a
+die of 110.70 um square (run s04). The SRAMs are 33.25 um wide, so the logic column
+between the two SRAM columns is about 42 um wide, and the bands above and below the
+SRAM stacks are about 6 um high.
+
+The first outline assumed five hold buffers on every SRAM input and 10% more for the
+tree and repair. Because the SRAMs are clocked ahead of the registers, few hold buffers
+were needed, and that slice (run s03, 116.10 um) was routed at 46.4%.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -232,7 +253,11 @@ Clocking
 
 There is one clock, ``clk``. Slices take it from the top's tree. The top's tree reaches
 each slice's ``clk`` pin early by the slice's own insertion delay, so that registers
-on a cross-level path are clocked within 30 ps of each other. SRAM clock pins hang on
+on a cross-level path are clocked within 30 ps of each other. Each slice pin gets a
+feed of its own along the spine: BUFx16f repeaters at most 100 um apart from a node of
+the register tree, and a smaller buffer 5 um from the pin, whose size trims the arrival.
+The node is chosen by timing the feed, since a stage takes about 45 ps at the slow
+corner and the westernmost slices lie 250 um from the root. SRAM clock pins hang on
 the register tree. There are no clock gates in this version: the wide pipeline
 registers load on every cycle and their contents are qualified by valid bits.
 

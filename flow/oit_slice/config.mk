@@ -78,3 +78,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC = $(SDC_FILE)
 
+# ECO
+# After routing, timing is read on extracted parasitics and repaired by a
+# scripted ECO (eco.tcl). The hold margin covers the difference between
+# this extraction and sign-off's.
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP = 1

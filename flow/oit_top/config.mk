@@ -21,6 +21,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   oit_dispatcher.sv \
   oit_spine_stage.sv \
   oit_cull_return.sv \
+  oit_or_stage.sv \
   oit_resolve_arbiter.sv \
   oit_top.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/oit_top.sdc
@@ -31,7 +32,21 @@ export UPF_FILE = $(PROJECT_ROOT)/upf/oit_top.upf
 # is routed, that abstract comes from its placement (ABSTRACT_SOURCE).
 export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/oit_slice/results/asap7/oit_slice/base
 
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/oit_slice.lef
+# The top's router reads a run-time copy of the slice abstract without its
+# M6 obstruction, since the global router gives a block's next layer up no
+# capacity when that layer is the top routing layer; the top blocks M6 over
+# each slice itself (top_slice_blockages.tcl). The copy is made whenever
+# ORFS reads this file, and replaces the last one only if its content
+# differs, so it always follows SLICE_VIEWS and keeps its date otherwise.
+export SLICE_ROUTE_LEF = $(WORK_HOME)/slice_route/$(or $(FLOW_VARIANT),base)/oit_slice.lef
+SLICE_ROUTE_LEF_STATUS := $(shell mkdir -p $(dir $(SLICE_ROUTE_LEF)) && \
+  python3 $(FLOW_SCRIPTS)/top_slice_lef.py $(SLICE_VIEWS)/oit_slice.lef M6 $(SLICE_ROUTE_LEF).tmp && \
+  { cmp -s $(SLICE_ROUTE_LEF).tmp $(SLICE_ROUTE_LEF) || cp $(SLICE_ROUTE_LEF).tmp $(SLICE_ROUTE_LEF); } && \
+  rm $(SLICE_ROUTE_LEF).tmp && echo ok)
+ifneq ($(SLICE_ROUTE_LEF_STATUS),ok)
+$(error could not write the top's copy of the slice abstract from $(SLICE_VIEWS)/oit_slice.lef)
+endif
+export ADDITIONAL_LEFS = $(SLICE_ROUTE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/oit_slice_slow.lib
 
 # LIBRARIES
@@ -62,7 +77,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
@@ -105,3 +120,10 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
+
+# ECO
+# After routing, timing is read on extracted parasitics and repaired by a
+# scripted ECO (eco.tcl). The hold margin covers the difference between
+# this extraction and sign-off's.
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP = 1

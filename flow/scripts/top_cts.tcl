@@ -13,6 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
       return [$iterm getInst]
@@ -82,9 +85,88 @@ foreach inst [$block getInsts] {
   }
 }
 
-set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
-set buffer_delay 25.0
-set repeater_pitch 40.0
+# SPINE
+# Every slice clk pin lies on an edge of the spine, so the feeds run along
+# it and start only from taps inside it.
+set spine_bottom 0.0
+set spine_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set spine_centre [expr {double([[$block getDieArea] yCenter]) / $dbu}]
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] eq "oit_slice"} {
+    set box [$slice getBBox]
+    if {[$box yMax] / $dbu < $spine_centre} {
+      set spine_bottom [expr {max($spine_bottom, double([$box yMax]) / $dbu)}]
+    } else {
+      set spine_top [expr {min($spine_top, double([$box yMin]) / $dbu)}]
+    }
+  }
+}
+set spine_taps {}
+foreach tap $taps {
+  if {[lindex $tap 1] >= $spine_bottom && [lindex $tap 1] <= $spine_top} {
+    lappend spine_taps $tap
+  }
+}
+
+# FEED CHAINS
+# A feed is a row of BUFx16f repeaters at most 100 um apart, ending in a
+# smaller buffer 5 um from the pin, which keeps the pin's slew low. On this
+# spine a repeater stage takes about 45 ps at SS.
+set repeater_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set last_masters [lmap name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} { $db findMaster $name }]
+set ::feed_pitch 100.0
+set ::feed_last_gap 5.0
+set tolerance 8.0
+
+proc feed_stages {distance} {
+  return [expr {max(1, int(ceil(($distance - $::feed_last_gap) / $::feed_pitch)))}]
+}
+
+proc build_feed {block slice tap_inst x y pin_x pin_y repeater last} {
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$slice findITerm clk]
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set run [expr {max(0.0, $distance - $::feed_last_gap)}]
+  set stages [feed_stages $distance]
+  set previous [[$tap_inst findITerm Y] getNet]
+  set made {}
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    if {$stage < $stages} {
+      set along [expr {$stage * $run / $stages}]
+      set master $repeater
+    } else {
+      set along $run
+      set master $last
+    }
+    set fraction [expr {$distance > 0 ? $along / $distance : 0.0}]
+    set net [odb::dbNet_create $block "[$slice getName]_clock_feed_$stage"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "[$slice getName]_clock_feed_buffer_$stage"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round(($x + $fraction * ($pin_x - $x)) * $dbu)}] \
+      [expr {round(($y + $fraction * ($pin_y - $y)) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer $net
+    set previous $net
+  }
+  $pin connect $previous
+  return $made
+}
+
+proc remove_feed {slice made} {
+  [$slice findITerm clk] disconnect
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+proc feed_arrival {slice} {
+  estimate_parasitics -placement
+  return [get_property [get_pins [$slice getName]/clk] arrival_max_rise]
+}
+
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "oit_slice"} {
     continue
@@ -106,43 +188,74 @@ foreach slice [$block getInsts] {
       incr count
     }
   }
-  set target [expr {$sum / $count - $insertion - $buffer_delay}]
+  # The arrival wanted at the pin: the slice adds its own insertion delay.
+  set wanted [expr {$sum / $count - $insertion}]
 
-  # A tap far from the pin is reached through repeaters, one every 40 um,
-  # each taken as 25 ps with its wire.
-  set best ""
-  set best_cost 0
-  foreach tap $taps {
-    lassign $tap x y arrival inst
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set stages [expr {1 + int($distance / $repeater_pitch)}]
-    set cost [expr {abs($arrival + $stages * $buffer_delay - $target - $buffer_delay)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best [list {*}$tap $stages]
-      set best_cost $cost
-    }
-  }
-  lassign $best x y arrival tap_inst stages
-
+  # The tap is chosen from the predicted arrival, the feed is built and
+  # timed, and if it misses by more than the tolerance it is removed and
+  # the tap chosen again with this feed's measured stage delay.
   set old_net [$pin getNet]
   $pin disconnect
-  set previous [[$tap_inst findITerm Y] getNet]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set net [odb::dbNet_create $block "[$slice getName]_clock_$stage"]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $tap_master "[$slice getName]_clock_buffer_$stage"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round(($x + $fraction * ($pin_x - $x)) * $dbu)}] \
-      [expr {round(($y + $fraction * ($pin_y - $y)) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set previous $net
+  set stage_delay 45.0
+  set last_master [lindex $last_masters 2]
+  set tried {}
+  set best ""
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set choice ""
+    set choice_cost 0
+    foreach tap $spine_taps {
+      lassign $tap x y arrival inst
+      if {$inst in $tried} {
+        continue
+      }
+      set stages [feed_stages [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set cost [expr {abs($arrival + ($stages + 1) * $stage_delay - $wanted)}]
+      if {$choice eq "" || $cost < $choice_cost} {
+        set choice $tap
+        set choice_cost $cost
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice x y arrival tap_inst
+    lappend tried $tap_inst
+    set stages [feed_stages [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set made [build_feed $block $slice $tap_inst $x $y $pin_x $pin_y $repeater_master $last_master]
+    set reached [feed_arrival $slice]
+    utl::info FLW 918 [format "Slice clock: %s attempt %d from %s (%.1f ps) through %d buffers reaches %.1f ps, wanted %.1f ps" \
+      [$slice getName] $attempt [$tap_inst getName] $arrival [expr {$stages + 1}] $reached $wanted]
+    remove_feed $slice $made
+    if {$best eq "" || abs($reached - $wanted) < abs([lindex $best 0] - $wanted)} {
+      set best [list $reached $tap_inst $x $y $arrival $stages]
+    }
+    if {abs($reached - $wanted) <= $tolerance} {
+      break
+    }
+    set stage_delay [expr {($reached - $arrival) / ($stages + 1)}]
   }
-  $pin connect $previous
+
+  # LAST BUFFER
+  # The size of the buffer at the pin trims the arrival by a few ps.
+  lassign $best reached tap_inst x y arrival stages
+  set trimmed ""
+  foreach last $last_masters {
+    set made [build_feed $block $slice $tap_inst $x $y $pin_x $pin_y $repeater_master $last]
+    set reached [feed_arrival $slice]
+    remove_feed $slice $made
+    if {$trimmed eq "" || abs($reached - $wanted) < abs([lindex $trimmed 0] - $wanted)} {
+      set trimmed [list $reached $last]
+    }
+  }
+  lassign $trimmed reached last
+  build_feed $block $slice $tap_inst $x $y $pin_x $pin_y $repeater_master $last
   remove_unloaded $old_net
-  utl::info FLW 915 [format "Slice clock: %s from %s (%.1f ps) through %d buffers, top registers at %.1f ps, insertion %.1f ps" \
-    [$slice getName] [$tap_inst getName] $arrival $stages [expr {$sum / $count}] $insertion]
+  set miss [expr {$reached - $wanted}]
+  utl::info FLW 915 [format "Slice clock: %s from %s (%.1f ps) through %d buffers ending in %s, top registers at %.1f ps, insertion %.1f ps, miss %.1f ps" \
+    [$slice getName] [$tap_inst getName] $arrival [expr {$stages + 1}] [$last getName] [expr {$sum / $count}] $insertion $miss]
+  if {abs($miss) > $tolerance} {
+    utl::warn FLW 919 [format "Slice clock: %s misses its wanted arrival by %.1f ps" [$slice getName] $miss]
+  }
 }
 global_connect
 

@@ -5,15 +5,15 @@ oit_slice,bench_two_tile_quad_rate_pct,100
 oit_slice,bench_workload_quad_rate_pct,100
 oit_slice,bench_workload_window_end_ns,2767.5
 oit_slice,bench_workload_window_start_ns,100.5
-oit_slice,cell_area_um2,3103.6
-oit_slice,core_area_um2,12982.3
-oit_slice,die_area_um2,13479.2
+oit_slice,cell_area_um2,3101.95
+oit_slice,core_area_um2,11780.9
+oit_slice,die_area_um2,12254.5
 oit_slice,excepted_endpoints,0
 oit_slice,exceptions,2
-oit_slice,hold_slack_ns,0.00817
+oit_slice,hold_slack_ns,0.006225
 oit_slice,period_ns,0.889
-oit_slice,power_mw,25.7803
-oit_slice,setup_slack_ns,0.176265
+oit_slice,power_mw,25.7792
+oit_slice,setup_slack_ns,0.101314
 oit_slice,synth_cells,23405
 oit_slice,timed_endpoints,16852
-oit_slice,wire_length_um,150013
+oit_slice,wire_length_um,164947

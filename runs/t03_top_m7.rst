@@ -59,5 +59,11 @@ the tree; repair after the tree ended at -89.7 ps (TNS -10,871 ps), with
 ``resolve_ready`` to the queue's output register now the worst path. Run t02 had
 reached -0.1 ps from a similar placement.
 
-The route of this database was stopped in the flow and repeated outside it for the
-congestion figures (below), while the next run started.
+The route of this database was stopped in the flow and repeated outside it on one
+thread, with the same layer settings and 30 passes against overflow. It took 88
+minutes and ended at overflow 147 (M6 126, M7 9, M4 8, M2 4), against 41,728 in run
+t02, with 849,261 um of wire::
+
+    Layer   Resource   Demand   Usage   Overflow
+    M6        589552   138915   23.56%       126
+    M7       2937713   346124   11.78%         9

@@ -104,12 +104,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Timing is repaired after the tree, and the top's global route is slow,
-# so it is not repeated after global routing. A route that ends with
-# overflow still writes its database and congestion report for inspection.
+# Timing is repaired after the tree and again in the ECO, so it is not
+# repeated after global routing. With the queues in vertical strips the
+# route converges in under a minute; a route that ends with overflow still
+# writes its database and congestion report for inspection.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -85,15 +85,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SPINE
-# Every slice clk pin lies on an edge of the spine, so the feeds run along
-# it and start only from taps inside it.
+# SPINE AND VERTICAL CHANNELS
+# Every slice clk pin lies on an edge of the spine. A feed starts at a tap
+# in the spine, or in a vertical channel, from which it runs down the
+# channel to the spine and then along it, so that it never crosses a slice.
 set spine_bottom 0.0
 set spine_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set spine_centre [expr {double([[$block getDieArea] yCenter]) / $dbu}]
+set slice_spans {}
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] eq "oit_slice"} {
     set box [$slice getBBox]
+    lappend slice_spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     if {[$box yMax] / $dbu < $spine_centre} {
       set spine_bottom [expr {max($spine_bottom, double([$box yMax]) / $dbu)}]
     } else {
@@ -101,10 +104,17 @@ foreach slice [$block getInsts] {
     }
   }
 }
-set spine_taps {}
+set feed_taps {}
 foreach tap $taps {
-  if {[lindex $tap 1] >= $spine_bottom && [lindex $tap 1] <= $spine_top} {
-    lappend spine_taps $tap
+  lassign $tap x y
+  set in_channel 1
+  foreach span $slice_spans {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      set in_channel 0
+    }
+  }
+  if {($y >= $spine_bottom && $y <= $spine_top) || $in_channel} {
+    lappend feed_taps $tap
   }
 }
 
@@ -138,14 +148,21 @@ proc build_feed {block slice tap_inst x y pin_x pin_y repeater last} {
       set along $run
       set master $last
     }
-    set fraction [expr {$distance > 0 ? $along / $distance : 0.0}]
+    # Down the channel first, then along the spine.
+    set leg [expr {abs($pin_y - $y)}]
+    if {$along <= $leg} {
+      set place_x $x
+      set place_y [expr {$y + ($pin_y > $y ? $along : -$along)}]
+    } else {
+      set place_x [expr {$x + ($pin_x > $x ? 1 : -1) * ($along - $leg)}]
+      set place_y $pin_y
+    }
     set net [odb::dbNet_create $block "[$slice getName]_clock_feed_$stage"]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master "[$slice getName]_clock_feed_buffer_$stage"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round(($x + $fraction * ($pin_x - $x)) * $dbu)}] \
-      [expr {round(($y + $fraction * ($pin_y - $y)) * $dbu)}]
+    $buffer setLocation [expr {round($place_x * $dbu)}] [expr {round($place_y * $dbu)}]
     $buffer setPlacementStatus PLACED
     lappend made $buffer $net
     set previous $net
@@ -203,7 +220,7 @@ foreach slice [$block getInsts] {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set choice ""
     set choice_cost 0
-    foreach tap $spine_taps {
+    foreach tap $feed_taps {
       lassign $tap x y arrival inst
       if {$inst in $tried} {
         continue
@@ -249,7 +266,9 @@ foreach slice [$block getInsts] {
   }
   lassign $trimmed reached last
   build_feed $block $slice $tap_inst $x $y $pin_x $pin_y $repeater_master $last
-  remove_unloaded $old_net
+  if {$old_net ne "NULL"} {
+    remove_unloaded $old_net
+  }
   set miss [expr {$reached - $wanted}]
   utl::info FLW 915 [format "Slice clock: %s from %s (%.1f ps) through %d buffers ending in %s, top registers at %.1f ps, insertion %.1f ps, miss %.1f ps" \
     [$slice getName] [$tap_inst getName] $arrival [expr {$stages + 1}] [$last getName] [expr {$sum / $count}] $insertion $miss]

@@ -10,3 +10,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 916 "Clock nets: non-default rule taken off $cleared nets"
+

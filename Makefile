@@ -114,8 +114,9 @@ $(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(
 # without repeating the other.
 $(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/eco.tcl,$(ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+# The ECO does not run at the top: on the routed top the resizer crashed in its global-route
+# bookkeeping, so the top goes from routing to finishing.
+$(eval $(call flow_stage,oit_top,base,finish,route,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
 $(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
@@ -184,8 +185,8 @@ flat-timing:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=$(mode) CORNER=$(corner) \
 	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
-	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$(mode)_$(corner).log 2>&1; \
-	  grep '^FLAT' build/flat/$(mode)_$(corner).log;))
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$(mode)_$(corner).log 2>&1 || true; \
+	  grep '^FLAT' build/flat/$(mode)_$(corner).log || true;))
 	! grep -l 'FLAT FAIL' build/flat/*.log
 	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 6
 	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \

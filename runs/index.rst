@@ -110,3 +110,69 @@ its RTL and scripts.
      - not run
      - 29,010 top cells
      - not read
+   * - `t03 <t03_top_m7.rst>`_
+     - top
+     - daeb291
+     - tree and repair; global route repeated outside the flow
+     - -89.7 (after tree)
+     - -10,871
+     - +12.0
+     - 147 (30 passes, 88 min)
+     - not run
+     - not read
+     - not read
+   * - `t04 <t04_t05_top_spine.rst>`_
+     - top
+     - daeb291
+     - placement, arbiter in the east margin
+     - -1,572.6 (ideal clock)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+   * - `t05 <t04_t05_top_spine.rst>`_
+     - top
+     - daeb291
+     - tree and repair; global route stopped
+     - -5.2 (after tree)
+     - -7.0
+     - +12.0
+     - 75,694 (probe, no rip-up)
+     - not run
+     - not read
+     - not read
+   * - `s04 <s04_slice_fit.rst>`_
+     - slice
+     - 0449227
+     - GDS, ECO, sign-off PASS
+     - +101.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 23,637
+     - 3,102
+   * - `t06 <t06_t07_top_regions.rst>`_
+     - top
+     - 0449227
+     - placement trials a to f
+     - -36.2 to -361.2 (ideal clock)
+     - not read
+     - not read
+     - 34,313 to 65,296 (probes)
+     - not run
+     - not read
+     - not read
+   * - `t07 <t06_t07_top_regions.rst>`_
+     - top
+     - 0449227
+     - GDS, sign-off FAIL (misses listed)
+     - -305.7
+     - -11,427.7 (flow)
+     - -44.6
+     - 0
+     - 10,050 (deck)
+     - 19,114 placed (15,155 logic)
+     - 2,658

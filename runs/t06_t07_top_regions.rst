@@ -55,3 +55,51 @@ sampled, so no placement closes it. The fix is in the RTL (the credit returned f
 register at the east end, one cycle later) and is open. The slice clock feeds, now
 also allowed to start in a vertical channel and run down it to the spine, reached
 every slice pin within 16.4 ps of the wanted arrival.
+
+Routing, finish and sign-off of t07
+-----------------------------------
+
+The detailed route of t07 ended with no violation (20 passes allowed, 9 used). The
+ECO stage then failed on the top three times: the resizer crashed (signal 11) in buffer
+removal and in sizing, both in the global router's bookkeeping, on a session that
+starts from the routed database, and repairing on a fresh global route stopped at
+GRT-0228 (edge usage 65535). So the top went from routing to finishing without the
+ECO; on the flow's extraction it read setup -264.0 ps (TNS -11.4 ns) and hold -44.6 ps.
+GDS was written, and ``signoff run signoff/oit_top.toml -j 10`` ended::
+
+    SIGNOFF FAIL oit_top (not signed off): 21 passed; failed: structure, macros, ir, drc, lvs, slack, clocks, electrical, record
+
+=============  ==================================================================================
+Check          Miss
+=============  ==================================================================================
+structure      ``quad_data[174]`` unread: the reserved bit, now listed under ``[[allow]]``
+macros         the slice LEF given differs from the one the layout was made with (the M6
+               obstruction); the configuration now names the top's copy
+lvs            VDD shorted to VSS through slices 0 and 1
+drc            M6.AUX.3 26, M6.S.1 48 (M6 inside the slices), M6.W.2 140 (pads of the M5 to M8
+               stacked vias, 1.6 um tall), M9.W.5 36 (M9 straps 6.4 um wide, 2 um allowed)
+ir             VDD 17.7%, VSS 28.7% (limit 1.8%), with the short above
+slack          setup -305.7 ps (func SS, ``clamp_enable`` to ``scan_out[28]``), -264.0 ps
+               (register paths), hold -44.6 ps (FF)
+clocks         port skew 73.9 ps (44.5 ps allowed) at the reset register, clock-pin slew
+               375.9 ps at two resolve arbiter registers
+electrical     244 pins over the 320 ps slew limit at SS
+record         no recorded figures for the top yet
+=============  ==================================================================================
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings,
+placement, grid, routing, parasitics, corners, power (218.9 mW for the block),
+constrained, sdc, exceptions, levels (the slice's PASS on the same GDS) and goals.
+
+The short and most DRC faults had one cause. The top's M6 blockage over the slices
+was made after the grid, so the channel grid's M6 straps ran across the slices and
+met their M6 supply pins. The blockage now comes first in the grid script; a trial
+grid then had no top M6 inside any slice and kept every via from the slice grid's M7
+straps down to the slices' pins. The M9 straps are now 1.6 um wide and the M5 to M8
+via arrays two by two. Slew and the register paths are to be repaired on the global
+route's parasitics in the flow's own incremental repair (run t08).
+
+Flat timing of t07 (both final netlists, each slice on its own extraction): setup
+-284.3 ps and hold -12.1 ps at SS, setup -22.8 ps and hold -44.6 ps at FF; the slices'
+registers are clocked +8.5 to +49.5 ps from the top's mean at SS and -6.3 to +16.4 ps at
+FF (limit 30 ps).

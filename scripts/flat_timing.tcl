@@ -87,7 +87,7 @@ foreach pin [all_registers -clock_pins] {
   if {[string match */fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  set arrival [expr {[get_property $pin arrival_max_rise] * 1e12}]
+  set arrival [get_property $pin arrival_max_rise]
   set owner [lindex [split $name /] 0]
   if {[info exists slice_sum($owner)]} {
     set slice_sum($owner) [expr {$slice_sum($owner) + $arrival}]

@@ -12,7 +12,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "oit_slice"
-lef = "build/oit_slice/results/asap7/oit_slice/base/oit_slice.lef"
+# The top is built on a copy of the slice abstract without its M6 obstruction,
+# with the top's own M6 blockage over each slice (flow/scripts/top_slice_lef.py).
+lef = "build/oit_top/slice_route/base/oit_slice.lef"
 gds = "build/oit_slice/results/asap7/oit_slice/base/6_final.gds"
 lib = { slow = "build/oit_slice/results/asap7/oit_slice/base/oit_slice_slow.lib", typical = "build/oit_slice/results/asap7/oit_slice/base/oit_slice_typ.lib", fast = "build/oit_slice/results/asap7/oit_slice/base/oit_slice_fast.lib" }
 
@@ -37,6 +39,11 @@ stage = "layout"
 reason = "scan chains are stitched in the flow after placement"
 
 # STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["quad_data[174]"]
+reason = "reserved bit that the block ignores (Interface specification, section Quad port)"
+
 [[allow]]
 what = "constant_output"
 names = ["resolve_data[125]", "resolve_data[124]", "resolve_data[123]"]

@@ -56,6 +56,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/oit_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/oit_slice_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/oit_slice_typ.lib
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
   XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
@@ -77,7 +78,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
@@ -104,15 +105,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# Timing is repaired after the tree and again in the ECO, so it is not
-# repeated after global routing. With the queues in vertical strips the
+# Timing and slew are repaired after the tree and again on the global
+# route's parasitics, with the router following the changes. The
+# routed-database ECO (eco.tcl) does not run at the top: there the resizer
+# crashed in its global-route bookkeeping (run t07). With the queues in vertical strips the
 # route converges in under a minute; a route that ends with overflow still
 # writes its database and congestion report for inspection.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
 # The router stops after 20 passes, so that a congested run still ends with
@@ -121,10 +124,3 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
-
-# ECO
-# After routing, timing is read on extracted parasitics and repaired by a
-# scripted ECO (eco.tcl). The hold margin covers the difference between
-# this extraction and sign-off's.
-export ECO_HOLD_MARGIN = 5
-export ECO_SETUP = 1

@@ -1,3 +1,9 @@
+# M6 OVER THE SLICES
+# The top's own M6 blockage over each slice must stand before the grid is
+# built, or the channel grid's M6 straps run across the slices and short
+# their M6 supply pins (run t07).
+source [file join [file dirname [file normalize [info script]]] top_slice_blockages.tcl]
+
 # SUPPLY NETS
 # The top's own cells are on VDD. Each slice's VDD pin is on the switched
 # rail VDD_SRT. VSS is common.
@@ -80,13 +86,13 @@ foreach row_bottom [list $gap [expr {$gap + $channel_pitch}]] {
 }
 
 # M9 STRAPS
-# Bumps stand at 50 um pitch. Each bump lands on a wide M9 strap of its
-# net that runs the full height, and the straps repeat VDD_SRT, VDD, VSS,
-# VSS at 12.5 um, so the bumps of every row alternate power and VSS at
-# 25 um. M9 has no width limit, and the width sets the drop along it.
+# Bumps stand at 50 um pitch. Each bump lands on an M9 strap of its net
+# that runs the full height, and the straps repeat VDD_SRT, VDD, VSS, VSS
+# at 12.5 um, so the bumps of every row alternate power and VSS at 25 um.
+# The kit's deck allows M9 up to 2 um wide (M9.W.5, run t07).
 set bump_pitch 50.0
 set strap_pitch [expr {$bump_pitch / 4}]
-set m9_width 6.4
+set m9_width 1.6
 set periods [expr {int(floor($die_width / $bump_pitch))}]
 set first_strap [expr {($die_width - (4 * $periods - 1) * $strap_pitch) / 2}]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -100,7 +106,10 @@ foreach net {VDD_SRT VDD VSS VSS} {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8}
+# A stacked via from M5 to M8 takes pads on M6 and M7 as tall as the M8
+# strap, beyond the deck's 640 nm on M6 (M6.W.2, run t07), so its cut
+# arrays are kept to two by two.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE PINS

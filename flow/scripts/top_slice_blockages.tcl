@@ -3,8 +3,8 @@
 # top_slice_lef.py), so that the global router keeps M7 over the slices.
 # The slice routes and straps on M6, so the top blocks M6 over each slice
 # itself, over the same box as the abstract's obstruction on M5, which is
-# the slice's routed area. This runs after the grid, so the straps' vias
-# down to the slice pins are already in place.
+# the slice's routed area. The grid script runs this first; the grid still
+# makes its vias from the M7 straps down to the slices' M6 supply pins.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]

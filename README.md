@@ -12,52 +12,62 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed slice](runs/oit_slice_route.png)
 
-The routed slice (run s03): SRAMs in two columns with their pins facing the logic in the
+The routed slice (run s04): SRAMs in two columns with their pins facing the logic in the
 middle, quads and cull masks on the south edge, resolve beats on the north.
 
 ## Targets and results
 
-The slice figures come from sign-off run s03 at commit 55d473b, the bench figures from
-the same commit, the top figures from runs t01 (commit 906d8e3) and t02 (commit 9459395). Figures that rest on
-the SRAM's typical-only Liberty are estimates. The block as a whole is not signed off:
-the slice passes sign-off, the top has not yet been through it.
+The slice figures come from sign-off run s04 (commit 0449227), the top figures from run
+t07 (commit 0449227), the bench figures from the bench at that commit. Figures that rest on
+the SRAM's typical-only Liberty are estimates. The slice is signed off; the block as a
+whole is not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +176.3 ps setup, +8.2 ps hold at FF (signed off); top: -0.1 ps after the tree and repair, not routed | s03, t02 |
-| Scan shift clock | 100 MHz | slice: +3.83 ns setup; top not run | s03 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -305.7 ps setup, -44.6 ps hold; flat: -284.3 ps setup at SS, -44.6 ps hold at FF | s04, t07 |
+| Scan shift clock | 100 MHz | slice +3.82 ns, top +5.16 ns setup at SS; shift through all top and slice chains passes in simulation | s04, t07 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100 | bench `test=two_tile` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=latency` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s01 |
-| Slice utilization (cells over core less SRAMs) | 56% | 46.4% routed (signoff's utilisation_pct, with SRAMs: 72.1%) | s03, open |
-| Channels and margins | at most 10 um | 9.68 to 9.76 um | t01 |
-| SLVT share | at most 35% of cells | slice 23.5%; top 33.4% at synthesis | s03, t01 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.39% at the workload (0.49% at 1.25 times); top not run | s03 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open | s03 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% (signoff's utilisation_pct, with SRAMs: 79.4%) | s04 |
+| Channels and margins | at most 10 um | 9.72 to 9.744 um | t07 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.4% | s04, t07 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35% at the workload; top 28.7% with a supply short (open) | s04, t07 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open in func and slices_off | s04, t07 |
+| Slice clock pins against the top's registers | within 30 ps | +8.5 to +49.5 ps at SS (flat) | t07 |
 
 ## Status
 
 RTL freeze: commit 8d06ca4. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test; the one since then (the return OR chains, commit c7fb93f) is listed in
+the specification with its reason.
 
 Closed:
 - Specification, interface and design review (`doc/`), integration notes.
 - Full RTL of both levels; reference model; self-checking top bench with twelve runs;
-  coverage 100% of lines and branches; mutants 29 of 30 and 18 of 20 caught, with the
-  three survivors argued in run f01.
-- The slice: scan, clock tree, routing, GDS, LEF and Liberty at three corners, and
-  `signoff run` with SIGNOFF PASS (run s03).
+  coverage 100% of lines and branches; mutants 29 of 30 and 18 of 20 caught, the
+  survivors argued in run f01.
+- The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
+  LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04).
+- The top's global route: M7 over the slices (run t03) and the queues in vertical
+  strips (run t07) took it from overflow 41,728 to none.
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (netlist
-  script and four-state simulation), four-state reset, scan shift (slice), SLVT share,
-  utilization, channel widths.
+  script and four-state simulation), four-state reset, scan shift, SLVT share,
+  utilization, channel widths, the sign-off bump list, flat timing, IR sum.
 
-Open (also in `signoff/pending`):
-- Slice utilization 46.4% against 56%; the outline overestimated growth.
-- The top: global route ends at overflow 41,728, mostly over the slices (run t02), so
-  there is no detailed route, GDS or whole sign-off run of `oit_top` yet; slices 0 and 4
-  are clocked 81 ps after the top registers beside them (budget 30 ps). Flat timing and
-  the IR sum of both levels need the routed top. The top's scan chains and clock tree
-  are built.
+Open (also in `signoff/pending`, with figures):
+- The top's sign-off run (t07) fails slack, clocks, electrical, ir, lvs, drc, macros,
+  structure and record. The LVS short, most DRC faults and the IR figure share one
+  cause (the channel grid's M6 straps crossed the slices), fixed in the grid script;
+  the M9 strap width and the M5 to M8 via arrays are fixed too; the macros and
+  structure items are fixed in the configuration. These fixes are not yet through a
+  routed run.
+- Top timing: the routed-database ECO crashed at the top, so nothing repaired timing
+  or slew after the tree. The cull credit path (``cull_ready`` on the east edge to the
+  dispatcher at the west end, in the same cycle) cannot close by placement and needs
+  the credit returned from a register, an RTL change.
+- Flat timing and the slice clock offset (up to +49.5 ps against 30 ps), and the IR sum
+  of the levels.
 - UPF is read and checked by the flow's own script only (OpenROAD's `read_upf` knows no
   supply commands).
 
@@ -74,6 +84,8 @@ copied from the PDK or the flow into this repository.
     make slots          # elaboration and short runs at SLOTS 3, 4 and 5
     make slice          # the slice to GDS and views, in build/oit_slice
     make top            # the top to GDS, on the slice's views
+    make handoff        # both levels' GDS, LEF, Liberty, netlist, SPEF, SDC and the UPF
+    make signoff        # both levels, the sign-off command on each, and the own checks
     make verify         # the project's own checks on the final databases
     make ci             # the landing checks, as .ci/run calls them
 
@@ -87,10 +99,11 @@ a folder elsewhere; every stage reruns when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model used by the bench |
 | `tb/` | testbench and the SRAM simulation model |
+| `tests/` | the project's own benches and bad inputs for its checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow configurations and Tcl hooks |
 | `upf/` | power intent |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |

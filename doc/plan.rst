@@ -277,5 +277,5 @@ pair: four chains per slice and four in the top. The clamp enable register and t
 reset register, which feeds it, stay off the chains.
 
 The top's tree reaches each slice's ``clk`` pin early by the mean of the slice view's
-clock-to-register arcs (178 ps at the slow corner in run t02), since the view gives a
-range (157 to 199 ps) rather than one insertion delay.
+clock-to-register arcs (179 ps at the slow corner in run t08), since the view gives a
+range rather than one insertion delay.

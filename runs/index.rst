@@ -176,3 +176,14 @@ its RTL and scripts.
      - 10,050 (deck)
      - 19,114 placed (15,155 logic)
      - 2,658
+   * - `t08 <t08_top_signoff.rst>`_
+     - top
+     - ae9c0a4
+     - GDS, sign-off FAIL (misses listed)
+     - -84.1 (-279.8 to ports)
+     - -842.1 (flow)
+     - -4.3 (TT)
+     - 0
+     - 552 (deck), 3 shorts
+     - not read
+     - not read

@@ -56,6 +56,6 @@ from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 # Bumps at 50 um pitch, nine points on the M9 strap under each 16 um pad, copied from
 # the floorplan's bump list by scripts/power_sources.py (make power-sources)
-sources.VDD = [["M9", 434.650, 119.280], ["M9", 434.650, 125.280], ["M9", 434.650, 131.280], ["M9", 436.250, 119.280], ["M9", 436.250, 125.280], ["M9", 436.250, 131.280], ["M9", 437.850, 119.280], ["M9", 437.850, 125.280], ["M9", 437.850, 131.280], ["M9", 384.650, 119.280], ["M9", 384.650, 125.280], ["M9", 384.650, 131.280], ["M9", 386.250, 119.280], ["M9", 386.250, 125.280], ["M9", 386.250, 131.280], ["M9", 387.850, 119.280], ["M9", 387.850, 125.280], ["M9", 387.850, 131.280], ["M9", 334.650, 119.280], ["M9", 334.650, 125.280], ["M9", 334.650, 131.280], ["M9", 336.250, 119.280], ["M9", 336.250, 125.280], ["M9", 336.250, 131.280], ["M9", 337.850, 119.280], ["M9", 337.850, 125.280], ["M9", 337.850, 131.280], ["M9", 284.650, 119.280], ["M9", 284.650, 125.280], ["M9", 284.650, 131.280], ["M9", 286.250, 119.280], ["M9", 286.250, 125.280], ["M9", 286.250, 131.280], ["M9", 287.850, 119.280], ["M9", 287.850, 125.280], ["M9", 287.850, 131.280], ["M9", 234.650, 119.280], ["M9", 234.650, 125.280], ["M9", 234.650, 131.280], ["M9", 236.250, 119.280], ["M9", 236.250, 125.280], ["M9", 236.250, 131.280], ["M9", 237.850, 119.280], ["M9", 237.850, 125.280], ["M9", 237.850, 131.280], ["M9", 184.650, 119.280], ["M9", 184.650, 125.280], ["M9", 184.650, 131.280], ["M9", 186.250, 119.280], ["M9", 186.250, 125.280], ["M9", 186.250, 131.280], ["M9", 187.850, 119.280], ["M9", 187.850, 125.280], ["M9", 187.850, 131.280], ["M9", 134.650, 119.280], ["M9", 134.650, 125.280], ["M9", 134.650, 131.280], ["M9", 136.250, 119.280], ["M9", 136.250, 125.280], ["M9", 136.250, 131.280], ["M9", 137.850, 119.280], ["M9", 137.850, 125.280], ["M9", 137.850, 131.280], ["M9", 84.650, 119.280], ["M9", 84.650, 125.280], ["M9", 84.650, 131.280], ["M9", 86.250, 119.280], ["M9", 86.250, 125.280], ["M9", 86.250, 131.280], ["M9", 87.850, 119.280], ["M9", 87.850, 125.280], ["M9", 87.850, 131.280], ["M9", 34.650, 119.280], ["M9", 34.650, 125.280], ["M9", 34.650, 131.280], ["M9", 36.250, 119.280], ["M9", 36.250, 125.280], ["M9", 36.250, 131.280], ["M9", 37.850, 119.280], ["M9", 37.850, 125.280], ["M9", 37.850, 131.280]]
-sources.VDD_SRT = [["M9", 422.150, 19.280], ["M9", 422.150, 25.280], ["M9", 422.150, 31.280], ["M9", 423.750, 19.280], ["M9", 423.750, 25.280], ["M9", 423.750, 31.280], ["M9", 425.350, 19.280], ["M9", 425.350, 25.280], ["M9", 425.350, 31.280], ["M9", 372.150, 19.280], ["M9", 372.150, 25.280], ["M9", 372.150, 31.280], ["M9", 373.750, 19.280], ["M9", 373.750, 25.280], ["M9", 373.750, 31.280], ["M9", 375.350, 19.280], ["M9", 375.350, 25.280], ["M9", 375.350, 31.280], ["M9", 322.150, 19.280], ["M9", 322.150, 25.280], ["M9", 322.150, 31.280], ["M9", 323.750, 19.280], ["M9", 323.750, 25.280], ["M9", 323.750, 31.280], ["M9", 325.350, 19.280], ["M9", 325.350, 25.280], ["M9", 325.350, 31.280], ["M9", 272.150, 19.280], ["M9", 272.150, 25.280], ["M9", 272.150, 31.280], ["M9", 273.750, 19.280], ["M9", 273.750, 25.280], ["M9", 273.750, 31.280], ["M9", 275.350, 19.280], ["M9", 275.350, 25.280], ["M9", 275.350, 31.280], ["M9", 222.150, 19.280], ["M9", 222.150, 25.280], ["M9", 222.150, 31.280], ["M9", 223.750, 19.280], ["M9", 223.750, 25.280], ["M9", 223.750, 31.280], ["M9", 225.350, 19.280], ["M9", 225.350, 25.280], ["M9", 225.350, 31.280], ["M9", 172.150, 19.280], ["M9", 172.150, 25.280], ["M9", 172.150, 31.280], ["M9", 173.750, 19.280], ["M9", 173.750, 25.280], ["M9", 173.750, 31.280], ["M9", 175.350, 19.280], ["M9", 175.350, 25.280], ["M9", 175.350, 31.280], ["M9", 122.150, 19.280], ["M9", 122.150, 25.280], ["M9", 122.150, 31.280], ["M9", 123.750, 19.280], ["M9", 123.750, 25.280], ["M9", 123.750, 31.280], ["M9", 125.350, 19.280], ["M9", 125.350, 25.280], ["M9", 125.350, 31.280], ["M9", 72.150, 19.280], ["M9", 72.150, 25.280], ["M9", 72.150, 31.280], ["M9", 73.750, 19.280], ["M9", 73.750, 25.280], ["M9", 73.750, 31.280], ["M9", 75.350, 19.280], ["M9", 75.350, 25.280], ["M9", 75.350, 31.280], ["M9", 22.150, 19.280], ["M9", 22.150, 25.280], ["M9", 22.150, 31.280], ["M9", 23.750, 19.280], ["M9", 23.750, 25.280], ["M9", 23.750, 31.280], ["M9", 25.350, 19.280], ["M9", 25.350, 25.280], ["M9", 25.350, 31.280], ["M9", 422.150, 69.280], ["M9", 422.150, 75.280], ["M9", 422.150, 81.280], ["M9", 423.750, 69.280], ["M9", 423.750, 75.280], ["M9", 423.750, 81.280], ["M9", 425.350, 69.280], ["M9", 425.350, 75.280], ["M9", 425.350, 81.280], ["M9", 372.150, 69.280], ["M9", 372.150, 75.280], ["M9", 372.150, 81.280], ["M9", 373.750, 69.280], ["M9", 373.750, 75.280], ["M9", 373.750, 81.280], ["M9", 375.350, 69.280], ["M9", 375.350, 75.280], ["M9", 375.350, 81.280], ["M9", 322.150, 69.280], ["M9", 322.150, 75.280], ["M9", 322.150, 81.280], ["M9", 323.750, 69.280], ["M9", 323.750, 75.280], ["M9", 323.750, 81.280], ["M9", 325.350, 69.280], ["M9", 325.350, 75.280], ["M9", 325.350, 81.280], ["M9", 272.150, 69.280], ["M9", 272.150, 75.280], ["M9", 272.150, 81.280], ["M9", 273.750, 69.280], ["M9", 273.750, 75.280], ["M9", 273.750, 81.280], ["M9", 275.350, 69.280], ["M9", 275.350, 75.280], ["M9", 275.350, 81.280], ["M9", 222.150, 69.280], ["M9", 222.150, 75.280], ["M9", 222.150, 81.280], ["M9", 223.750, 69.280], ["M9", 223.750, 75.280], ["M9", 223.750, 81.280], ["M9", 225.350, 69.280], ["M9", 225.350, 75.280], ["M9", 225.350, 81.280], ["M9", 172.150, 69.280], ["M9", 172.150, 75.280], ["M9", 172.150, 81.280], ["M9", 173.750, 69.280], ["M9", 173.750, 75.280], ["M9", 173.750, 81.280], ["M9", 175.350, 69.280], ["M9", 175.350, 75.280], ["M9", 175.350, 81.280], ["M9", 122.150, 69.280], ["M9", 122.150, 75.280], ["M9", 122.150, 81.280], ["M9", 123.750, 69.280], ["M9", 123.750, 75.280], ["M9", 123.750, 81.280], ["M9", 125.350, 69.280], ["M9", 125.350, 75.280], ["M9", 125.350, 81.280], ["M9", 72.150, 69.280], ["M9", 72.150, 75.280], ["M9", 72.150, 81.280], ["M9", 73.750, 69.280], ["M9", 73.750, 75.280], ["M9", 73.750, 81.280], ["M9", 75.350, 69.280], ["M9", 75.350, 75.280], ["M9", 75.350, 81.280], ["M9", 22.150, 69.280], ["M9", 22.150, 75.280], ["M9", 22.150, 81.280], ["M9", 23.750, 69.280], ["M9", 23.750, 75.280], ["M9", 23.750, 81.280], ["M9", 25.350, 69.280], ["M9", 25.350, 75.280], ["M9", 25.350, 81.280], ["M9", 422.150, 169.280], ["M9", 422.150, 175.280], ["M9", 422.150, 181.280], ["M9", 423.750, 169.280], ["M9", 423.750, 175.280], ["M9", 423.750, 181.280], ["M9", 425.350, 169.280], ["M9", 425.350, 175.280], ["M9", 425.350, 181.280], ["M9", 372.150, 169.280], ["M9", 372.150, 175.280], ["M9", 372.150, 181.280], ["M9", 373.750, 169.280], ["M9", 373.750, 175.280], ["M9", 373.750, 181.280], ["M9", 375.350, 169.280], ["M9", 375.350, 175.280], ["M9", 375.350, 181.280], ["M9", 322.150, 169.280], ["M9", 322.150, 175.280], ["M9", 322.150, 181.280], ["M9", 323.750, 169.280], ["M9", 323.750, 175.280], ["M9", 323.750, 181.280], ["M9", 325.350, 169.280], ["M9", 325.350, 175.280], ["M9", 325.350, 181.280], ["M9", 272.150, 169.280], ["M9", 272.150, 175.280], ["M9", 272.150, 181.280], ["M9", 273.750, 169.280], ["M9", 273.750, 175.280], ["M9", 273.750, 181.280], ["M9", 275.350, 169.280], ["M9", 275.350, 175.280], ["M9", 275.350, 181.280], ["M9", 222.150, 169.280], ["M9", 222.150, 175.280], ["M9", 222.150, 181.280], ["M9", 223.750, 169.280], ["M9", 223.750, 175.280], ["M9", 223.750, 181.280], ["M9", 225.350, 169.280], ["M9", 225.350, 175.280], ["M9", 225.350, 181.280], ["M9", 172.150, 169.280], ["M9", 172.150, 175.280], ["M9", 172.150, 181.280], ["M9", 173.750, 169.280], ["M9", 173.750, 175.280], ["M9", 173.750, 181.280], ["M9", 175.350, 169.280], ["M9", 175.350, 175.280], ["M9", 175.350, 181.280], ["M9", 122.150, 169.280], ["M9", 122.150, 175.280], ["M9", 122.150, 181.280], ["M9", 123.750, 169.280], ["M9", 123.750, 175.280], ["M9", 123.750, 181.280], ["M9", 125.350, 169.280], ["M9", 125.350, 175.280], ["M9", 125.350, 181.280], ["M9", 72.150, 169.280], ["M9", 72.150, 175.280], ["M9", 72.150, 181.280], ["M9", 73.750, 169.280], ["M9", 73.750, 175.280], ["M9", 73.750, 181.280], ["M9", 75.350, 169.280], ["M9", 75.350, 175.280], ["M9", 75.350, 181.280], ["M9", 22.150, 169.280], ["M9", 22.150, 175.280], ["M9", 22.150, 181.280], ["M9", 23.750, 169.280], ["M9", 23.750, 175.280], ["M9", 23.750, 181.280], ["M9", 25.350, 169.280], ["M9", 25.350, 175.280], ["M9", 25.350, 181.280], ["M9", 422.150, 219.280], ["M9", 422.150, 225.280], ["M9", 422.150, 231.280], ["M9", 423.750, 219.280], ["M9", 423.750, 225.280], ["M9", 423.750, 231.280], ["M9", 425.350, 219.280], ["M9", 425.350, 225.280], ["M9", 425.350, 231.280], ["M9", 372.150, 219.280], ["M9", 372.150, 225.280], ["M9", 372.150, 231.280], ["M9", 373.750, 219.280], ["M9", 373.750, 225.280], ["M9", 373.750, 231.280], ["M9", 375.350, 219.280], ["M9", 375.350, 225.280], ["M9", 375.350, 231.280], ["M9", 322.150, 219.280], ["M9", 322.150, 225.280], ["M9", 322.150, 231.280], ["M9", 323.750, 219.280], ["M9", 323.750, 225.280], ["M9", 323.750, 231.280], ["M9", 325.350, 219.280], ["M9", 325.350, 225.280], ["M9", 325.350, 231.280], ["M9", 272.150, 219.280], ["M9", 272.150, 225.280], ["M9", 272.150, 231.280], ["M9", 273.750, 219.280], ["M9", 273.750, 225.280], ["M9", 273.750, 231.280], ["M9", 275.350, 219.280], ["M9", 275.350, 225.280], ["M9", 275.350, 231.280], ["M9", 222.150, 219.280], ["M9", 222.150, 225.280], ["M9", 222.150, 231.280], ["M9", 223.750, 219.280], ["M9", 223.750, 225.280], ["M9", 223.750, 231.280], ["M9", 225.350, 219.280], ["M9", 225.350, 225.280], ["M9", 225.350, 231.280], ["M9", 172.150, 219.280], ["M9", 172.150, 225.280], ["M9", 172.150, 231.280], ["M9", 173.750, 219.280], ["M9", 173.750, 225.280], ["M9", 173.750, 231.280], ["M9", 175.350, 219.280], ["M9", 175.350, 225.280], ["M9", 175.350, 231.280], ["M9", 122.150, 219.280], ["M9", 122.150, 225.280], ["M9", 122.150, 231.280], ["M9", 123.750, 219.280], ["M9", 123.750, 225.280], ["M9", 123.750, 231.280], ["M9", 125.350, 219.280], ["M9", 125.350, 225.280], ["M9", 125.350, 231.280], ["M9", 72.150, 219.280], ["M9", 72.150, 225.280], ["M9", 72.150, 231.280], ["M9", 73.750, 219.280], ["M9", 73.750, 225.280], ["M9", 73.750, 231.280], ["M9", 75.350, 219.280], ["M9", 75.350, 225.280], ["M9", 75.350, 231.280], ["M9", 22.150, 219.280], ["M9", 22.150, 225.280], ["M9", 22.150, 231.280], ["M9", 23.750, 219.280], ["M9", 23.750, 225.280], ["M9", 23.750, 231.280], ["M9", 25.350, 219.280], ["M9", 25.350, 225.280], ["M9", 25.350, 231.280]]
-sources.VSS = [["M9", 447.150, 19.280], ["M9", 447.150, 25.280], ["M9", 447.150, 31.280], ["M9", 448.750, 19.280], ["M9", 448.750, 25.280], ["M9", 448.750, 31.280], ["M9", 450.350, 19.280], ["M9", 450.350, 25.280], ["M9", 450.350, 31.280], ["M9", 397.150, 19.280], ["M9", 397.150, 25.280], ["M9", 397.150, 31.280], ["M9", 398.750, 19.280], ["M9", 398.750, 25.280], ["M9", 398.750, 31.280], ["M9", 400.350, 19.280], ["M9", 400.350, 25.280], ["M9", 400.350, 31.280], ["M9", 347.150, 19.280], ["M9", 347.150, 25.280], ["M9", 347.150, 31.280], ["M9", 348.750, 19.280], ["M9", 348.750, 25.280], ["M9", 348.750, 31.280], ["M9", 350.350, 19.280], ["M9", 350.350, 25.280], ["M9", 350.350, 31.280], ["M9", 297.150, 19.280], ["M9", 297.150, 25.280], ["M9", 297.150, 31.280], ["M9", 298.750, 19.280], ["M9", 298.750, 25.280], ["M9", 298.750, 31.280], ["M9", 300.350, 19.280], ["M9", 300.350, 25.280], ["M9", 300.350, 31.280], ["M9", 247.150, 19.280], ["M9", 247.150, 25.280], ["M9", 247.150, 31.280], ["M9", 248.750, 19.280], ["M9", 248.750, 25.280], ["M9", 248.750, 31.280], ["M9", 250.350, 19.280], ["M9", 250.350, 25.280], ["M9", 250.350, 31.280], ["M9", 197.150, 19.280], ["M9", 197.150, 25.280], ["M9", 197.150, 31.280], ["M9", 198.750, 19.280], ["M9", 198.750, 25.280], ["M9", 198.750, 31.280], ["M9", 200.350, 19.280], ["M9", 200.350, 25.280], ["M9", 200.350, 31.280], ["M9", 147.150, 19.280], ["M9", 147.150, 25.280], ["M9", 147.150, 31.280], ["M9", 148.750, 19.280], ["M9", 148.750, 25.280], ["M9", 148.750, 31.280], ["M9", 150.350, 19.280], ["M9", 150.350, 25.280], ["M9", 150.350, 31.280], ["M9", 97.150, 19.280], ["M9", 97.150, 25.280], ["M9", 97.150, 31.280], ["M9", 98.750, 19.280], ["M9", 98.750, 25.280], ["M9", 98.750, 31.280], ["M9", 100.350, 19.280], ["M9", 100.350, 25.280], ["M9", 100.350, 31.280], ["M9", 47.150, 19.280], ["M9", 47.150, 25.280], ["M9", 47.150, 31.280], ["M9", 48.750, 19.280], ["M9", 48.750, 25.280], ["M9", 48.750, 31.280], ["M9", 50.350, 19.280], ["M9", 50.350, 25.280], ["M9", 50.350, 31.280], ["M9", 447.150, 69.280], ["M9", 447.150, 75.280], ["M9", 447.150, 81.280], ["M9", 448.750, 69.280], ["M9", 448.750, 75.280], ["M9", 448.750, 81.280], ["M9", 450.350, 69.280], ["M9", 450.350, 75.280], ["M9", 450.350, 81.280], ["M9", 397.150, 69.280], ["M9", 397.150, 75.280], ["M9", 397.150, 81.280], ["M9", 398.750, 69.280], ["M9", 398.750, 75.280], ["M9", 398.750, 81.280], ["M9", 400.350, 69.280], ["M9", 400.350, 75.280], ["M9", 400.350, 81.280], ["M9", 347.150, 69.280], ["M9", 347.150, 75.280], ["M9", 347.150, 81.280], ["M9", 348.750, 69.280], ["M9", 348.750, 75.280], ["M9", 348.750, 81.280], ["M9", 350.350, 69.280], ["M9", 350.350, 75.280], ["M9", 350.350, 81.280], ["M9", 297.150, 69.280], ["M9", 297.150, 75.280], ["M9", 297.150, 81.280], ["M9", 298.750, 69.280], ["M9", 298.750, 75.280], ["M9", 298.750, 81.280], ["M9", 300.350, 69.280], ["M9", 300.350, 75.280], ["M9", 300.350, 81.280], ["M9", 247.150, 69.280], ["M9", 247.150, 75.280], ["M9", 247.150, 81.280], ["M9", 248.750, 69.280], ["M9", 248.750, 75.280], ["M9", 248.750, 81.280], ["M9", 250.350, 69.280], ["M9", 250.350, 75.280], ["M9", 250.350, 81.280], ["M9", 197.150, 69.280], ["M9", 197.150, 75.280], ["M9", 197.150, 81.280], ["M9", 198.750, 69.280], ["M9", 198.750, 75.280], ["M9", 198.750, 81.280], ["M9", 200.350, 69.280], ["M9", 200.350, 75.280], ["M9", 200.350, 81.280], ["M9", 147.150, 69.280], ["M9", 147.150, 75.280], ["M9", 147.150, 81.280], ["M9", 148.750, 69.280], ["M9", 148.750, 75.280], ["M9", 148.750, 81.280], ["M9", 150.350, 69.280], ["M9", 150.350, 75.280], ["M9", 150.350, 81.280], ["M9", 97.150, 69.280], ["M9", 97.150, 75.280], ["M9", 97.150, 81.280], ["M9", 98.750, 69.280], ["M9", 98.750, 75.280], ["M9", 98.750, 81.280], ["M9", 100.350, 69.280], ["M9", 100.350, 75.280], ["M9", 100.350, 81.280], ["M9", 47.150, 69.280], ["M9", 47.150, 75.280], ["M9", 47.150, 81.280], ["M9", 48.750, 69.280], ["M9", 48.750, 75.280], ["M9", 48.750, 81.280], ["M9", 50.350, 69.280], ["M9", 50.350, 75.280], ["M9", 50.350, 81.280], ["M9", 459.650, 119.280], ["M9", 459.650, 125.280], ["M9", 459.650, 131.280], ["M9", 461.250, 119.280], ["M9", 461.250, 125.280], ["M9", 461.250, 131.280], ["M9", 462.850, 119.280], ["M9", 462.850, 125.280], ["M9", 462.850, 131.280], ["M9", 409.650, 119.280], ["M9", 409.650, 125.280], ["M9", 409.650, 131.280], ["M9", 411.250, 119.280], ["M9", 411.250, 125.280], ["M9", 411.250, 131.280], ["M9", 412.850, 119.280], ["M9", 412.850, 125.280], ["M9", 412.850, 131.280], ["M9", 359.650, 119.280], ["M9", 359.650, 125.280], ["M9", 359.650, 131.280], ["M9", 361.250, 119.280], ["M9", 361.250, 125.280], ["M9", 361.250, 131.280], ["M9", 362.850, 119.280], ["M9", 362.850, 125.280], ["M9", 362.850, 131.280], ["M9", 309.650, 119.280], ["M9", 309.650, 125.280], ["M9", 309.650, 131.280], ["M9", 311.250, 119.280], ["M9", 311.250, 125.280], ["M9", 311.250, 131.280], ["M9", 312.850, 119.280], ["M9", 312.850, 125.280], ["M9", 312.850, 131.280], ["M9", 259.650, 119.280], ["M9", 259.650, 125.280], ["M9", 259.650, 131.280], ["M9", 261.250, 119.280], ["M9", 261.250, 125.280], ["M9", 261.250, 131.280], ["M9", 262.850, 119.280], ["M9", 262.850, 125.280], ["M9", 262.850, 131.280], ["M9", 209.650, 119.280], ["M9", 209.650, 125.280], ["M9", 209.650, 131.280], ["M9", 211.250, 119.280], ["M9", 211.250, 125.280], ["M9", 211.250, 131.280], ["M9", 212.850, 119.280], ["M9", 212.850, 125.280], ["M9", 212.850, 131.280], ["M9", 159.650, 119.280], ["M9", 159.650, 125.280], ["M9", 159.650, 131.280], ["M9", 161.250, 119.280], ["M9", 161.250, 125.280], ["M9", 161.250, 131.280], ["M9", 162.850, 119.280], ["M9", 162.850, 125.280], ["M9", 162.850, 131.280], ["M9", 109.650, 119.280], ["M9", 109.650, 125.280], ["M9", 109.650, 131.280], ["M9", 111.250, 119.280], ["M9", 111.250, 125.280], ["M9", 111.250, 131.280], ["M9", 112.850, 119.280], ["M9", 112.850, 125.280], ["M9", 112.850, 131.280], ["M9", 59.650, 119.280], ["M9", 59.650, 125.280], ["M9", 59.650, 131.280], ["M9", 61.250, 119.280], ["M9", 61.250, 125.280], ["M9", 61.250, 131.280], ["M9", 62.850, 119.280], ["M9", 62.850, 125.280], ["M9", 62.850, 131.280], ["M9", 447.150, 169.280], ["M9", 447.150, 175.280], ["M9", 447.150, 181.280], ["M9", 448.750, 169.280], ["M9", 448.750, 175.280], ["M9", 448.750, 181.280], ["M9", 450.350, 169.280], ["M9", 450.350, 175.280], ["M9", 450.350, 181.280], ["M9", 397.150, 169.280], ["M9", 397.150, 175.280], ["M9", 397.150, 181.280], ["M9", 398.750, 169.280], ["M9", 398.750, 175.280], ["M9", 398.750, 181.280], ["M9", 400.350, 169.280], ["M9", 400.350, 175.280], ["M9", 400.350, 181.280], ["M9", 347.150, 169.280], ["M9", 347.150, 175.280], ["M9", 347.150, 181.280], ["M9", 348.750, 169.280], ["M9", 348.750, 175.280], ["M9", 348.750, 181.280], ["M9", 350.350, 169.280], ["M9", 350.350, 175.280], ["M9", 350.350, 181.280], ["M9", 297.150, 169.280], ["M9", 297.150, 175.280], ["M9", 297.150, 181.280], ["M9", 298.750, 169.280], ["M9", 298.750, 175.280], ["M9", 298.750, 181.280], ["M9", 300.350, 169.280], ["M9", 300.350, 175.280], ["M9", 300.350, 181.280], ["M9", 247.150, 169.280], ["M9", 247.150, 175.280], ["M9", 247.150, 181.280], ["M9", 248.750, 169.280], ["M9", 248.750, 175.280], ["M9", 248.750, 181.280], ["M9", 250.350, 169.280], ["M9", 250.350, 175.280], ["M9", 250.350, 181.280], ["M9", 197.150, 169.280], ["M9", 197.150, 175.280], ["M9", 197.150, 181.280], ["M9", 198.750, 169.280], ["M9", 198.750, 175.280], ["M9", 198.750, 181.280], ["M9", 200.350, 169.280], ["M9", 200.350, 175.280], ["M9", 200.350, 181.280], ["M9", 147.150, 169.280], ["M9", 147.150, 175.280], ["M9", 147.150, 181.280], ["M9", 148.750, 169.280], ["M9", 148.750, 175.280], ["M9", 148.750, 181.280], ["M9", 150.350, 169.280], ["M9", 150.350, 175.280], ["M9", 150.350, 181.280], ["M9", 97.150, 169.280], ["M9", 97.150, 175.280], ["M9", 97.150, 181.280], ["M9", 98.750, 169.280], ["M9", 98.750, 175.280], ["M9", 98.750, 181.280], ["M9", 100.350, 169.280], ["M9", 100.350, 175.280], ["M9", 100.350, 181.280], ["M9", 47.150, 169.280], ["M9", 47.150, 175.280], ["M9", 47.150, 181.280], ["M9", 48.750, 169.280], ["M9", 48.750, 175.280], ["M9", 48.750, 181.280], ["M9", 50.350, 169.280], ["M9", 50.350, 175.280], ["M9", 50.350, 181.280], ["M9", 447.150, 219.280], ["M9", 447.150, 225.280], ["M9", 447.150, 231.280], ["M9", 448.750, 219.280], ["M9", 448.750, 225.280], ["M9", 448.750, 231.280], ["M9", 450.350, 219.280], ["M9", 450.350, 225.280], ["M9", 450.350, 231.280], ["M9", 397.150, 219.280], ["M9", 397.150, 225.280], ["M9", 397.150, 231.280], ["M9", 398.750, 219.280], ["M9", 398.750, 225.280], ["M9", 398.750, 231.280], ["M9", 400.350, 219.280], ["M9", 400.350, 225.280], ["M9", 400.350, 231.280], ["M9", 347.150, 219.280], ["M9", 347.150, 225.280], ["M9", 347.150, 231.280], ["M9", 348.750, 219.280], ["M9", 348.750, 225.280], ["M9", 348.750, 231.280], ["M9", 350.350, 219.280], ["M9", 350.350, 225.280], ["M9", 350.350, 231.280], ["M9", 297.150, 219.280], ["M9", 297.150, 225.280], ["M9", 297.150, 231.280], ["M9", 298.750, 219.280], ["M9", 298.750, 225.280], ["M9", 298.750, 231.280], ["M9", 300.350, 219.280], ["M9", 300.350, 225.280], ["M9", 300.350, 231.280], ["M9", 247.150, 219.280], ["M9", 247.150, 225.280], ["M9", 247.150, 231.280], ["M9", 248.750, 219.280], ["M9", 248.750, 225.280], ["M9", 248.750, 231.280], ["M9", 250.350, 219.280], ["M9", 250.350, 225.280], ["M9", 250.350, 231.280], ["M9", 197.150, 219.280], ["M9", 197.150, 225.280], ["M9", 197.150, 231.280], ["M9", 198.750, 219.280], ["M9", 198.750, 225.280], ["M9", 198.750, 231.280], ["M9", 200.350, 219.280], ["M9", 200.350, 225.280], ["M9", 200.350, 231.280], ["M9", 147.150, 219.280], ["M9", 147.150, 225.280], ["M9", 147.150, 231.280], ["M9", 148.750, 219.280], ["M9", 148.750, 225.280], ["M9", 148.750, 231.280], ["M9", 150.350, 219.280], ["M9", 150.350, 225.280], ["M9", 150.350, 231.280], ["M9", 97.150, 219.280], ["M9", 97.150, 225.280], ["M9", 97.150, 231.280], ["M9", 98.750, 219.280], ["M9", 98.750, 225.280], ["M9", 98.750, 231.280], ["M9", 100.350, 219.280], ["M9", 100.350, 225.280], ["M9", 100.350, 231.280], ["M9", 47.150, 219.280], ["M9", 47.150, 225.280], ["M9", 47.150, 231.280], ["M9", 48.750, 219.280], ["M9", 48.750, 225.280], ["M9", 48.750, 231.280], ["M9", 50.350, 219.280], ["M9", 50.350, 225.280], ["M9", 50.350, 231.280]]
+sources.VDD = [["M9", 438.250, 119.280], ["M9", 438.250, 125.280], ["M9", 438.250, 131.280], ["M9", 438.650, 119.280], ["M9", 438.650, 125.280], ["M9", 438.650, 131.280], ["M9", 439.050, 119.280], ["M9", 439.050, 125.280], ["M9", 439.050, 131.280], ["M9", 388.250, 119.280], ["M9", 388.250, 125.280], ["M9", 388.250, 131.280], ["M9", 388.650, 119.280], ["M9", 388.650, 125.280], ["M9", 388.650, 131.280], ["M9", 389.050, 119.280], ["M9", 389.050, 125.280], ["M9", 389.050, 131.280], ["M9", 338.250, 119.280], ["M9", 338.250, 125.280], ["M9", 338.250, 131.280], ["M9", 338.650, 119.280], ["M9", 338.650, 125.280], ["M9", 338.650, 131.280], ["M9", 339.050, 119.280], ["M9", 339.050, 125.280], ["M9", 339.050, 131.280], ["M9", 288.250, 119.280], ["M9", 288.250, 125.280], ["M9", 288.250, 131.280], ["M9", 288.650, 119.280], ["M9", 288.650, 125.280], ["M9", 288.650, 131.280], ["M9", 289.050, 119.280], ["M9", 289.050, 125.280], ["M9", 289.050, 131.280], ["M9", 238.250, 119.280], ["M9", 238.250, 125.280], ["M9", 238.250, 131.280], ["M9", 238.650, 119.280], ["M9", 238.650, 125.280], ["M9", 238.650, 131.280], ["M9", 239.050, 119.280], ["M9", 239.050, 125.280], ["M9", 239.050, 131.280], ["M9", 188.250, 119.280], ["M9", 188.250, 125.280], ["M9", 188.250, 131.280], ["M9", 188.650, 119.280], ["M9", 188.650, 125.280], ["M9", 188.650, 131.280], ["M9", 189.050, 119.280], ["M9", 189.050, 125.280], ["M9", 189.050, 131.280], ["M9", 138.250, 119.280], ["M9", 138.250, 125.280], ["M9", 138.250, 131.280], ["M9", 138.650, 119.280], ["M9", 138.650, 125.280], ["M9", 138.650, 131.280], ["M9", 139.050, 119.280], ["M9", 139.050, 125.280], ["M9", 139.050, 131.280], ["M9", 88.250, 119.280], ["M9", 88.250, 125.280], ["M9", 88.250, 131.280], ["M9", 88.650, 119.280], ["M9", 88.650, 125.280], ["M9", 88.650, 131.280], ["M9", 89.050, 119.280], ["M9", 89.050, 125.280], ["M9", 89.050, 131.280], ["M9", 38.250, 119.280], ["M9", 38.250, 125.280], ["M9", 38.250, 131.280], ["M9", 38.650, 119.280], ["M9", 38.650, 125.280], ["M9", 38.650, 131.280], ["M9", 39.050, 119.280], ["M9", 39.050, 125.280], ["M9", 39.050, 131.280]]
+sources.VDD_SRT = [["M9", 425.750, 19.280], ["M9", 425.750, 25.280], ["M9", 425.750, 31.280], ["M9", 426.150, 19.280], ["M9", 426.150, 25.280], ["M9", 426.150, 31.280], ["M9", 426.550, 19.280], ["M9", 426.550, 25.280], ["M9", 426.550, 31.280], ["M9", 375.750, 19.280], ["M9", 375.750, 25.280], ["M9", 375.750, 31.280], ["M9", 376.150, 19.280], ["M9", 376.150, 25.280], ["M9", 376.150, 31.280], ["M9", 376.550, 19.280], ["M9", 376.550, 25.280], ["M9", 376.550, 31.280], ["M9", 325.750, 19.280], ["M9", 325.750, 25.280], ["M9", 325.750, 31.280], ["M9", 326.150, 19.280], ["M9", 326.150, 25.280], ["M9", 326.150, 31.280], ["M9", 326.550, 19.280], ["M9", 326.550, 25.280], ["M9", 326.550, 31.280], ["M9", 275.750, 19.280], ["M9", 275.750, 25.280], ["M9", 275.750, 31.280], ["M9", 276.150, 19.280], ["M9", 276.150, 25.280], ["M9", 276.150, 31.280], ["M9", 276.550, 19.280], ["M9", 276.550, 25.280], ["M9", 276.550, 31.280], ["M9", 225.750, 19.280], ["M9", 225.750, 25.280], ["M9", 225.750, 31.280], ["M9", 226.150, 19.280], ["M9", 226.150, 25.280], ["M9", 226.150, 31.280], ["M9", 226.550, 19.280], ["M9", 226.550, 25.280], ["M9", 226.550, 31.280], ["M9", 175.750, 19.280], ["M9", 175.750, 25.280], ["M9", 175.750, 31.280], ["M9", 176.150, 19.280], ["M9", 176.150, 25.280], ["M9", 176.150, 31.280], ["M9", 176.550, 19.280], ["M9", 176.550, 25.280], ["M9", 176.550, 31.280], ["M9", 125.750, 19.280], ["M9", 125.750, 25.280], ["M9", 125.750, 31.280], ["M9", 126.150, 19.280], ["M9", 126.150, 25.280], ["M9", 126.150, 31.280], ["M9", 126.550, 19.280], ["M9", 126.550, 25.280], ["M9", 126.550, 31.280], ["M9", 75.750, 19.280], ["M9", 75.750, 25.280], ["M9", 75.750, 31.280], ["M9", 76.150, 19.280], ["M9", 76.150, 25.280], ["M9", 76.150, 31.280], ["M9", 76.550, 19.280], ["M9", 76.550, 25.280], ["M9", 76.550, 31.280], ["M9", 25.750, 19.280], ["M9", 25.750, 25.280], ["M9", 25.750, 31.280], ["M9", 26.150, 19.280], ["M9", 26.150, 25.280], ["M9", 26.150, 31.280], ["M9", 26.550, 19.280], ["M9", 26.550, 25.280], ["M9", 26.550, 31.280], ["M9", 425.750, 69.280], ["M9", 425.750, 75.280], ["M9", 425.750, 81.280], ["M9", 426.150, 69.280], ["M9", 426.150, 75.280], ["M9", 426.150, 81.280], ["M9", 426.550, 69.280], ["M9", 426.550, 75.280], ["M9", 426.550, 81.280], ["M9", 375.750, 69.280], ["M9", 375.750, 75.280], ["M9", 375.750, 81.280], ["M9", 376.150, 69.280], ["M9", 376.150, 75.280], ["M9", 376.150, 81.280], ["M9", 376.550, 69.280], ["M9", 376.550, 75.280], ["M9", 376.550, 81.280], ["M9", 325.750, 69.280], ["M9", 325.750, 75.280], ["M9", 325.750, 81.280], ["M9", 326.150, 69.280], ["M9", 326.150, 75.280], ["M9", 326.150, 81.280], ["M9", 326.550, 69.280], ["M9", 326.550, 75.280], ["M9", 326.550, 81.280], ["M9", 275.750, 69.280], ["M9", 275.750, 75.280], ["M9", 275.750, 81.280], ["M9", 276.150, 69.280], ["M9", 276.150, 75.280], ["M9", 276.150, 81.280], ["M9", 276.550, 69.280], ["M9", 276.550, 75.280], ["M9", 276.550, 81.280], ["M9", 225.750, 69.280], ["M9", 225.750, 75.280], ["M9", 225.750, 81.280], ["M9", 226.150, 69.280], ["M9", 226.150, 75.280], ["M9", 226.150, 81.280], ["M9", 226.550, 69.280], ["M9", 226.550, 75.280], ["M9", 226.550, 81.280], ["M9", 175.750, 69.280], ["M9", 175.750, 75.280], ["M9", 175.750, 81.280], ["M9", 176.150, 69.280], ["M9", 176.150, 75.280], ["M9", 176.150, 81.280], ["M9", 176.550, 69.280], ["M9", 176.550, 75.280], ["M9", 176.550, 81.280], ["M9", 125.750, 69.280], ["M9", 125.750, 75.280], ["M9", 125.750, 81.280], ["M9", 126.150, 69.280], ["M9", 126.150, 75.280], ["M9", 126.150, 81.280], ["M9", 126.550, 69.280], ["M9", 126.550, 75.280], ["M9", 126.550, 81.280], ["M9", 75.750, 69.280], ["M9", 75.750, 75.280], ["M9", 75.750, 81.280], ["M9", 76.150, 69.280], ["M9", 76.150, 75.280], ["M9", 76.150, 81.280], ["M9", 76.550, 69.280], ["M9", 76.550, 75.280], ["M9", 76.550, 81.280], ["M9", 25.750, 69.280], ["M9", 25.750, 75.280], ["M9", 25.750, 81.280], ["M9", 26.150, 69.280], ["M9", 26.150, 75.280], ["M9", 26.150, 81.280], ["M9", 26.550, 69.280], ["M9", 26.550, 75.280], ["M9", 26.550, 81.280], ["M9", 425.750, 169.280], ["M9", 425.750, 175.280], ["M9", 425.750, 181.280], ["M9", 426.150, 169.280], ["M9", 426.150, 175.280], ["M9", 426.150, 181.280], ["M9", 426.550, 169.280], ["M9", 426.550, 175.280], ["M9", 426.550, 181.280], ["M9", 375.750, 169.280], ["M9", 375.750, 175.280], ["M9", 375.750, 181.280], ["M9", 376.150, 169.280], ["M9", 376.150, 175.280], ["M9", 376.150, 181.280], ["M9", 376.550, 169.280], ["M9", 376.550, 175.280], ["M9", 376.550, 181.280], ["M9", 325.750, 169.280], ["M9", 325.750, 175.280], ["M9", 325.750, 181.280], ["M9", 326.150, 169.280], ["M9", 326.150, 175.280], ["M9", 326.150, 181.280], ["M9", 326.550, 169.280], ["M9", 326.550, 175.280], ["M9", 326.550, 181.280], ["M9", 275.750, 169.280], ["M9", 275.750, 175.280], ["M9", 275.750, 181.280], ["M9", 276.150, 169.280], ["M9", 276.150, 175.280], ["M9", 276.150, 181.280], ["M9", 276.550, 169.280], ["M9", 276.550, 175.280], ["M9", 276.550, 181.280], ["M9", 225.750, 169.280], ["M9", 225.750, 175.280], ["M9", 225.750, 181.280], ["M9", 226.150, 169.280], ["M9", 226.150, 175.280], ["M9", 226.150, 181.280], ["M9", 226.550, 169.280], ["M9", 226.550, 175.280], ["M9", 226.550, 181.280], ["M9", 175.750, 169.280], ["M9", 175.750, 175.280], ["M9", 175.750, 181.280], ["M9", 176.150, 169.280], ["M9", 176.150, 175.280], ["M9", 176.150, 181.280], ["M9", 176.550, 169.280], ["M9", 176.550, 175.280], ["M9", 176.550, 181.280], ["M9", 125.750, 169.280], ["M9", 125.750, 175.280], ["M9", 125.750, 181.280], ["M9", 126.150, 169.280], ["M9", 126.150, 175.280], ["M9", 126.150, 181.280], ["M9", 126.550, 169.280], ["M9", 126.550, 175.280], ["M9", 126.550, 181.280], ["M9", 75.750, 169.280], ["M9", 75.750, 175.280], ["M9", 75.750, 181.280], ["M9", 76.150, 169.280], ["M9", 76.150, 175.280], ["M9", 76.150, 181.280], ["M9", 76.550, 169.280], ["M9", 76.550, 175.280], ["M9", 76.550, 181.280], ["M9", 25.750, 169.280], ["M9", 25.750, 175.280], ["M9", 25.750, 181.280], ["M9", 26.150, 169.280], ["M9", 26.150, 175.280], ["M9", 26.150, 181.280], ["M9", 26.550, 169.280], ["M9", 26.550, 175.280], ["M9", 26.550, 181.280], ["M9", 425.750, 219.280], ["M9", 425.750, 225.280], ["M9", 425.750, 231.280], ["M9", 426.150, 219.280], ["M9", 426.150, 225.280], ["M9", 426.150, 231.280], ["M9", 426.550, 219.280], ["M9", 426.550, 225.280], ["M9", 426.550, 231.280], ["M9", 375.750, 219.280], ["M9", 375.750, 225.280], ["M9", 375.750, 231.280], ["M9", 376.150, 219.280], ["M9", 376.150, 225.280], ["M9", 376.150, 231.280], ["M9", 376.550, 219.280], ["M9", 376.550, 225.280], ["M9", 376.550, 231.280], ["M9", 325.750, 219.280], ["M9", 325.750, 225.280], ["M9", 325.750, 231.280], ["M9", 326.150, 219.280], ["M9", 326.150, 225.280], ["M9", 326.150, 231.280], ["M9", 326.550, 219.280], ["M9", 326.550, 225.280], ["M9", 326.550, 231.280], ["M9", 275.750, 219.280], ["M9", 275.750, 225.280], ["M9", 275.750, 231.280], ["M9", 276.150, 219.280], ["M9", 276.150, 225.280], ["M9", 276.150, 231.280], ["M9", 276.550, 219.280], ["M9", 276.550, 225.280], ["M9", 276.550, 231.280], ["M9", 225.750, 219.280], ["M9", 225.750, 225.280], ["M9", 225.750, 231.280], ["M9", 226.150, 219.280], ["M9", 226.150, 225.280], ["M9", 226.150, 231.280], ["M9", 226.550, 219.280], ["M9", 226.550, 225.280], ["M9", 226.550, 231.280], ["M9", 175.750, 219.280], ["M9", 175.750, 225.280], ["M9", 175.750, 231.280], ["M9", 176.150, 219.280], ["M9", 176.150, 225.280], ["M9", 176.150, 231.280], ["M9", 176.550, 219.280], ["M9", 176.550, 225.280], ["M9", 176.550, 231.280], ["M9", 125.750, 219.280], ["M9", 125.750, 225.280], ["M9", 125.750, 231.280], ["M9", 126.150, 219.280], ["M9", 126.150, 225.280], ["M9", 126.150, 231.280], ["M9", 126.550, 219.280], ["M9", 126.550, 225.280], ["M9", 126.550, 231.280], ["M9", 75.750, 219.280], ["M9", 75.750, 225.280], ["M9", 75.750, 231.280], ["M9", 76.150, 219.280], ["M9", 76.150, 225.280], ["M9", 76.150, 231.280], ["M9", 76.550, 219.280], ["M9", 76.550, 225.280], ["M9", 76.550, 231.280], ["M9", 25.750, 219.280], ["M9", 25.750, 225.280], ["M9", 25.750, 231.280], ["M9", 26.150, 219.280], ["M9", 26.150, 225.280], ["M9", 26.150, 231.280], ["M9", 26.550, 219.280], ["M9", 26.550, 225.280], ["M9", 26.550, 231.280]]
+sources.VSS = [["M9", 450.750, 19.280], ["M9", 450.750, 25.280], ["M9", 450.750, 31.280], ["M9", 451.150, 19.280], ["M9", 451.150, 25.280], ["M9", 451.150, 31.280], ["M9", 451.550, 19.280], ["M9", 451.550, 25.280], ["M9", 451.550, 31.280], ["M9", 400.750, 19.280], ["M9", 400.750, 25.280], ["M9", 400.750, 31.280], ["M9", 401.150, 19.280], ["M9", 401.150, 25.280], ["M9", 401.150, 31.280], ["M9", 401.550, 19.280], ["M9", 401.550, 25.280], ["M9", 401.550, 31.280], ["M9", 350.750, 19.280], ["M9", 350.750, 25.280], ["M9", 350.750, 31.280], ["M9", 351.150, 19.280], ["M9", 351.150, 25.280], ["M9", 351.150, 31.280], ["M9", 351.550, 19.280], ["M9", 351.550, 25.280], ["M9", 351.550, 31.280], ["M9", 300.750, 19.280], ["M9", 300.750, 25.280], ["M9", 300.750, 31.280], ["M9", 301.150, 19.280], ["M9", 301.150, 25.280], ["M9", 301.150, 31.280], ["M9", 301.550, 19.280], ["M9", 301.550, 25.280], ["M9", 301.550, 31.280], ["M9", 250.750, 19.280], ["M9", 250.750, 25.280], ["M9", 250.750, 31.280], ["M9", 251.150, 19.280], ["M9", 251.150, 25.280], ["M9", 251.150, 31.280], ["M9", 251.550, 19.280], ["M9", 251.550, 25.280], ["M9", 251.550, 31.280], ["M9", 200.750, 19.280], ["M9", 200.750, 25.280], ["M9", 200.750, 31.280], ["M9", 201.150, 19.280], ["M9", 201.150, 25.280], ["M9", 201.150, 31.280], ["M9", 201.550, 19.280], ["M9", 201.550, 25.280], ["M9", 201.550, 31.280], ["M9", 150.750, 19.280], ["M9", 150.750, 25.280], ["M9", 150.750, 31.280], ["M9", 151.150, 19.280], ["M9", 151.150, 25.280], ["M9", 151.150, 31.280], ["M9", 151.550, 19.280], ["M9", 151.550, 25.280], ["M9", 151.550, 31.280], ["M9", 100.750, 19.280], ["M9", 100.750, 25.280], ["M9", 100.750, 31.280], ["M9", 101.150, 19.280], ["M9", 101.150, 25.280], ["M9", 101.150, 31.280], ["M9", 101.550, 19.280], ["M9", 101.550, 25.280], ["M9", 101.550, 31.280], ["M9", 50.750, 19.280], ["M9", 50.750, 25.280], ["M9", 50.750, 31.280], ["M9", 51.150, 19.280], ["M9", 51.150, 25.280], ["M9", 51.150, 31.280], ["M9", 51.550, 19.280], ["M9", 51.550, 25.280], ["M9", 51.550, 31.280], ["M9", 450.750, 69.280], ["M9", 450.750, 75.280], ["M9", 450.750, 81.280], ["M9", 451.150, 69.280], ["M9", 451.150, 75.280], ["M9", 451.150, 81.280], ["M9", 451.550, 69.280], ["M9", 451.550, 75.280], ["M9", 451.550, 81.280], ["M9", 400.750, 69.280], ["M9", 400.750, 75.280], ["M9", 400.750, 81.280], ["M9", 401.150, 69.280], ["M9", 401.150, 75.280], ["M9", 401.150, 81.280], ["M9", 401.550, 69.280], ["M9", 401.550, 75.280], ["M9", 401.550, 81.280], ["M9", 350.750, 69.280], ["M9", 350.750, 75.280], ["M9", 350.750, 81.280], ["M9", 351.150, 69.280], ["M9", 351.150, 75.280], ["M9", 351.150, 81.280], ["M9", 351.550, 69.280], ["M9", 351.550, 75.280], ["M9", 351.550, 81.280], ["M9", 300.750, 69.280], ["M9", 300.750, 75.280], ["M9", 300.750, 81.280], ["M9", 301.150, 69.280], ["M9", 301.150, 75.280], ["M9", 301.150, 81.280], ["M9", 301.550, 69.280], ["M9", 301.550, 75.280], ["M9", 301.550, 81.280], ["M9", 250.750, 69.280], ["M9", 250.750, 75.280], ["M9", 250.750, 81.280], ["M9", 251.150, 69.280], ["M9", 251.150, 75.280], ["M9", 251.150, 81.280], ["M9", 251.550, 69.280], ["M9", 251.550, 75.280], ["M9", 251.550, 81.280], ["M9", 200.750, 69.280], ["M9", 200.750, 75.280], ["M9", 200.750, 81.280], ["M9", 201.150, 69.280], ["M9", 201.150, 75.280], ["M9", 201.150, 81.280], ["M9", 201.550, 69.280], ["M9", 201.550, 75.280], ["M9", 201.550, 81.280], ["M9", 150.750, 69.280], ["M9", 150.750, 75.280], ["M9", 150.750, 81.280], ["M9", 151.150, 69.280], ["M9", 151.150, 75.280], ["M9", 151.150, 81.280], ["M9", 151.550, 69.280], ["M9", 151.550, 75.280], ["M9", 151.550, 81.280], ["M9", 100.750, 69.280], ["M9", 100.750, 75.280], ["M9", 100.750, 81.280], ["M9", 101.150, 69.280], ["M9", 101.150, 75.280], ["M9", 101.150, 81.280], ["M9", 101.550, 69.280], ["M9", 101.550, 75.280], ["M9", 101.550, 81.280], ["M9", 50.750, 69.280], ["M9", 50.750, 75.280], ["M9", 50.750, 81.280], ["M9", 51.150, 69.280], ["M9", 51.150, 75.280], ["M9", 51.150, 81.280], ["M9", 51.550, 69.280], ["M9", 51.550, 75.280], ["M9", 51.550, 81.280], ["M9", 463.250, 119.280], ["M9", 463.250, 125.280], ["M9", 463.250, 131.280], ["M9", 463.650, 119.280], ["M9", 463.650, 125.280], ["M9", 463.650, 131.280], ["M9", 464.050, 119.280], ["M9", 464.050, 125.280], ["M9", 464.050, 131.280], ["M9", 413.250, 119.280], ["M9", 413.250, 125.280], ["M9", 413.250, 131.280], ["M9", 413.650, 119.280], ["M9", 413.650, 125.280], ["M9", 413.650, 131.280], ["M9", 414.050, 119.280], ["M9", 414.050, 125.280], ["M9", 414.050, 131.280], ["M9", 363.250, 119.280], ["M9", 363.250, 125.280], ["M9", 363.250, 131.280], ["M9", 363.650, 119.280], ["M9", 363.650, 125.280], ["M9", 363.650, 131.280], ["M9", 364.050, 119.280], ["M9", 364.050, 125.280], ["M9", 364.050, 131.280], ["M9", 313.250, 119.280], ["M9", 313.250, 125.280], ["M9", 313.250, 131.280], ["M9", 313.650, 119.280], ["M9", 313.650, 125.280], ["M9", 313.650, 131.280], ["M9", 314.050, 119.280], ["M9", 314.050, 125.280], ["M9", 314.050, 131.280], ["M9", 263.250, 119.280], ["M9", 263.250, 125.280], ["M9", 263.250, 131.280], ["M9", 263.650, 119.280], ["M9", 263.650, 125.280], ["M9", 263.650, 131.280], ["M9", 264.050, 119.280], ["M9", 264.050, 125.280], ["M9", 264.050, 131.280], ["M9", 213.250, 119.280], ["M9", 213.250, 125.280], ["M9", 213.250, 131.280], ["M9", 213.650, 119.280], ["M9", 213.650, 125.280], ["M9", 213.650, 131.280], ["M9", 214.050, 119.280], ["M9", 214.050, 125.280], ["M9", 214.050, 131.280], ["M9", 163.250, 119.280], ["M9", 163.250, 125.280], ["M9", 163.250, 131.280], ["M9", 163.650, 119.280], ["M9", 163.650, 125.280], ["M9", 163.650, 131.280], ["M9", 164.050, 119.280], ["M9", 164.050, 125.280], ["M9", 164.050, 131.280], ["M9", 113.250, 119.280], ["M9", 113.250, 125.280], ["M9", 113.250, 131.280], ["M9", 113.650, 119.280], ["M9", 113.650, 125.280], ["M9", 113.650, 131.280], ["M9", 114.050, 119.280], ["M9", 114.050, 125.280], ["M9", 114.050, 131.280], ["M9", 63.250, 119.280], ["M9", 63.250, 125.280], ["M9", 63.250, 131.280], ["M9", 63.650, 119.280], ["M9", 63.650, 125.280], ["M9", 63.650, 131.280], ["M9", 64.050, 119.280], ["M9", 64.050, 125.280], ["M9", 64.050, 131.280], ["M9", 450.750, 169.280], ["M9", 450.750, 175.280], ["M9", 450.750, 181.280], ["M9", 451.150, 169.280], ["M9", 451.150, 175.280], ["M9", 451.150, 181.280], ["M9", 451.550, 169.280], ["M9", 451.550, 175.280], ["M9", 451.550, 181.280], ["M9", 400.750, 169.280], ["M9", 400.750, 175.280], ["M9", 400.750, 181.280], ["M9", 401.150, 169.280], ["M9", 401.150, 175.280], ["M9", 401.150, 181.280], ["M9", 401.550, 169.280], ["M9", 401.550, 175.280], ["M9", 401.550, 181.280], ["M9", 350.750, 169.280], ["M9", 350.750, 175.280], ["M9", 350.750, 181.280], ["M9", 351.150, 169.280], ["M9", 351.150, 175.280], ["M9", 351.150, 181.280], ["M9", 351.550, 169.280], ["M9", 351.550, 175.280], ["M9", 351.550, 181.280], ["M9", 300.750, 169.280], ["M9", 300.750, 175.280], ["M9", 300.750, 181.280], ["M9", 301.150, 169.280], ["M9", 301.150, 175.280], ["M9", 301.150, 181.280], ["M9", 301.550, 169.280], ["M9", 301.550, 175.280], ["M9", 301.550, 181.280], ["M9", 250.750, 169.280], ["M9", 250.750, 175.280], ["M9", 250.750, 181.280], ["M9", 251.150, 169.280], ["M9", 251.150, 175.280], ["M9", 251.150, 181.280], ["M9", 251.550, 169.280], ["M9", 251.550, 175.280], ["M9", 251.550, 181.280], ["M9", 200.750, 169.280], ["M9", 200.750, 175.280], ["M9", 200.750, 181.280], ["M9", 201.150, 169.280], ["M9", 201.150, 175.280], ["M9", 201.150, 181.280], ["M9", 201.550, 169.280], ["M9", 201.550, 175.280], ["M9", 201.550, 181.280], ["M9", 150.750, 169.280], ["M9", 150.750, 175.280], ["M9", 150.750, 181.280], ["M9", 151.150, 169.280], ["M9", 151.150, 175.280], ["M9", 151.150, 181.280], ["M9", 151.550, 169.280], ["M9", 151.550, 175.280], ["M9", 151.550, 181.280], ["M9", 100.750, 169.280], ["M9", 100.750, 175.280], ["M9", 100.750, 181.280], ["M9", 101.150, 169.280], ["M9", 101.150, 175.280], ["M9", 101.150, 181.280], ["M9", 101.550, 169.280], ["M9", 101.550, 175.280], ["M9", 101.550, 181.280], ["M9", 50.750, 169.280], ["M9", 50.750, 175.280], ["M9", 50.750, 181.280], ["M9", 51.150, 169.280], ["M9", 51.150, 175.280], ["M9", 51.150, 181.280], ["M9", 51.550, 169.280], ["M9", 51.550, 175.280], ["M9", 51.550, 181.280], ["M9", 450.750, 219.280], ["M9", 450.750, 225.280], ["M9", 450.750, 231.280], ["M9", 451.150, 219.280], ["M9", 451.150, 225.280], ["M9", 451.150, 231.280], ["M9", 451.550, 219.280], ["M9", 451.550, 225.280], ["M9", 451.550, 231.280], ["M9", 400.750, 219.280], ["M9", 400.750, 225.280], ["M9", 400.750, 231.280], ["M9", 401.150, 219.280], ["M9", 401.150, 225.280], ["M9", 401.150, 231.280], ["M9", 401.550, 219.280], ["M9", 401.550, 225.280], ["M9", 401.550, 231.280], ["M9", 350.750, 219.280], ["M9", 350.750, 225.280], ["M9", 350.750, 231.280], ["M9", 351.150, 219.280], ["M9", 351.150, 225.280], ["M9", 351.150, 231.280], ["M9", 351.550, 219.280], ["M9", 351.550, 225.280], ["M9", 351.550, 231.280], ["M9", 300.750, 219.280], ["M9", 300.750, 225.280], ["M9", 300.750, 231.280], ["M9", 301.150, 219.280], ["M9", 301.150, 225.280], ["M9", 301.150, 231.280], ["M9", 301.550, 219.280], ["M9", 301.550, 225.280], ["M9", 301.550, 231.280], ["M9", 250.750, 219.280], ["M9", 250.750, 225.280], ["M9", 250.750, 231.280], ["M9", 251.150, 219.280], ["M9", 251.150, 225.280], ["M9", 251.150, 231.280], ["M9", 251.550, 219.280], ["M9", 251.550, 225.280], ["M9", 251.550, 231.280], ["M9", 200.750, 219.280], ["M9", 200.750, 225.280], ["M9", 200.750, 231.280], ["M9", 201.150, 219.280], ["M9", 201.150, 225.280], ["M9", 201.150, 231.280], ["M9", 201.550, 219.280], ["M9", 201.550, 225.280], ["M9", 201.550, 231.280], ["M9", 150.750, 219.280], ["M9", 150.750, 225.280], ["M9", 150.750, 231.280], ["M9", 151.150, 219.280], ["M9", 151.150, 225.280], ["M9", 151.150, 231.280], ["M9", 151.550, 219.280], ["M9", 151.550, 225.280], ["M9", 151.550, 231.280], ["M9", 100.750, 219.280], ["M9", 100.750, 225.280], ["M9", 100.750, 231.280], ["M9", 101.150, 219.280], ["M9", 101.150, 225.280], ["M9", 101.150, 231.280], ["M9", 101.550, 219.280], ["M9", 101.550, 225.280], ["M9", 101.550, 231.280], ["M9", 50.750, 219.280], ["M9", 50.750, 225.280], ["M9", 50.750, 231.280], ["M9", 51.150, 219.280], ["M9", 51.150, 225.280], ["M9", 51.150, 231.280], ["M9", 51.550, 219.280], ["M9", 51.550, 225.280], ["M9", 51.550, 231.280]]

@@ -18,23 +18,23 @@ middle, quads and cull masks on the south edge, resolve beats on the north.
 ## Targets and results
 
 The slice figures come from sign-off run s04 (commit 0449227), the top figures from run
-t07 (commit 0449227), the bench figures from the bench at that commit. Figures that rest on
+t08 (commit ae9c0a4), the bench figures from the bench at that commit. Figures that rest on
 the SRAM's typical-only Liberty are estimates. The slice is signed off; the block as a
 whole is not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -305.7 ps setup, -44.6 ps hold; flat: -284.3 ps setup at SS, -44.6 ps hold at FF | s04, t07 |
-| Scan shift clock | 100 MHz | slice +3.82 ns, top +5.16 ns setup at SS; shift through all top and slice chains passes in simulation | s04, t07 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -84.1 ps setup on register paths, -279.8 ps to the `scan_out` ports, -4.3 ps hold at TT; flat: -259.4 ps setup (func SS, with the `scan_out` ports), +21.3 ps hold at SS, -7.1 ps setup and -2.7 ps hold at FF | s04, t08 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; shift through all four top chains (2,887 flops) and the slice's four passes in simulation | s04, t08 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100 | bench `test=two_tile` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=latency` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s01 |
 | Slice utilization (cells over core less SRAMs) | 56% | 56.4% (signoff's utilisation_pct, with SRAMs: 79.4%) | s04 |
-| Channels and margins | at most 10 um | 9.72 to 9.744 um | t07 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.4% | s04, t07 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35% at the workload; top 28.7% with a supply short (open) | s04, t07 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open in func and slices_off | s04, t07 |
-| Slice clock pins against the top's registers | within 30 ps | +8.5 to +49.5 ps at SS (flat) | t07 |
+| Channels and margins | at most 10 um | 9.72 to 9.744 um | t08 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | s04, t08 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35% at the workload; top VSS 79.3%, VDD 29.1%, VDD_SRT 2.56% (open) | s04, t08 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open in func and slices_off | s04, t08 |
+| Slice clock pins against the top's registers | within 30 ps | up to +42.0 ps at SS, +20.9 ps at FF (flat) | t08 |
 
 ## Status
 
@@ -50,24 +50,22 @@ Closed:
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
   LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04).
 - The top's global route: M7 over the slices (run t03) and the queues in vertical
-  strips (run t07) took it from overflow 41,728 to none.
+  strips (run t07) took it from overflow 41,728 to none. Both levels have GDS and a
+  whole sign-off run (s04, t08).
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (netlist
   script and four-state simulation), four-state reset, scan shift, SLVT share,
   utilization, channel widths, the sign-off bump list, flat timing, IR sum.
 
 Open (also in `signoff/pending`, with figures):
-- The top's sign-off run (t07) fails slack, clocks, electrical, ir, lvs, drc, macros,
-  structure and record. The LVS short, most DRC faults and the IR figure share one
-  cause (the channel grid's M6 straps crossed the slices), fixed in the grid script;
-  the M9 strap width and the M5 to M8 via arrays are fixed too; the macros and
-  structure items are fixed in the configuration. These fixes are not yet through a
-  routed run.
-- Top timing: the routed-database ECO crashed at the top, so nothing repaired timing
-  or slew after the tree. The cull credit path (``cull_ready`` on the east edge to the
-  dispatcher at the west end, in the same cycle) cannot close by placement and needs
-  the credit returned from a register, an RTL change.
-- Flat timing and the slice clock offset (up to +49.5 ps against 30 ps), and the IR sum
-  of the levels.
+- The top's sign-off run (t08) fails slack, clocks, electrical, ir, routing, lvs,
+  drc and record; run t08 gives the figures and the next step for each.
+- Top timing: the cull credit path (`cull_ready` on the east edge to the dispatcher
+  at the west end, in one cycle) needs the credit returned from a register, an RTL
+  change; `clamp_enable` to the `scan_out` ports misses its functional budget. The
+  routed-database ECO does not run at the top (the resizer crashed there).
+- The always-on grid in the channels is too weak (VSS 79.3% static drop), and three M6
+  shorts sit where the top's M6 blockage ends inside slice 5.
+- Flat timing, the slice clock offset and the IR sum of the levels.
 - UPF is read and checked by the flow's own script only (OpenROAD's `read_upf` knows no
   supply commands).
 

@@ -21,3 +21,7 @@ uncertainty_ns = [0.008, 0.027]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+
+[[goal]]
+figure = "die_area_um2"
+max = 12255.0

@@ -69,3 +69,7 @@ min = 100.0
 [[goal]]
 figure = "bench_cull_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 123130.0

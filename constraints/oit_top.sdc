@@ -88,6 +88,15 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# INPUT HOLD IN THE FLOW
+# Sign-off takes each corner's own mean register as the ports' reference,
+# so an input's hold at the typical corner differs from what the flow sees
+# at its two corners by the spread of the tree (-4.3 ps at TT in run t08).
+# The flow lets every input arrive 20 ps early to cover that spread.
+if {$top_mode eq "flow"} {
+  set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
+}
+
 # SCAN PORTS IN THE FLOW
 # scan_en, scan_in and scan_out change or are sampled only while the 10 ns
 # shift clock runs, and the functional modes hold scan_en at 0. The flow

@@ -137,9 +137,10 @@ Power control
 =============  ===============================================================
 Signal         Behaviour
 =============  ===============================================================
-``srt_clamp``  sampled every cycle into the clamp enable register, which resets
-               to 1. While it is 1, every slice output is forced to zero and the
-               block runs in bypass.
+``srt_clamp``  sampled every cycle into the clamp enable registers, one for each
+               slice's clamps and one for the top's logic, which all load 1 in
+               reset and always hold the same value. While it is 1, every slice
+               output is forced to zero and the block runs in bypass.
 ``srt_rst_n``  resets the slices. ``rst_n`` resets them too.
 ``srt_idle``   1 when no tile is open, ended or being streamed, and no accepted
                quad or TILE_END is still in the top or on its way to a slice.
@@ -185,8 +186,13 @@ same pixel in successive quads of one slice       each quad sees the list as lef
 quad of a new tile while its slice is resolving   the quad waits (see `Tiles`_); quads behind it wait too
 TILE_END behind quads of the same tile            the resolve contains every fragment of every earlier quad
 quads after TILE_END for the same tile            they open a new entry
-``cull_ready`` low                                quads are accepted until the cull queue's credits run out,
-                                                  then ``quad_ready`` falls; nothing is lost or reordered
+``cull_ready`` low                                quads are accepted until the 16 cull credits are taken and
+                                                  the two-entry input buffer is full, so at most 18 accepted
+                                                  quads are without a transferred mask; then ``quad_ready``
+                                                  falls. A transfer at edge ``k`` returns its credit at edge
+                                                  ``k+1``, so a quad held for a credit is dispatched at
+                                                  ``k+2`` at the earliest, and the next quad is accepted at
+                                                  ``k+3`` at the earliest. Nothing is lost or reordered
 ``resolve_ready`` low                             streaming stops; quads of open tiles still flow while the
                                                   cull queue has room
 clamp rises with work in flight                   quads in flight get all-pass masks; every tile in the table
@@ -210,8 +216,9 @@ rising edges of ``clk``.
 ==============  =====================================================================
 Reset           Effect
 ==============  =====================================================================
-``rst_n``       clears the top and the slices: table, queues, credits, pipelines,
-                record valid bits. The clamp enable becomes 1 and the cull enable 1.
+``rst_n``       clears the top and the slices: table, queues, credit counters and the
+                cull credit register, pipelines, record valid bits. The clamp enables
+                become 1 and the cull enable 1.
 ``srt_rst_n``   clears the slices only. The top keeps its queues and counts, answers
                 quads in flight with all-pass masks and completes every tile in the
                 table as in the clamp case.
@@ -226,6 +233,8 @@ with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is high)
 The output queues are cleared by the top's reset register, which samples ``rst_n``.
 ``cull_valid`` and ``resolve_valid`` are therefore low after the second edge at which
 ``rst_n`` is sampled low, and transfers at the first two low edges complete normally.
+Their credits are not returned, since the same register restarts the cull credit count
+at 16 with an empty queue.
 Nothing that predates a reset is offered after that. A packet still in the input buffer
 when a slice reset starts is dispatched after it, against the table as it stands then.
 
@@ -233,7 +242,7 @@ Scan
 ----
 
 ``scan_en`` high shifts every chain by one flop per clock. Chains ``4s`` to ``4s+3`` run
-through slice ``s``, chains 32 to 35 through the top. The clamp enable register is on no
-chain, and neither is the top's reset register, from which the clamp enable loads; so
-shifting never moves a clamp. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
+through slice ``s``, chains 32 to 35 through the top. The clamp enable registers are on
+no chain, and neither is the top's reset register, from which they load, so shifting
+never moves a clamp. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
 undefined.

@@ -18,6 +18,16 @@ or a failing test. Since the freeze:
   overflowed in and beside the spine, where 8 x 32 cull mask wires and 8 x 130 beat
   wires converged on single collect points, against about 400 horizontal tracks in a
   10 um channel.
+- A cull port transfer returns its credit to the dispatcher through a register beside
+  the cull queue, one cycle later than before. A quad's mask latency is unchanged, and
+  ``quad_ready`` can rise one cycle later after ``cull_ready`` was low. Reason: in run
+  t08 the path from ``cull_ready`` (445 ps into the cycle at the east edge) to the
+  credit counter at the west end missed setup by 84.1 ps on 20 endpoints.
+- Each slice's clamps have a clamp enable register of their own, loaded like the
+  central one, which now serves only the top's logic. The function and the cycle
+  timing are unchanged. Reason: in run t08 the single register reached the clamps of
+  all eight slices across 491 um and missed the ``scan_out`` output budget in ``func``
+  by 279.8 ps.
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -37,7 +47,7 @@ slice       ``oit_slice``  ``u_slice_0`` .. ``u_slice_7``  VDD_SRT, switched
 Mode            Clock        Held
 ==============  ===========  ===============================================================
 ``func``        889 ps       ``scan_en`` = 0; the clamp enable is free and timed
-``slices_off``  889 ps       ``scan_en`` = 0, clamp enable = 1; slice outputs end at the clamps
+``slices_off``  889 ps       ``scan_en`` = 0, clamp enables = 1; slice outputs end at the clamps
 ``shift``       10 ns        ``scan_en`` = 1
 ==============  ===========  ===============================================================
 
@@ -97,7 +107,7 @@ hardware does.
 
 - The dispatcher takes one packet per cycle from the head of the input buffer, in
   order. It issues a quad only if the cull queue has a credit for it and the target
-  slice can accept it.
+  slice can accept it. Quads in bypass take a credit too.
 - A slice can accept a quad or a TILE_END in a cycle unless it was sent one exactly one
   or three cycles before. A quad sent at edge ``k`` reads its SRAM words at ``k+1`` and
   writes them at ``k+4``, so a gap of three would read on the edge of the earlier
@@ -145,6 +155,40 @@ the mask taken there is the OR of the clamped slice outputs, which is zero for a
 that is clamped or in reset. The cull queue has 16 entries, and a quad is issued only
 when a credit is left, so nothing inside a slice waits for ``cull_ready``.
 
+Cull credits
+~~~~~~~~~~~~
+
+The dispatcher's counter starts at 16, the cull queue's depth, and loses a credit at
+each dispatch (edge ``t+1``). ``cull_ready`` arrives 445 ps into the cycle at the east
+edge, too late to cross to the counter at the west end, so a transfer on the cull port
+is registered beside the queue and returned to the counter at the next edge.
+
+=====  =========================================================================
+Edge   Credit of a quad accepted at ``t``, without contention
+=====  =========================================================================
+t+1    taken by the dispatch
+t+10   transfer on the cull port, registered in the credit register
+t+11   back in the counter; a quad can be dispatched on it at ``t+12``
+=====  =========================================================================
+
+A credit is therefore reused every 11 cycles (10 before the credit register was
+added), so one quad per cycle needs 11 credits, and the other 5 absorb short stalls of
+``cull_ready``. The counter, the quads in flight, the queue's entries and the credit
+register always add up to 16, so the queue never overflows. All of them, and the expected-return line, are cleared by the top's reset
+register in the same edge, so a reset in mid-traffic, with or without a transfer in
+that cycle, leaves 16 credits and an empty queue. The slice reset and the clamp touch
+none of them: quads in flight still come back, as all-pass masks.
+
+=================================  ==============================================  ====================
+Register                           Instance after synthesis                        Reset
+=================================  ==============================================  ====================
+credit counter (``credits_q``)     ``u_dispatcher/credits_q[i]$_SDFF_PN*``, five   16, by the top reset
+credit register (``credit_q``)     ``u_cull_return/credit$_SDFF_PN0_``             0, by the top reset
+=================================  ==============================================  ====================
+
+The credit register sits in ``u_cull_return``, which the flow places with the cull
+queue in the eastern vertical channel.
+
 The resolve reader in a slice makes its first read three edges after it captures
 TILE_END. The accept rule keeps TILE_END at least two cycles behind the tile's last
 quad, whose write comes four edges after that quad's capture, so the first read always
@@ -185,7 +229,22 @@ Power-down and power-up
    for at least two cycles, released, and then ``srt_clamp`` is cleared.
 
 The clamps are AND gates in the top on VDD, one per slice output bit, driven by the
-inverted clamp enable. The clamp enable register resets to 1 and is on no scan chain.
+inverted clamp enable. Each slice's clamps (``g_clamp[s]``) have their own clamp
+enable register, so that no enable crosses the die. All nine clamp enable registers
+load ``~reset_q | srt_clamp`` at every edge, so they become 1 one edge after the top's
+reset register and always agree. None is on a scan chain.
+
+===================================  =================================================  =====================================
+Register                             Instance after synthesis                           Drives
+===================================  =================================================  =====================================
+``slice_clamp_enable_q[s]``          ``u_power_ctrl/slice_clamp_enable[s]$_DFF_P_``     the clamps of slice ``s`` only
+``clamp_enable_q``                   ``u_power_ctrl/clamp_enable$_DFF_P_``              bypass in the input stage and the
+                                                                                        dispatcher, end of every table entry
+===================================  =================================================  =====================================
+
+The registers carry a keep attribute, since synthesis would otherwise merge the nine
+copies into one. Every instance name contains ``clamp_enable``, which is how the
+``slices_off`` case analysis, the scan flop swap and the isolation check find them.
 
 Floorplan
 ---------
@@ -273,8 +332,8 @@ Test
 ----
 
 Slice and top chains are kept apart, each on its own ``scan_in`` and ``scan_out``
-pair: four chains per slice and four in the top. The clamp enable register and the top
-reset register, which feeds it, stay off the chains.
+pair: four chains per slice and four in the top. The nine clamp enable registers and
+the top reset register, which feeds them, stay off the chains.
 
 The top's tree reaches each slice's ``clk`` pin early by the mean of the slice view's
 clock-to-register arcs (179 ps at the slow corner in run t08), since the view gives a

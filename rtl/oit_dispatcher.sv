@@ -21,7 +21,7 @@ module oit_dispatcher
   input  logic [NUM_SLICES-1:0] open_entries,
   output logic [NUM_SLICES-1:0] open_select,
   output logic [NUM_SLICES-1:0] end_select,
-  input  logic                  cull_taken,
+  input  logic                  cull_credit,
   output logic [NUM_SLICES-1:0] dispatch_valid,
   output logic [SP_W-1:0]       dispatch_packet,
   output logic                  dispatch_quad
@@ -126,11 +126,13 @@ module oit_dispatcher
   end
 
   // CULL QUEUE CREDITS
+  // A credit comes back from a register beside the cull queue, one cycle after its transfer,
+  // so the count never exceeds the queue's free entries.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits_q <= CREDIT_W'(CULL_CREDITS);
     end else begin
-      credits_q <= credits_q - CREDIT_W'(quad_issued) + CREDIT_W'(cull_taken);
+      credits_q <= credits_q - CREDIT_W'(quad_issued) + CREDIT_W'(cull_credit);
     end
   end
 

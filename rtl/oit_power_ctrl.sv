@@ -10,6 +10,7 @@ module oit_power_ctrl
   output logic                  reset_n,
   output logic [NUM_SLICES-1:0] slice_rst_n,
   output logic                  clamp_enable,
+  output logic [NUM_SLICES-1:0] slice_clamp_enable,
   output logic                  slices_in_reset,
   output logic                  accept_allowed,
   output logic                  srt_idle
@@ -21,6 +22,8 @@ module oit_power_ctrl
   logic                  slice_reset_shadow_q;
   logic                  slices_in_reset_q;
   logic                  clamp_enable_q;
+  logic [NUM_SLICES-1:0] slice_clamp_enable_q;
+  logic                  clamp_enable_next;
   logic                  srt_idle_q;
   logic                  slice_reset_pins;
 
@@ -56,8 +59,21 @@ module oit_power_ctrl
   end
 
   // CLAMP ENABLE
+  // The central register serves the top's own logic. Each slice's clamps have a copy of their
+  // own, which the placer puts beside the slice, so that no clamp enable crosses the die. Keep
+  // stops synthesis from merging the copies, the central one included.
+  assign clamp_enable_next = ~reset_q | srt_clamp;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    clamp_enable_q <= ~reset_q | srt_clamp;
+    clamp_enable_q <= clamp_enable_next;
+  end
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_clamp_enable
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_clamp_enable_q[slice] <= clamp_enable_next;
+    end
   end
 
   // QUAD PORT HOLD-OFF
@@ -74,10 +90,11 @@ module oit_power_ctrl
     end
   end
 
-  assign reset_n         = reset_q;
-  assign slice_rst_n     = slice_reset_stage_q;
-  assign clamp_enable    = clamp_enable_q;
-  assign slices_in_reset = slices_in_reset_q;
-  assign srt_idle        = srt_idle_q;
+  assign reset_n            = reset_q;
+  assign slice_rst_n        = slice_reset_stage_q;
+  assign clamp_enable       = clamp_enable_q;
+  assign slice_clamp_enable = slice_clamp_enable_q;
+  assign slices_in_reset    = slices_in_reset_q;
+  assign srt_idle           = srt_idle_q;
 
 endmodule

@@ -30,6 +30,7 @@ module oit_top
   logic                                   reset_n;
   logic [NUM_SLICES-1:0]                  slice_rst_n;
   logic                                   clamp_enable;
+  logic [NUM_SLICES-1:0]                  slice_clamp_enable;
   logic                                   slices_in_reset;
   logic                                   accept_allowed;
   logic                                   busy;
@@ -81,23 +82,25 @@ module oit_top
   logic                                   cull_push;
   logic [CULL_W-1:0]                      cull_push_mask;
   logic                                   cull_line_busy;
+  logic                                   cull_credit;
   logic                                   resolve_push;
   logic [BEAT_W:0]                        resolve_push_data;
   logic [BEAT_W:0]                        resolve_entry;
 
   // POWER CONTROL AND RESETS
   oit_power_ctrl u_power_ctrl (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .srt_rst_n       (srt_rst_n),
-    .srt_clamp       (srt_clamp),
-    .busy            (busy),
-    .reset_n         (reset_n),
-    .slice_rst_n     (slice_rst_n),
-    .clamp_enable    (clamp_enable),
-    .slices_in_reset (slices_in_reset),
-    .accept_allowed  (accept_allowed),
-    .srt_idle        (srt_idle)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .srt_rst_n          (srt_rst_n),
+    .srt_clamp          (srt_clamp),
+    .busy               (busy),
+    .reset_n            (reset_n),
+    .slice_rst_n        (slice_rst_n),
+    .clamp_enable       (clamp_enable),
+    .slice_clamp_enable (slice_clamp_enable),
+    .slices_in_reset    (slices_in_reset),
+    .accept_allowed     (accept_allowed),
+    .srt_idle           (srt_idle)
   );
 
   assign busy = (|open_entries) | (|ended_entries) | buffer_busy | (|dispatch_valid) | dispatch_quad
@@ -167,7 +170,7 @@ module oit_top
     .open_entries     (open_entries),
     .open_select      (open_select),
     .end_select       (end_select),
-    .cull_taken       (cull_valid & cull_ready),
+    .cull_credit      (cull_credit),
     .dispatch_valid   (dispatch_valid),
     .dispatch_packet  (dispatch_packet),
     .dispatch_quad    (dispatch_quad)
@@ -309,7 +312,7 @@ module oit_top
   // CLAMPS
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_clamp
     oit_clamp u_clamp (
-      .clamp_enable          (clamp_enable),
+      .clamp_enable          (slice_clamp_enable[slice]),
       .slice_cull_mask       (raw_cull_mask[slice]),
       .slice_resolve_request (raw_request[slice]),
       .slice_resolve_valid   (raw_valid[slice]),
@@ -359,9 +362,11 @@ module oit_top
     .reset_n         (reset_n),
     .issued          (dispatch_quad),
     .chain_mask      (cull_chain[NUM_SLICES - 1]),
+    .taken           (cull_valid & cull_ready),
     .push            (cull_push),
     .push_mask       (cull_push_mask),
-    .line_busy       (cull_line_busy)
+    .line_busy       (cull_line_busy),
+    .credit          (cull_credit)
   );
 
   oit_fifo #(

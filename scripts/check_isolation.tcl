@@ -1,6 +1,8 @@
 # Finds slice outputs that reach the top without a clamp. Every output pin of every
 # oit_slice instance must drive only two-input AND gates whose other input comes,
-# through buffers and inverters alone, from the clamp enable register.
+# through buffers and inverters alone, from a clamp enable register: a plain flop
+# (DFF*, as the slices_off case analysis finds it) named *clamp_enable*. Each slice's
+# clamps must share one such register, and no two slices may share one.
 # Usage: openroad -exit -no_init scripts/check_isolation.tcl
 # Environment: ODB (a top database: synthesized, placed or final).
 
@@ -46,6 +48,7 @@ foreach inst [$block getInsts] {
 
 set outputs 0
 set unclamped {}
+set enables [dict create]
 foreach slice $slices {
   foreach iterm [$slice getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -71,8 +74,10 @@ foreach slice $slices {
             continue
           }
           set enable [source_inst [$pin getNet]]
-          if {$enable ne "" && [string match *clamp_enable* [$enable getName]]} {
+          if {$enable ne "" && [string match *clamp_enable* [$enable getName]] \
+              && [regexp {^DFF} [[$enable getMaster] getName]]} {
             set clamped 1
+            dict lappend enables [$slice getName] [$enable getName]
           }
         }
       }
@@ -86,11 +91,37 @@ foreach slice $slices {
   }
 }
 
-puts "Slices: [llength $slices], outputs: $outputs, unclamped loads: [llength $unclamped]"
+# ONE REGISTER PER SLICE
+set shared {}
+set owners [dict create]
+foreach slice $slices {
+  set name [$slice getName]
+  set registers {}
+  if {[dict exists $enables $name]} {
+    set registers [lsort -unique [dict get $enables $name]]
+  }
+  if {[llength $registers] != 1} {
+    lappend shared "$name clamped from [llength $registers] registers: $registers"
+  }
+  foreach register $registers {
+    dict lappend owners $register $name
+  }
+}
+dict for {register names} $owners {
+  if {[llength $names] > 1} {
+    lappend shared "$register clamps [join $names {, }]"
+  }
+}
+
+puts "Slices: [llength $slices], outputs: $outputs, unclamped loads: [llength $unclamped],\
+  clamp enable registers: [dict size $owners]"
 foreach entry [lrange $unclamped 0 19] {
   puts "UNCLAMPED $entry"
 }
-if {[llength $slices] != 8 || $outputs == 0 || [llength $unclamped] > 0} {
+foreach entry $shared {
+  puts "SHARED $entry"
+}
+if {[llength $slices] != 8 || $outputs == 0 || [llength $unclamped] > 0 || [llength $shared] > 0} {
   puts "ISOLATION FAIL"
   exit 1
 }

@@ -64,6 +64,14 @@ step top_isolation_fault_prepare env ODB=build/oit_top/results/asap7/oit_top/ci/
     openroad -exit -no_init scripts/fault_isolation.tcl
 step_fails top_isolation_fault "ISOLATION FAIL" env ODB=build/ci/no_clamp.odb \
     openroad -exit -no_init scripts/check_isolation.tcl
+step top_isolation_tie_prepare env ODB=build/oit_top/results/asap7/oit_top/ci/1_synth.odb BAD_ODB=build/ci/tie_clamp.odb \
+    FAULT=tie openroad -exit -no_init scripts/fault_isolation.tcl
+step_fails top_isolation_tie "UNCLAMPED" env ODB=build/ci/tie_clamp.odb \
+    openroad -exit -no_init scripts/check_isolation.tcl
+step top_isolation_shared_prepare env ODB=build/oit_top/results/asap7/oit_top/ci/1_synth.odb BAD_ODB=build/ci/shared_clamp.odb \
+    FAULT=shared openroad -exit -no_init scripts/fault_isolation.tcl
+step_fails top_isolation_shared "SHARED" env ODB=build/ci/shared_clamp.odb \
+    openroad -exit -no_init scripts/check_isolation.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -93,7 +93,7 @@ export MAX_ROUTING_LAYER = M7
 # Hold is repaired to 12 ps, as in the slice, which leaves about 6 ps for
 # the difference that flat timing shows.
 export HOLD_SLACK_MARGIN = 12
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 
 # CLOCK TREE
 # Port budgets count from the built tree, so timing is repaired only after

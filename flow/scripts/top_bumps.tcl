@@ -17,8 +17,9 @@ foreach name {VDD VDD_SRT VSS} {
 # BUMP ROWS
 # Rows stand 50 um apart about the spine. The spine row feeds VDD and the
 # rows over the slices VDD_SRT, and in every row a VSS bump stands halfway
-# between two power bumps. A bump is entered as nine points, three across
-# and three along the strap under its 16 um pad.
+# between two power bumps. A power bump is centred on its group of straps,
+# and a bump's pad (16 um) takes every strap of its net that lies inside
+# it, each as nine points, three across and three along.
 set bump_pitch 50.0
 set pad_half 8.0
 set core [$block getCoreArea]
@@ -27,28 +28,52 @@ set spine_centre [expr {$die_height / 2}]
 set sources [dict create VDD {} VDD_SRT {} VSS {}]
 set bumps [dict create VDD 0 VDD_SRT 0 VSS 0]
 
+proc straps_under {straps centre half} {
+  set found {}
+  foreach strap $straps {
+    if {[lindex $strap 0] >= $centre - $half && [lindex $strap 1] <= $centre + $half} {
+      lappend found $strap
+    }
+  }
+  return $found
+}
+
+proc bump_centres {straps} {
+  set centres {}
+  set group {}
+  foreach strap [lsort -real -index 0 $straps] {
+    if {[llength $group] > 0 && [lindex $strap 0] - [lindex $group end 1] > 4.0} {
+      lappend centres [expr {([lindex $group 0 0] + [lindex $group end 1]) / 2}]
+      set group {}
+    }
+    lappend group $strap
+  }
+  if {[llength $group] > 0} {
+    lappend centres [expr {([lindex $group 0 0] + [lindex $group end 1]) / 2}]
+  }
+  return $centres
+}
+
 for {set row [expr {-int($spine_centre / $bump_pitch)}]} {$row <= int($spine_centre / $bump_pitch)} {incr row} {
   set y [expr {$spine_centre + $row * $bump_pitch}]
   if {$y - $pad_half < double([$core yMin]) / $dbu || $y + $pad_half > double([$core yMax]) / $dbu} {
     continue
   }
   set power [expr {$row == 0 ? "VDD" : "VDD_SRT"}]
-  foreach strap [dict get $straps $power] {
-    set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
-    set row_bumps [list $power $strap]
-    foreach ground [dict get $straps VSS] {
-      set offset [expr {([lindex $ground 0] + [lindex $ground 1]) / 2 - $centre}]
-      if {abs($offset - $bump_pitch / 2) < 1.0} {
-        lappend row_bumps VSS $ground
+  foreach centre [bump_centres [dict get $straps $power]] {
+    foreach {net x} [list $power $centre VSS [expr {$centre + $bump_pitch / 2}]] {
+      set under [straps_under [dict get $straps $net] $x $pad_half]
+      if {[llength $under] == 0} {
+        continue
       }
-    }
-    foreach {net box} $row_bumps {
       dict incr bumps $net
-      lassign $box left right
-      set quarter [expr {($right - $left) / 4}]
-      foreach x [list [expr {$left + $quarter}] [expr {$left + 2 * $quarter}] [expr {$left + 3 * $quarter}]] {
-        foreach along {-6.0 0.0 6.0} {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $along}]]
+      foreach box $under {
+        lassign $box left right
+        set quarter [expr {($right - $left) / 4}]
+        foreach point [list [expr {$left + $quarter}] [expr {$left + 2 * $quarter}] [expr {$left + 3 * $quarter}]] {
+          foreach along {-6.0 0.0 6.0} {
+            dict lappend sources $net [format {["M9", %.3f, %.3f]} $point [expr {$y + $along}]]
+          }
         }
       }
     }

@@ -5,8 +5,10 @@
 # clocked up to 55 ps from the top registers that face them. Each slice clk
 # pin is moved to a new buffer fed from the register tree, at the node that
 # is early by the slice's own insertion delay (the mean of the clock tree
-# path arcs of its slow Liberty) against the top registers beside the
-# slice's inner edge. The macro tree is removed once it drives nothing.
+# path arcs of its slow Liberty) against the mean of the top's registers,
+# which the steps below hold within 15 ps. Aimed at the registers beside
+# the inner edge, the feeds put slice 1 at +42 ps from the top's mean in
+# flat timing (run t08). The macro tree is removed once it drives nothing.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,6 +69,154 @@ foreach slice [$block getInsts] {
     set driver [driver_of [[$driver findITerm A] getNet]]
   }
 }
+
+# FAR SINKS AND LATE LEAVES
+# The tree builder places its H-tree as if the slices were not there, so a
+# few registers hang on a branch net whose buffer stands across a slice,
+# and a few leaf buffers are fed across a slice. In run t08 two resolve
+# arbiter registers 137 um from their buffer had 276 ps of clock slew, and
+# the registers of a leaf fed across slice 7 came 64 ps after the mean.
+# A far register moves to the nearest leaf buffer. A leaf buffer whose
+# registers are clocked over 15 ps from the mean moves to the tree node
+# within 40 um that brings them closest to it.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+proc distance_between {first second} {
+  lassign [centre_of $first] x1 y1
+  lassign [centre_of $second] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+proc clock_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+set leaves {}
+set nodes {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || $driver in $macro_tree} {
+    continue
+  }
+  if {[llength [clock_registers $net]] > 0} {
+    lappend leaves $driver
+  } else {
+    lappend nodes $driver
+  }
+}
+
+set far_limit 30.0
+set moved_registers 0
+foreach leaf $leaves {
+  set net [[$leaf findITerm Y] getNet]
+  foreach register [clock_registers $net] {
+    if {[distance_between $leaf $register] <= $far_limit} {
+      continue
+    }
+    set nearest ""
+    foreach other $leaves {
+      if {$other ne $leaf && ($nearest eq "" || [distance_between $other $register] < [distance_between $nearest $register])} {
+        set nearest $other
+      }
+    }
+    if {$nearest ne "" && [distance_between $nearest $register] <= $far_limit} {
+      set pin [$register findITerm CLK]
+      $pin disconnect
+      $pin connect [[$nearest findITerm Y] getNet]
+      incr moved_registers
+    }
+  }
+}
+
+estimate_parasitics -placement
+set all_registers {}
+foreach leaf $leaves {
+  lappend all_registers {*}[clock_registers [[$leaf findITerm Y] getNet]]
+}
+set mean [mean_arrival $all_registers]
+set node_arrival [dict create]
+foreach node $nodes {
+  dict set node_arrival $node [get_property [get_pins [$node getName]/Y] arrival_max_rise]
+}
+set moved {}
+set taken [dict create]
+foreach leaf $leaves {
+  set input [$leaf findITerm A]
+  set old_driver [driver_of [$input getNet]]
+  set registers [clock_registers [[$leaf findITerm Y] getNet]]
+  if {$old_driver eq "" || [llength $registers] == 0} {
+    continue
+  }
+  set miss [expr {[mean_arrival $registers] - $mean}]
+  if {abs($miss) <= 15.0} {
+    continue
+  }
+  # The new node's output should be early or late by the miss. Each node
+  # takes two more leaves at most, so that its own arrival holds.
+  set wanted [expr {[get_property [get_pins [$old_driver getName]/Y] arrival_max_rise] - $miss}]
+  set best ""
+  foreach node $nodes {
+    if {$node eq $old_driver || [distance_between $node $leaf] > 40.0
+        || ([dict exists $taken $node] && [dict get $taken $node] >= 2)} {
+      continue
+    }
+    set error [expr {abs([dict get $node_arrival $node] - $wanted)}]
+    if {$error < abs($miss) && ($best eq "" || $error < [lindex $best 1])} {
+      set best [list $node $error]
+    }
+  }
+  if {$best ne ""} {
+    set node [lindex $best 0]
+    dict incr taken $node
+    lappend moved [list $leaf [$input getNet] $miss]
+    $input disconnect
+    $input connect [[$node findITerm Y] getNet]
+  }
+}
+
+# A move that left its registers further from the mean is undone.
+estimate_parasitics -placement
+set moved_leaves 0
+foreach move $moved {
+  lassign $move leaf old_net old_miss
+  set input [$leaf findITerm A]
+  set new_net [$input getNet]
+  set miss [expr {[mean_arrival [clock_registers [[$leaf findITerm Y] getNet]]] - $mean}]
+  if {abs($miss) >= abs($old_miss)} {
+    $input disconnect
+    $input connect $old_net
+  } else {
+    incr moved_leaves
+    utl::info FLW 920 [format "Clock leaf %s: %+.1f ps from the mean, now %+.1f ps from %s" \
+      [$leaf getName] $old_miss $miss [[driver_of $new_net] getName]]
+  }
+}
+estimate_parasitics -placement
+set spread 0.0
+foreach inst $all_registers {
+  set spread [expr {max($spread, abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean))}]
+}
+utl::info FLW 921 [format "Clock tree: %d far registers and %d leaf buffers moved, registers within %.1f ps of the %.1f ps mean" \
+  $moved_registers $moved_leaves $spread $mean]
+
+global_connect
 
 set registers {}
 set taps {}
@@ -193,19 +343,15 @@ foreach slice [$block getInsts] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set box [$slice getBBox]
-  set left [expr {double([$box xMin]) / $dbu}]
-  set right [expr {double([$box xMax]) / $dbu}]
 
+  # The arrival wanted at the pin: the slice adds its own insertion delay
+  # to the mean of the top's registers.
   set sum 0.0
   set count 0
   foreach register $registers {
-    lassign $register x y arrival
-    if {$x >= $left && $x <= $right && abs($y - $pin_y) < 15.0} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
+    set sum [expr {$sum + [lindex $register 2]}]
+    incr count
   }
-  # The arrival wanted at the pin: the slice adds its own insertion delay.
   set wanted [expr {$sum / $count - $insertion}]
 
   # The tap is chosen from the predicted arrival, the feed is built and
@@ -276,8 +422,6 @@ foreach slice [$block getInsts] {
     utl::warn FLW 919 [format "Slice clock: %s misses its wanted arrival by %.1f ps" [$slice getName] $miss]
   }
 }
-global_connect
-
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the registers' mean clock arrival, which only now
 # exists, so the constraints are read again.

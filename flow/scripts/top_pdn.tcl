@@ -59,13 +59,14 @@ set gap [expr {($die_height - 2 * $slice_height) / 3}]
 set channel_pitch [expr {$slice_height + $gap}]
 
 # ALWAYS-ON GRID IN THE CHANNELS
-# In the channels the grid uses M1 to M6 and stops at the slice halos, so
-# M7 stays free for signals and the slice pins stay reachable.
+# The channels carry M5 straps only, tied by stacked vias to M8 straps of
+# the same net. The grid has no M6 in the channels: an M6 strap of one net
+# under the other's M8 strap blocked every stack there, which left whole
+# channels fed through M5 alone (VSS 79% in run t08).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # One VDD and VSS pair of M8 along the middle of each horizontal channel.
 set m8_width 1.6
@@ -76,40 +77,48 @@ add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_width -spacing $m8
   -pitch $channel_pitch -offset [expr {($gap - $pair_height) / 2 - $core_bottom}] -number_of_straps 3
 
 # M8 OVER THE SLICE ROWS
-# VDD_SRT and VSS pairs run the full width of each row, across the
-# channels, so the slices of a row share their straps.
-set row_pairs [expr {int(floor(($slice_height - $pair_height) / $m8_pitch))}]
-set row_first [expr {($slice_height - ($row_pairs - 1) * $m8_pitch - $pair_height) / 2}]
+# VDD_SRT, VSS and VDD run the full width of each row. The slices of a row
+# share the first two. VDD crosses the vertical channels at the same pitch
+# as VSS, so that their cells reach M8 within 5.4 um.
+set set_height [expr {3 * $m8_width + 2 * $m8_spacing}]
+set row_sets [expr {int(floor(($slice_height - $set_height) / $m8_pitch)) + 1}]
+set row_first [expr {($slice_height - ($row_sets - 1) * $m8_pitch - $set_height) / 2}]
 foreach row_bottom [list $gap [expr {$gap + $channel_pitch}]] {
-  add_pdn_stripe -grid top -layer M8 -nets {VDD_SRT VSS} -width $m8_width -spacing $m8_spacing \
-    -pitch $m8_pitch -offset [expr {$row_bottom + $row_first - $core_bottom}] -number_of_straps $row_pairs
+  add_pdn_stripe -grid top -layer M8 -nets {VDD_SRT VSS VDD} -width $m8_width -spacing $m8_spacing \
+    -pitch $m8_pitch -offset [expr {$row_bottom + $row_first - $core_bottom}] -number_of_straps $row_sets
 }
 
 # M9 STRAPS
-# Bumps stand at 50 um pitch. Each bump lands on an M9 strap of its net
-# that runs the full height, and the straps repeat VDD_SRT, VDD, VSS, VSS
-# at 12.5 um, so the bumps of every row alternate power and VSS at 25 um.
-# The kit's deck allows M9 up to 2 um wide (M9.W.5, run t07).
+# Bumps stand at 50 um pitch, VDD_SRT and VSS over the slice rows and VDD
+# and VSS along the spine. In every period of 50 um the straps run the full
+# height at 5 um pitch: three of VDD_SRT under the VDD_SRT bump, two of
+# VDD under the spine's VDD bump, 12.5 um further, and five of VSS under
+# the VSS bumps of both kinds of row, 25 um on. A bump's pad covers every
+# strap of its net that lies inside it. M9 is limited to 2 um (M9.W.5),
+# and pdngen drops a strap less than about 3 um from the next.
 set bump_pitch 50.0
-set strap_pitch [expr {$bump_pitch / 4}]
-set m9_width 1.6
+set m9_width 1.96
 set periods [expr {int(floor($die_width / $bump_pitch))}]
-set first_strap [expr {($die_width - (4 * $periods - 1) * $strap_pitch) / 2}]
+set first_bump [expr {($die_width - (4 * $periods - 1) * $bump_pitch / 4) / 2}]
 set core_left [expr {double([$core xMin]) / $dbu}]
 
-foreach net {VDD_SRT VDD VSS VSS} {
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-    -offset [expr {$first_strap - $core_left - $m9_width / 2}] -number_of_straps $periods
-  set first_strap [expr {$first_strap + $strap_pitch}]
+foreach {net offsets} {
+  VDD_SRT {-5.0 0.0 5.0}
+  VDD {10.0 15.0}
+  VSS {20.0 25.0 30.0 35.0 40.0}
+} {
+  foreach offset $offsets {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$first_bump + $offset - $core_left}] -number_of_straps $periods
+  }
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
-# A stacked via from M5 to M8 takes pads on M6 and M7 as tall as the M8
-# strap, beyond the deck's 640 nm on M6 (M6.W.2, run t07), so its cut
-# arrays are kept to two by two.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2
+# A stacked via from M5 to M8 takes pads on M6 as tall as its cut array,
+# and M6 may be at most 640 nm tall (M6.W.2), so the arrays are two by two.
+# Their cuts keep the kit's pitch of 78 nm (V6.S.1-2-3 in run t08).
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE PINS

@@ -1,23 +1,36 @@
 # SCAN FLOPS
-# Every flop but two becomes the scan flop of the same drive and Vt, by a
-# swap on the database, since scan_replace stops on ASAP7. SDFH keeps QN and
-# adds SE and SI, so the function is unchanged with scan_en low.
+# Every flop but the clamp enable and reset registers becomes the scan flop of
+# the same drive and Vt, by a swap on the database, since scan_replace stops on
+# ASAP7. SDFH keeps QN and adds SE and SI, so the function is unchanged with
+# scan_en low.
 #
-# The clamp enable register stays a plain flop, so shift never moves a
-# clamp. The top reset register stays one too, because the clamp enable
-# loads from it every cycle and would follow any bit shifted through it.
+# The clamp enable registers, the central one and one beside each slice, stay
+# plain flops, so shift never moves a clamp. The top reset register stays one
+# too, because the clamp enables load from it every cycle and would follow any
+# bit shifted through it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 
+set slices 0
 set kept {}
-foreach name {u_power_ctrl/clamp_enable u_power_ctrl/reset_n} {
-  set inst [$block findInst "$name\$_DFF_P_"]
-  if {$inst eq "NULL"} {
-    utl::error FLW 911 "no register $name to keep off the scan chains"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "oit_slice"} {
+    incr slices
+  } elseif {[$master isSequential] && [string match *clamp_enable* [$inst getName]]} {
+    lappend kept $inst
   }
-  lappend kept $inst
 }
+if {$slices == 0 || [llength $kept] != $slices + 1} {
+  utl::error FLW 911 "[llength $kept] clamp enable registers for $slices slices, expected one per slice and the central one"
+}
+
+set reset_register [$block findInst {u_power_ctrl/reset_n$_DFF_P_}]
+if {$reset_register eq "NULL"} {
+  utl::error FLW 920 "no register u_power_ctrl/reset_n to keep off the scan chains"
+}
+lappend kept $reset_register
 
 set flops {}
 foreach inst [$block getInsts] {

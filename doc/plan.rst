@@ -328,6 +328,47 @@ The IR-drop limit is 3% at 1.25 times the peak load, which is 2.4% at the worklo
 load, shared as 1.8% at the top and 0.6% inside a slice. The peak load is the workload
 run, with quads spread over all eight tiles at one per cycle.
 
+Power grid
+~~~~~~~~~~
+
+The workload run draws 25.8 mW in each slice (run s04) and 12.7 mW in the top's own
+cells (run t08), so at 0.7 V VDD_SRT carries 295 mA, VDD 18 mA and VSS both, 313 mA.
+The top's share of the drop is 1.8%, 12.6 mV. Sheet resistances are those of the
+sign-off extraction: 0.40 ohm per square on M7 to M9, 0.46 on M5, 8.2 ohm a cut on V6
+and V7 and 6.3 on V8.
+
+- M9 straps are 1.96 um wide, the most that M9.W.5 allows, at 5 um pitch, the closest
+  that pdngen keeps. Each 50 um bump period holds three VDD_SRT straps under the
+  VDD_SRT bump, two VDD straps under the spine's VDD bump 12.5 um further, and five VSS
+  straps under the VSS bumps of both kinds of row. A bump feeds every strap of its net
+  under its 16 um pad. A strap has 0.20 ohm/um, and a slice's 36.8 mA reaches it from
+  two bump rows 50 um apart on about two periods of straps.
+- M8 runs 1.6 um straps at 10.8 um pitch across each slice row, in sets of VDD_SRT,
+  VSS and VDD (ten sets a row), and one VDD and VSS pair along the middle of each
+  horizontal channel. The row's VDD straps feed the vertical channels. M8 meets M9 in
+  arrays of 14 by 16 cuts at 114 nm.
+- Over each slice, M7 straps of VDD_SRT and VSS (0.544 um at 10.8 um pitch) join the M8
+  sets to the slice's M6 supply pins, with 4 by 7 cuts at 78 nm on every crossing.
+- In the channels, M1 and M2 rails reach M5 straps (0.12 um, pairs at 5.4 um), and
+  each M5 strap takes a stacked via up to every M8 strap of its net that crosses it:
+  91 per net along each horizontal channel and 70 per net in each vertical channel of
+  a row. Their cut arrays are two by one at 78 nm, since an M6 pad may be at most
+  640 nm tall (M6.W.2), about 14 ohm a stack. The channels have no M6 straps. In run
+  t08 an M6 strap of one net under the other net's M8 strap blocked the stacks of that
+  net along whole channels, and the VSS drop reached 79%.
+
+An own estimate with OpenROAD's analyzer on the placement of run t08, the top's power
+spread evenly over its cells and each slice at 25.8 mW, gives the grid below against
+the grid of run t08. The sign-off figures of the next run are in its record.
+
+==========  ============  ==========
+Rail        Grid of t08   This grid
+==========  ============  ==========
+VDD         21.0%         1.6%
+VSS         31.3%         1.6%
+VDD_SRT     2.9%          1.8%
+==========  ============  ==========
+
 Test
 ----
 

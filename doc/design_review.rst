@@ -8,6 +8,13 @@ itself raised a few more while it was written (P1 to P4). Each row gives the fai
 case, its severity, the fix and the test or run that covers it. Test names are the
 bench's runs (``+test=NAME``).
 
+The two changes made after RTL freeze to close timing in run t08 (the cull credit
+returned through a register beside the cull queue, and a clamp enable register for each
+slice) were reviewed the same way. Rows C1 to C4 are the faults found. Rows N1 to N3
+list the cases worked without a fault, so that the table shows what the review
+covered. Cycle-level cases were run in a scratch bench, not kept in the repository,
+beside the top bench.
+
 Findings
 --------
 
@@ -152,3 +159,98 @@ Findings
      - note
      - None; the quad waits a cycle. Only the two-tile rate is specified.
      - ``random``
+   * - C1
+     - Two alternating tiles at one quad per cycle, ``cull_ready`` low until all 16
+       credits are taken, then high for one edge (``k``), low for one and high from then
+       on. The credits come back at ``k+1`` and ``k+3``, so tile A goes to slice 0 at
+       ``k+2`` and tile B to slice 1 at ``k+4``. From then on every quad finds its slice
+       three cycles after that slice's last quad and waits a cycle (A at ``k+6``, B at
+       ``k+8``), and the input stays at 50 quads per 100 cycles with ``cull_ready`` high
+       for as long as the source keeps the input buffer full. One idle input cycle
+       between the first quads of the two tiles does the same. The previous RTL gives 50
+       as well, so the fault is in the dispatch rule and the credit loop only reaches
+       it. Eight tiles are not affected.
+     - serious
+     - Fixed in the dispatcher: a quad refused under the three-cycle rule waits for the
+       fifth cycle after its slice's last quad instead of the fourth, which puts the two
+       slices one cycle apart again (Specification, Open-tile table and dispatch). On a
+       scratch copy it gave 100, 100 and 100 in ``cull_stall`` and passed the other
+       runs; the bench result on the committed RTL is in the README.
+     - ``cull_stall``
+   * - C2
+     - The isolation strategy of the UPF still names ``clamp_enable``, which now drives
+       only the input stage, the dispatcher and the tile table. The clamps of slice
+       ``s`` are driven by ``slice_clamp_enable[s]``. The floorplan's UPF check only
+       asks that the signal is a net of the top, so it passes, and the handed-off power
+       intent declares an enable that drives none of the isolation gates.
+     - serious
+     - One strategy per slice, on that slice's outputs, each naming its own
+       ``slice_clamp_enable[s]``. The UPF check should trace each strategy's signal to
+       the gates of its slice, and the Integration notes (Power intent) follow.
+     - needs a check that fails when a strategy's signal does not drive its slice's
+       clamps, seen failing once on the present UPF
+   * - C3
+     - Power-up with ``srt_rst_n`` sampled low at edges ``a`` and ``a+1`` (the minimum)
+       and ``srt_clamp`` sampled low at ``a+2``, the edge that samples the release. All
+       nine clamp enables fall at ``a+2``, but the slice's own reset register is low
+       only after ``a+2`` and ``a+3``, so the slice output registers see their first
+       reset edge at ``a+3`` (scratch run: enables low after edge 105, slice 0's reset
+       register low after 105 and 106). For one cycle the slice's power-up state passes
+       the clamps into the cull and resolve chains, and a bypassed quad whose mask is
+       collected in that cycle can report culled samples. The same held with one
+       register. The Specification (Power-down and power-up) and the Interface
+       specification (Power control) say only that ``srt_clamp`` is cleared after the
+       release.
+     - serious
+     - The rule is now stated in both specifications: ``srt_clamp`` may be sampled low
+       no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
+       high. With the minimum reset, that is the slice's first reset edge.
+     - needs a four-state run with the slice state unknown from rail-on and the clamp
+       cleared at the earliest allowed edge. The isolation simulation now holds the
+       slice outputs unknown only until two edges after the release and clears the
+       clamp a cycle after that, so it cannot see this case.
+   * - C4
+     - The Interface specification (Resets) and the Specification (Resets) say that
+       ``quad_ready`` is low while ``rst_n`` is low. ``quad_ready`` is registered, so it
+       is still high at the first edge that samples ``rst_n`` low, and a quad offered
+       then is taken and cleared by the reset without a mask.
+     - minor
+     - Both specifications now say that ``quad_ready`` is low from the edge after the
+       first low edge, and that a packet taken at that edge is cleared without a mask.
+     - ``reset_top`` and ``reset_min`` (traffic runs through each reset, and the
+       scoreboard expects no mask for a quad taken at the first low edge)
+   * - N1
+     - Credit loop. Two and eight tiles at one quad per cycle with ``cull_ready`` low
+       once for 1 to 40 cycles, alternating for 100 cycles, in bursts of 2 low and 5
+       high, and in 400 random patterns of lows up to 12 cycles. In every cycle the
+       counter, the dispatch register, the expected-return line, the queue and the
+       credit register added up to 16, and the store never held more than 15 entries.
+       The rate came back to 100 in every case but C1, and the uncontended latency was
+       10. At one quad per cycle the counter holds 6 after each edge, so 5 credits are
+       spare, as specified. A full stall held exactly 18 quads (143 times in
+       ``cull_stall``), and the first quad after it was taken at ``k+3``.
+     - no fault
+     - none needed
+     - ``two_tile``, ``workload``, ``cull_stall``
+   * - N2
+     - Resets. ``rst_n`` alone, ``srt_rst_n`` alone and both, for 2 to 4 edges, with
+       masks queued and a cull transfer at the first low edge. The sum stayed 16 in
+       every cycle, ``rst_n`` left 16 credits and an empty queue, and no quad was taken
+       while the top's reset register was low. The slice reset touched no credit.
+     - no fault
+     - none needed
+     - ``cull_reset``, ``reset_top``, ``reset_slice``, ``reset_min``
+   * - N3
+     - Clamp enables. The nine registers were compared in every cycle of every scratch
+       run, including a power-up, a one-cycle ``srt_clamp`` pulse in traffic and
+       ``rst_n`` while clamped, and never differed. The central and slice registers
+       change at the same edge, so bypass, the tile table's end of every entry and the
+       clamps switch together as with one register. The synthesized top of this change
+       has the nine plain flops, the credit register and the counter under the names
+       that the Specification gives. The new paths from ``srt_clamp`` and the reset
+       register to the registers beside the slices have not been timed, since no
+       placed top of this RTL exists yet.
+     - no fault
+     - none needed
+     - ``power``, the isolation check (one register per slice), top timing of the next
+       run

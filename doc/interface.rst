@@ -150,7 +150,9 @@ In bypass every accepted quad is answered with an all-pass mask, one quad per cy
 and every configuration packet except CONTROL is dropped. A packet is bypassed if the
 clamp enable is 1 when it is accepted or when it is dispatched. The slices' contents
 are undefined after the clamp has been on, so the power controller must reset the
-slices with ``srt_rst_n`` before it clears ``srt_clamp``.
+slices with ``srt_rst_n`` before it clears ``srt_clamp``. ``srt_clamp`` may be sampled
+low no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
+high.
 
 Tiles
 -----
@@ -224,7 +226,9 @@ Reset           Effect
                 table as in the clamp case.
 ==============  =====================================================================
 
-``quad_ready`` is low while ``rst_n`` is low, and, with the clamp off, while any stage of
+``quad_ready`` is registered. It is still high at the first edge that samples ``rst_n``
+low, and a quad taken at that edge is cleared by the reset without a mask. From the next
+edge it is low while ``rst_n`` is low, and, with the clamp off, while any stage of
 the slice reset is asserted. It rises only at an edge from which an accepted quad
 reaches slices that are already out of reset. With the reset sampled low at edges
 ``a`` to ``b-1``, the first edge that can accept a quad is ``b+3`` for ``srt_rst_n``

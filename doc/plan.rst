@@ -28,6 +28,11 @@ or a failing test. Since the freeze:
   timing are unchanged. Reason: in run t08 the single register reached the clamps of
   all eight slices across 491 um and missed the ``scan_out`` output budget in ``func``
   by 279.8 ps.
+- A packet that the dispatcher holds because its slice was sent one three cycles
+  before waits for the fifth cycle, not the fourth. Reason: the review of the two
+  changes above found that two alternating tiles lock at 50 quads per 100 cycles after
+  one idle or stalled cycle, since each quad then finds its slice three cycles after
+  that slice's last one (Design review, row C1; bench run ``cull_stall``).
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -111,7 +116,9 @@ hardware does.
 - A slice can accept a quad or a TILE_END in a cycle unless it was sent one exactly one
   or three cycles before. A quad sent at edge ``k`` reads its SRAM words at ``k+1`` and
   writes them at ``k+4``, so a gap of three would read on the edge of the earlier
-  write, and a gap of one would need a second forward path.
+  write, and a gap of one would need a second forward path. A packet held at a gap
+  of three waits for a gap of five, so that two alternating tiles fall back into step
+  at one quad per cycle instead of locking at a gap of four each.
 - At a gap of two the later quad reads before the earlier one writes. If the SRAM
   address (quad x and y) is the same, the read register loads the earlier quad's
   insert B result, at the edge where that result is written to the SRAM, in place of
@@ -215,7 +222,9 @@ pointers, record valid bits) is reset directly, so one low edge at the last stag
 clears everything. We set the minimum length of each reset to two edges, one more than
 that, so that a pulse is never shorter than the reset register's own sampling.
 
-``quad_ready`` stays low while ``rst_n`` is low and, with the clamp off, while any
+``quad_ready`` is registered, so it falls at the edge after the first edge that
+samples ``rst_n`` low, and a quad taken at that first edge is cleared by the reset
+without a mask. From then on it stays low while ``rst_n`` is low and, with the clamp off, while any
 stage of the slice reset is asserted or for as many cycles after it as a quad needs to
 reach a slice that is out of reset. The bench checks an access in the first cycle after
 each reset ends.
@@ -226,7 +235,10 @@ Power-down and power-up
 1. Power-down: the controller waits for ``srt_idle``, raises ``srt_clamp``, waits one
    cycle and switches VDD_SRT off at the regulator.
 2. Power-up: VDD_SRT is switched on with the clamp still on, ``srt_rst_n`` is held low
-   for at least two cycles, released, and then ``srt_clamp`` is cleared.
+   for at least two cycles and released, and ``srt_clamp`` is cleared. ``srt_clamp``
+   may be sampled low no earlier than the edge after the first edge at which
+   ``srt_rst_n`` is sampled high, since the slice's registers see their first reset
+   edge only then.
 
 The clamps are AND gates in the top on VDD, one per slice output bit, driven by the
 inverted clamp enable. Each slice's clamps (``g_clamp[s]``) have their own clamp

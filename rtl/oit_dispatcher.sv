@@ -34,6 +34,8 @@ module oit_dispatcher
   logic                  dispatch_quad_q;
   logic [NUM_SLICES-1:0] sent_two_q;
   logic [NUM_SLICES-1:0] sent_three_q;
+  logic [NUM_SLICES-1:0] sent_four_q;
+  logic [NUM_SLICES-1:0] held_three_q;                // head refused three cycles after its slice's last packet
   logic [CREDIT_W-1:0]   credits_q;
   logic                  cull_enable_q;
 
@@ -41,6 +43,7 @@ module oit_dispatcher
   logic                  to_slices;
   logic                  credit_ok;
   logic [NUM_SLICES-1:0] blocked;
+  logic [NUM_SLICES-1:0] wanted;
   logic [NUM_SLICES-1:0] hit;
   logic                  hit_any;
   logic                  hit_fits;
@@ -69,8 +72,11 @@ module oit_dispatcher
   assign hit_any   = |hit;
   assign all_open  = &open_entries;
 
-  // A slice takes nothing one or three cycles after the last packet sent to it
-  assign blocked = dispatch_valid_q | sent_three_q;
+  // A slice takes nothing one or three cycles after the last packet sent to it. A packet
+  // refused three cycles after its slice's last one waits for the fifth, not the fourth:
+  // two tiles that alternate would otherwise lock at one packet every two cycles.
+  assign wanted  = head_quad ? (hit_any ? hit : first_free) : (head_end ? hit : '0);
+  assign blocked = dispatch_valid_q | sent_three_q | (sent_four_q & held_three_q);
 
   assign hit_fits    = |(hit & ~blocked);
   assign free_fits   = |(first_free & ~blocked);
@@ -104,11 +110,15 @@ module oit_dispatcher
       dispatch_quad_q  <= 1'b0;
       sent_two_q       <= '0;
       sent_three_q     <= '0;
+      sent_four_q      <= '0;
+      held_three_q     <= '0;
     end else begin
       dispatch_valid_q <= send;
       dispatch_quad_q  <= quad_issued;
       sent_two_q       <= dispatch_valid_q;
       sent_three_q     <= sent_two_q;
+      sent_four_q      <= sent_three_q;
+      held_three_q     <= wanted & sent_three_q & ~{NUM_SLICES{pop}};
     end
   end
 

@@ -65,7 +65,7 @@ read_upf -file $::env(UPF_FILE)
 
 # CHECKS
 # Every supply net has a port, every domain has both of its nets, and the
-# switched domain holds exactly the slice instances.
+# slice domains hold exactly the slice instances.
 set supplies $::upf_supplies
 foreach net [dict get $supplies nets] {
   if {![dict exists $supplies connected $net] || [dict get $supplies connected $net] ni [dict get $supplies ports]} {
@@ -88,15 +88,70 @@ foreach domain [$block getPowerDomains] {
 set slices [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "oit_slice" ? [$inst getName] : [continue]}
 }]]
-set switched [lsort [[$block findPowerDomain PD_SLICE] getElements]]
-if {$switched ne $slices} {
-  error "UPF PD_SLICE holds {$switched}, the design has slices {$slices}"
+set switched {}
+foreach domain [$block getPowerDomains] {
+  if {[string match PD_SLICE_* [$domain getName]]} {
+    lappend switched {*}[$domain getElements]
+  }
+}
+if {[lsort $switched] ne $slices} {
+  error "UPF slice domains hold {[lsort $switched]}, the design has slices {$slices}"
 }
 
+# Each slice's strategy must name the enable that drives the clamp gates on
+# that slice's outputs: the gate's other input and the strategy's net,
+# each traced back through buffers and inverters, must meet at one driver.
+proc upf_enable_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return $net
+}
 foreach isolation [$block getIsolations] {
   set signal [$isolation getIsolationSignal]
-  if {[$block findNet $signal] eq "NULL"} {
+  set signal_net [$block findNet $signal]
+  if {$signal_net eq "NULL"} {
+    # A bus bit's net is stored with escaped brackets.
+    set signal_net [$block findNet [string map {[ \\[ ] \\]} $signal]]
+  }
+  if {$signal_net eq "NULL"} {
     error "UPF isolation [$isolation getName] names $signal, which is not a net of the top"
+  }
+  set domain [$isolation getPowerDomain]
+  if {$domain eq "NULL" || [llength [$domain getElements]] != 1} {
+    error "UPF isolation [$isolation getName] applies to [expr {$domain eq "NULL" ? "no domain" : [$domain getName]}], not to one slice"
+  }
+  set slice [$block findInst [lindex [$domain getElements] 0]]
+  set checked 0
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      foreach pin [[$load getInst] getITerms] {
+        if {$pin ne $load && [$pin isInputSignal]} {
+          if {[upf_enable_source [$pin getNet]] ne [upf_enable_source $signal_net]} {
+            error "UPF isolation [$isolation getName]: [[$load getInst] getName] on [$slice getName] is enabled from [[upf_enable_source [$pin getNet]] getName], not $signal"
+          }
+          incr checked
+        }
+      }
+    }
+  }
+  if {$checked == 0} {
+    error "UPF isolation [$isolation getName]: no clamp gate found on [$slice getName]"
   }
 }
 

@@ -134,14 +134,14 @@ top: oit_top-base-finish
 HANDOFF := build/handoff
 TOP_RESULTS := build/oit_top/results/asap7/oit_top/base
 .PHONY: handoff
-handoff: slice oit_top-base-views_typ
+handoff: slice oit_top-base-views_typ release-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
 	cp $(SLICE_VIEWS_base)/6_final.gds $(SLICE_VIEWS_base)/6_final.v $(SLICE_VIEWS_base)/6_final.spef \
 	  $(SLICE_VIEWS_base)/oit_slice.lef $(SLICE_VIEWS_base)/oit_slice_slow.lib $(SLICE_VIEWS_base)/oit_slice_typ.lib \
 	  $(SLICE_VIEWS_base)/oit_slice_fast.lib $(HANDOFF)/oit_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/oit_top.lef \
 	  $(TOP_RESULTS)/oit_top_slow.lib $(TOP_RESULTS)/oit_top_typ.lib $(TOP_RESULTS)/oit_top_fast.lib $(HANDOFF)/oit_top/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp $(RELEASE_DIR)/sdc/*.sdc $(HANDOFF)/constraints/
 	cp upf/*.upf $(HANDOFF)/upf/
 	cd $(HANDOFF) && find . -type f | sort > MANIFEST
 
@@ -199,8 +199,9 @@ ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json
 
 signoff: signoff-top
-	$(MAKE) -k verify flat-timing ir-sum
+	$(MAKE) -k verify flat-timing ir-sum release
 
 include mk/verify.mk
+include mk/release.mk
 
 FORCE:

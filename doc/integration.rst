@@ -1,64 +1,249 @@
 Bentong-OIT integration notes
 =============================
 
-These notes are for the chip team that places Bentong-OIT. The GPU holds sixteen
-copies. Each is one hard macro, ``oit_top``, with eight hardened ``oit_slice``
-partitions inside. Ports and protocols are in the Interface specification; the
-pipeline, floorplan and power plan are in the specification.
+Bentong-OIT is placed as one hard macro, ``oit_top``, sixteen times in the GPU. The
+macro holds an always-on top on VDD and eight hardened ``oit_slice`` partitions on the
+switched rail VDD_SRT. It runs on one clock at 889 ps and keeps five fragments per
+pixel (SLOTS = 5). The ports and their protocols are given in the Interface
+specification, and the pipeline, floorplan and power plan in the specification. These
+notes give what the chip team needs beyond that: pin placement, budgets, supplies,
+the power sequence, scan and the views.
 
-Clock and reset
----------------
+The block is not signed off. The figures below come from the slice of run s04 and the
+top of run t08, whose open items are listed in the run records.
 
-- One clock, ``clk``, 889 ps in functional use and 10 ns for scan shift. There are no
-  other clocks and no asynchronous inputs. The block's tree starts at the ``clk`` pin on
-  the north edge.
-- ``rst_n`` and ``srt_rst_n`` are synchronous, active low, and must be low for at least
-  two clock edges. They are timed like data inputs (356 ps input budget).
+Figures
+-------
 
-Port timing
------------
+Every figure that comes from a run is kept in this table, so that a new run changes
+only this table. Figures marked (est.) rest on the SRAM's typical-only Liberty.
 
-All budgets count from the mean clock arrival at the block's own registers. The block
-is characterized with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF on every port.
+=========================================  =================================  ===============================================
+Figure                                     Value                              Source
+=========================================  =================================  ===============================================
+die, ``oit_top``                           491.40 x 250.56 um                 t08, final database
+die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
+signal pins, top / slice                   420 / 323                          t08 / s04, ``make release-views``
+mean clock arrival at the top's            473.6 ps (SS), 300.3 ps (FF)       t08, flat timing (``func``)
+registers from ``clk``
+clock tree path in the top's Liberty       376 to 582 ps (SS), 289 to 461     t08, ``oit_top_{slow,typ,fast}.lib``
+                                           ps (TT), 239 to 394 ps (FF)
+slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
+worst setup, ``func`` SS (est.)            -84.1 ps inside, -279.8 ps to      t08, sign-off
+                                           ``scan_out``
+worst setup, ``slices_off`` SS             -83.9 ps                           t08, ``make release-sdc``
+worst hold                                 -4.3 ps at TT                      t08, sign-off
+flat timing, ``func`` SS (est.)            setup -259.4 ps, hold +21.3 ps     t08, ``make flat-timing``
+static IR drop                             VSS 79.3%, VDD 29.1%,              t08, sign-off (limit 1.8% at the top)
+                                           VDD_SRT 2.56%
+slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
+slice power, workload (est.)               25.78 mW                           s04, sign-off
+scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``
+scan chain lengths, top                    721, 722, 722, 722 flops           t08, ``scan_chains.txt``
+bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t08, ``signoff/oit_top.toml``
+slice outputs buffered before their clamp  99 (92 hold, 7 placement buffers)  t08, ``make release-isolation-db``
+slice Liberty against flat timing, SS:     within 2.2 ps                      s04, ``make release-slice-arcs``
+clock-to-output
+slice Liberty against flat timing, SS:     up to 26.3 ps optimistic           s04, ``make release-slice-arcs``
+input setup                                (17.5 ps on ``quad_data``)
+slice Liberty against flat timing, SS:     up to 33.7 ps optimistic           s04, ``make release-slice-arcs``
+input hold
+slice Liberty against flat timing, SS:     up to 14.4 ps late                 s04, ``make release-slice-arcs``
+minimum clock-to-output
+=========================================  =================================  ===============================================
 
-=====================================  ==========  =========  ====================
-Ports                                  Edge        Budget     Far end
-=====================================  ==========  =========  ====================
-``quad_*``                             west        356 ps     rasterizer
-``cull_*``                             east        445 ps     shader dispatcher
-``resolve_*``                          east        356 ps     blend unit, adjacent
-``srt_*``, ``rst_n``                   north       356 ps     power controller
-``scan_*``                             north       40% of the period
-=====================================  ==========  =========  ====================
-
-Power
------
-
-- Two supplies at 0.7 V share VSS: VDD (always on) feeds the top's cells, VDD_SRT
-  (switched at the package regulator) feeds the slices and their SRAMs.
-- Both grids are carried on M8 and M9 over the whole block. Bumps sit on a 50 um
-  pitch: VDD_SRT over the slices, VDD along the spine, VSS between them.
-- The power intent is in ``upf/oit_top.upf``. The slice outputs are clamped to zero
-  in the top by AND gates on VDD, enabled by the clamp enable register.
-- Sequence: the power controller waits for ``srt_idle``, raises ``srt_clamp`` and then
-  switches VDD_SRT off. At power-up it switches VDD_SRT on with the clamp still set,
-  pulses ``srt_rst_n`` for at least two edges and then clears ``srt_clamp``. Clearing
-  the clamp without that reset is not allowed, because the slices' lists are then
-  undefined.
-
-Hand-off views
+Pins and sides
 --------------
 
-``make handoff`` writes, for each level, the GDS, the LEF abstract, Liberty at the slow,
-typical and fast corners, the final netlist, the SPEF and the SDC of each mode into
-``build/handoff/``. The slice's Liberty views are written one corner per session, from
-an SDC without a driving cell on ``clk``, so that every view carries its own corner's
-clock-to-output.
+Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on the
+north edge. The south edge has no pins. Coordinates are from the lower left corner of
+the macro (run t08).
+
+=====  =====  =====================================================  ====  =============================
+Edge   Layer  Ports                                                  Pins  Span
+=====  =====  =====================================================  ====  =============================
+west   M4     ``quad_valid``, ``quad_data[175:0]``, ``quad_ready``   178   y = 85.3 to 165.2 um
+east   M4     ``cull_valid``, ``cull_mask[31:0]``, ``cull_ready``    34    y = 113.3 to 137.2 um
+east   M4     ``resolve_valid``, ``resolve_data[127:0]``,            130   y = 45.3 to 205.2 um
+              ``resolve_ready``
+north  M5     ``clk``, ``rst_n``, ``srt_clamp``, ``srt_rst_n``,      78    x = 205.7 to 285.6 um
+              ``srt_idle``, ``scan_en``, ``scan_in[35:0]``,
+              ``scan_out[35:0]``
+=====  =====  =====================================================  ====  =============================
+
+The supply pins VDD, VDD_SRT and VSS are the M9 straps, which run north to south over
+the whole macro. Inside the macro, each slice has 198 pins on its inner edge (toward
+the spine) and 125 on its outer edge (``resolve_valid`` and ``resolve_data``), all on
+M5. The slice abstract names its supply VDD, which the top connects to VDD_SRT.
+
+Port budgets and clock arrival
+------------------------------
+
+Every port is characterized with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load. The
+budgets count from the mean clock arrival at the block's own registers, not from the
+``clk`` pin.
+
+=====================================  ==========  =====================  ====================
+Ports                                  Edge        Budget (func)          Far end
+=====================================  ==========  =====================  ====================
+``quad_*``                             west        356 ps                 rasterizer
+``cull_*``                             east        445 ps                 shader dispatcher
+``resolve_*``                          east        356 ps                 blend unit, adjacent
+``srt_*``, ``rst_n``                   north       356 ps                 power controller
+``scan_*``                             north       40% of the period
+=====================================  ==========  =====================  ====================
+
+In ``shift`` every port has 40% of the 10 ns period. The block's registers are clocked
+at the mean arrival in the Figures table after the clock reaches ``clk``. For the
+budgets to hold as given, the chip's tree must therefore reach ``clk`` that much
+earlier than the registers at the far end, in the same way as the top's tree reaches
+each slice early. The hand-off SDC expresses the budgets against the register whose
+clock arrival is nearest the mean (``-reference_pin``), so a chip-level session that
+reads the block's netlist and SDC times them as the block did.
+
+``clk`` is the only clock, 889 ps in ``func`` and ``slices_off`` and 10 ns in
+``shift``. There are no other clocks and no asynchronous inputs. ``rst_n`` and
+``srt_rst_n`` are synchronous, active low, and timed like data inputs.
+
+Supplies and bumps
+------------------
+
+VDD (always on) and VDD_SRT (switched at the package regulator) are both 0.7 V and
+share VSS. The top's cells are on VDD, the slices and their SRAMs on VDD_SRT. Both
+grids are carried on M8 and M9 over the whole macro. The bumps have a 50 um pitch and
+16 um pads.
+
+=========  =====  ====================================================================
+Supply     Bumps  Placement (run t08)
+=========  =====  ====================================================================
+VDD        9      one row over the spine (y = 125.3 um), x = 38.7 to 438.7 um
+VDD_SRT    36     four rows over the slices (y = 25.3, 75.3, 175.3, 225.3 um),
+                  x = 26.2 to 426.2 um
+VSS        45     the same five rows, between the supply bumps, x = 51.2 to 451.2 um
+=========  =====  ====================================================================
+
+The static IR-drop limit is 3% at 1.25 times the peak load, shared as 1.8% at the top
+and 0.6% inside a slice. Run t08 misses it on the top's grid (Figures table).
+
+Power-down and power-up
+-----------------------
+
+The power controller drives ``srt_clamp`` and ``srt_rst_n`` and switches VDD_SRT.
+``srt_clamp`` is sampled at every edge into the clamp enable registers: one for each
+slice's clamps and one for the top's logic (in the netlist of run t08 a single register
+still drives all of them). While the clamp enable is 1, every slice output is held at zero by an
+AND gate on VDD and the top answers quads in bypass.
+
+=====  ================================================================================
+Step   Action
+=====  ================================================================================
+1      Wait for ``srt_idle`` = 1.
+2      Raise ``srt_clamp``. The clamps hold from the next edge.
+3      After at least one more cycle, switch VDD_SRT off. The block keeps accepting
+       quads and answers them with all-pass masks.
+4      Switch VDD_SRT on, with ``srt_clamp`` still high.
+5      Hold ``srt_rst_n`` low for at least two edges, then release it.
+6      Clear ``srt_clamp``, no earlier than the Interface specification allows
+       (section Power control).
+=====  ================================================================================
+
+A slice register sees the slice reset three edges after the pin, so the earliest edge
+for step 6 is the first at which every slice register has taken a reset edge. The
+gate-level isolation simulation (``make release-isolation-sim``) clears the clamp four
+cycles after the reset rises. Run by hand with the clamp sampled low at that earliest
+edge, it also passes. With the clamp sampled low one edge earlier, unknown values from
+the unreset slices reach the top's cull return registers. Clearing the clamp without step 5 is not allowed, because the
+slices' contents are undefined after power-up. ``rst_n`` also resets the slices and
+sets every clamp enable to 1.
 
 Scan
 ----
 
-36 chains, each on its own ``scan_in`` and ``scan_out`` pair: four per slice (chains
-``4s`` to ``4s+3`` for slice ``s``) and four in the top. ``scan_en`` high shifts. ASAP7's
-scan flop has an inverting output only, so a chain may invert; the chain order files
-in the build give the inversion of each chain.
+There are 36 chains, each on its own ``scan_in`` and ``scan_out`` pair. Chains ``4s`` to
+``4s+3`` run through slice ``s`` and chains 32 to 35 through the top. The lengths are
+in the Figures table, and ``scan_chains.txt`` in each level's results gives the order.
+``scan_en`` high shifts at 10 ns. ASAP7's scan flop has an inverting output only, so a
+chain may invert. The clamp enable registers and the top's reset register are on no
+chain. The slice chains leave through the clamps, so they shift only with VDD_SRT on
+and ``srt_clamp`` low. With ``scan_en`` low, ``scan_out`` is undefined.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views into ``build/handoff/``. The corners are slow (SS,
+0.63 V, 100 C), typical (TT) and fast (FF).
+
+===============  ===========================  =================================================
+View             Corners                      Notes
+===============  ===========================  =================================================
+GDS              none                         each level, the slice GDS referenced by the top
+netlist          none                         ``6_final.v`` of each level
+SPEF             the flow's extraction        ``6_final.spef`` of each level
+LEF abstract     none                         the slice abstract keeps its M6 obstruction
+Liberty          slow, typical, fast          timing models written one corner per session,
+                                              from an SDC without a driver on ``clk``
+SDC              ``func``, ``slices_off``,    stand-alone, every value resolved, written by
+                 ``shift`` (slice: ``func``,  ``make release-sdc`` from the final netlist
+                 ``shift``)                   and parasitics at the slow corner
+UPF              none                         ``upf/oit_top.upf``
+===============  ===========================  =================================================
+
+The Liberty views are timing models with one delay per arc. They carry no separate
+minimum delay and no on-chip variation, and list VDD and VSS as plain pins. We compared
+the slice's slow view with flat timing of the slice netlist and parasitics, port by
+port, with the sign-off's 5% derates in both (``make release-slice-arcs``). The
+Figures table gives the differences. Clock-to-output agrees, but the view's setup and
+hold at the inputs are optimistic, because its check arcs take no derate, and its
+minimum clock-to-output is late, because it has no early delay. Flat timing of the
+whole block (``make flat-timing``) is therefore the reference for paths that cross a
+slice boundary.
+
+``make release-views`` checks each level's abstract and Liberty against its final
+database: pin names, directions, shapes, layers and sides.
+
+Estimates
+---------
+
+The SRAM (``fakeram7_64x256``) has a typical-only Liberty, which the constraints derate
+by 10% either way at every corner. Every timing figure on a path through an SRAM, the
+slice power, and the IR-drop figures that rest on that power are estimates. The
+Liberty views of both levels are timing models and are estimates against flat timing
+in the way given above.
+
+Power intent
+------------
+
+``upf/oit_top.upf`` declares a domain PD_TOP on VDD and one domain for each slice,
+PD_SLICE_0 to PD_SLICE_7 on VDD_SRT, each holding its slice instance. It declares the
+supply ports, nets and port states, and a power state table with the states slices_on
+and slices_off. Each slice domain has an isolation strategy on its outputs with clamp
+value 0, located in the parent, on its own clamp enable (``slice_clamp_enable[s]``)
+with high sense. The clamps already stand in the RTL as AND gates (``oit_iso_and``),
+which each strategy names as its interface cell, so nothing is inserted. There are no
+level shifters, since both rails are at 0.7 V, and no retention.
+
+OpenROAD reads the UPF in the top's floorplan step (``read_upf``). That command accepts
+power domains, isolation, level shifters and domain voltages, but none of the supply
+commands, so the floorplan script defines those as procedures that check their options
+and keep what they declare. It then checks that every supply net reaches a supply
+port, that every domain's nets are supply nets, that the slice domains hold exactly the
+slice instances of the netlist, and that each strategy's signal is a net of the top
+that drives, through buffers and inverters, the clamp gates on its own slice's outputs.
+Run t08 read the earlier file, with one slice domain and one strategy, and reported::
+
+    UPF oit_top.upf: 2 domains, 3 supply nets, 1 isolation strategy
+
+No tool checked the port states, the power state table, the isolation sense or the
+clamp value against the gates, or which supply each cell is on. Isolation is checked
+instead by two of the project's own checks on the final top: a structural check that
+every slice output drives only clamps (``make release-isolation-db``), and a four-state
+simulation of both final netlists through a power-down and power-up
+(``make release-isolation-sim``). The supply of each cell is covered by the grid and
+LVS checks of sign-off, which take every supply as on, so nothing was checked with
+VDD_SRT off beyond that simulation.
+
+On run t08 the simulation passes, but the structural check fails. Repair placed
+always-on buffers between some slice outputs and their clamps (Figures table), so
+those buffers have a floating input while VDD_SRT is off. The clamps still hold the
+top's logic at zero, which is why the simulation cannot see it. The slice output nets
+must be kept from repair in the next run.

@@ -1,0 +1,120 @@
+# RELEASE CHECKS
+# The isolation, constraints and views of the routed levels, as they are handed to chip
+# integration. Every check is also run on a bad input, on which it must fail.
+RELEASE_DIR ?= build/release
+RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/base
+RELEASE_SLICE ?= build/oit_slice/results/asap7/oit_slice/base
+RELEASE_OPENROAD := openroad -exit -no_init -threads 1
+RELEASE_STA := sta -no_init -exit -threads 1
+RELEASE_TOP_MODES := func slices_off shift
+RELEASE_SLICE_MODES := func shift
+RELEASE_CORNER ?= slow
+RELEASE_FAULTS := $(RELEASE_DIR)/faults
+
+# release_must_fail NAME TEXT COMMAND: passes when COMMAND fails and its log holds TEXT
+release_must_fail = if $(3) > $(RELEASE_FAULTS)/$(1).log 2>&1; then \
+    echo "FAIL $(1): passed on its bad input"; exit 1; \
+  elif grep -q "$(2)" $(RELEASE_FAULTS)/$(1).log; then \
+    echo "PASS $(1): fails on its bad input with '$(2)'"; \
+  else \
+    echo "FAIL $(1): failed without '$(2)', see $(RELEASE_FAULTS)/$(1).log"; exit 1; \
+  fi
+
+.PHONY: release release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs
+release: release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs
+
+# ISOLATION
+# Four-state simulation of both final netlists through a power-down and power-up, and of a
+# copy of the top with one clamp made a buffer
+release-isolation-sim:
+	mkdir -p $(RELEASE_FAULTS)
+	WORK=$(RELEASE_DIR)/isolation_gates TOP_NETLIST=$(RELEASE_TOP)/6_final.v SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v \
+	  FAULT_NETLIST=$(RELEASE_FAULTS)/oit_top_unclamped.v scripts/sim_isolation_gates.sh
+
+# Every slice output of the routed top drives only clamps. The bad input lacks one clamp of
+# slice 0, which the check must name.
+release-isolation-db:
+	mkdir -p $(RELEASE_FAULTS)
+	ODB=$(RELEASE_TOP)/6_final.odb BAD_ODB=$(RELEASE_FAULTS)/oit_top_unclamped.odb \
+	  $(RELEASE_OPENROAD) scripts/fault_isolation.tcl > $(RELEASE_FAULTS)/oit_top_unclamped.log
+	@$(call release_must_fail,isolation_db_fault,^UNCLAMPED u_slice_0/,ODB=$(RELEASE_FAULTS)/oit_top_unclamped.odb $(RELEASE_OPENROAD) scripts/check_isolation.tcl)
+	ODB=$(RELEASE_TOP)/6_final.odb $(RELEASE_OPENROAD) scripts/check_isolation.tcl
+
+# STAND-ALONE CONSTRAINTS
+# Each mode of each level is written from an OpenSTA session on the final netlist and
+# parasitics, then read back alone in a new session, where its figures must equal the
+# original's. The bad input is the top's functional SDC with a pin that does not exist.
+# sdc_mode LEVEL MODE NETLIST SPEF: write and read back one mode
+define sdc_mode
+	env STEP=write LEVEL=$(1) MODE=$(2) CORNER=$(RELEASE_CORNER) NETLIST=$(3) SPEF=$(4) SDC=constraints/$(1)_$(2).sdc \
+	  OUT=$(RELEASE_DIR)/sdc/$(1)_$(2).sdc FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE) \
+	  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/handoff_sdc.tcl > $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log 2>&1 \
+	  || { grep '^SDC FAIL' $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log || tail -n 5 $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log; exit 1; }
+	env STEP=check LEVEL=$(1) MODE=$(2) CORNER=$(RELEASE_CORNER) NETLIST=$(3) SPEF=$(4) SDC=$(RELEASE_DIR)/sdc/$(1)_$(2).sdc \
+	  FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE) \
+	  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/handoff_sdc.tcl > $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log 2>&1 \
+	  || { grep -E '^(SDC FAIL|DIFFERENT)' $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log || tail -n 5 $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log; exit 1; }
+	grep -h '^SDC PASS' $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log
+
+endef
+
+release-sdc:
+	mkdir -p $(RELEASE_DIR)/sdc $(RELEASE_FAULTS)
+	$(foreach mode,$(RELEASE_TOP_MODES),$(call sdc_mode,oit_top,$(mode),$(RELEASE_TOP)/6_final.v,$(RELEASE_TOP)/6_final.spef))
+	$(foreach mode,$(RELEASE_SLICE_MODES),$(call sdc_mode,oit_slice,$(mode),$(RELEASE_SLICE)/6_final.v,$(RELEASE_SLICE)/6_final.spef))
+	{ cat $(RELEASE_DIR)/sdc/oit_top_func.sdc; echo 'set_case_analysis 0 [get_pins {u_power_ctrl/no_such_register/QN}]'; } \
+	  > $(RELEASE_FAULTS)/oit_top_func_missing_pin.sdc
+	@$(call release_must_fail,sdc_fault,not found,env STEP=check LEVEL=oit_top MODE=func CORNER=$(RELEASE_CORNER) \
+	  NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef SDC=$(RELEASE_FAULTS)/oit_top_func_missing_pin.sdc \
+	  FIGURES=$(RELEASE_DIR)/sdc/oit_top_func.figures SLICE_VIEWS=$(RELEASE_SLICE) FLOW_HOME=$(FLOW_HOME) \
+	  $(RELEASE_STA) scripts/handoff_sdc.tcl)
+
+# VIEWS
+# The abstract and the Liberty of each level against its final database. The bad inputs are a
+# slice abstract with one pin moved to another layer and a slice Liberty with one output
+# turned into an input.
+release-views:
+	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
+	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef \
+	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_SLICE)/oit_slice_$(corner).lib)" \
+	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_slice.log 2>&1 \
+	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_slice.log; exit 1; }
+	grep '^VIEWS' $(RELEASE_DIR)/views/oit_slice.log
+	ODB=$(RELEASE_TOP)/6_final.odb LEF=$(RELEASE_TOP)/oit_top.lef \
+	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_TOP)/oit_top_$(corner).lib)" \
+	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_top.log 2>&1 \
+	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_top.log; exit 1; }
+	grep '^VIEWS' $(RELEASE_DIR)/views/oit_top.log
+	awk '/^  PIN cull_mask\[0\]$$/ { pin = 1 } pin && /LAYER M5/ { sub(/M5/, "M4"); pin = 0 } { print }' \
+	  $(RELEASE_SLICE)/oit_slice.lef > $(RELEASE_FAULTS)/oit_slice_moved_pin.lef
+	sed '/pin("cull_mask\[0\]")/,/direction/ s/direction : output/direction : input/' \
+	  $(RELEASE_SLICE)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_turned_pin.lib
+	@$(call release_must_fail,views_lef_fault,FAIL abstract: pin cull_mask\[0\] shapes,ODB=$(RELEASE_SLICE)/6_final.odb \
+	  LEF=$(RELEASE_FAULTS)/oit_slice_moved_pin.lef LIBERTY=$(RELEASE_SLICE)/oit_slice_slow.lib \
+	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
+	@$(call release_must_fail,views_liberty_fault,FAIL oit_slice_turned_pin.lib: pin cull_mask\[0\] is input,ODB=$(RELEASE_SLICE)/6_final.odb \
+	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_turned_pin.lib \
+	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
+
+# Clock-to-output, setup and hold of every slice port in the Liberty view against flat timing
+# of the slice netlist and parasitics, with the constraints' derates in both. The bad input is
+# the view with the clock-to-output of cull_mask[0] 50 ps late, which must top the list.
+RELEASE_ARCS_TOLERANCE ?= 5
+release_arcs = env SESSION=$(1) CORNER=$(RELEASE_CORNER) NETLIST=$(RELEASE_SLICE)/6_final.v SPEF=$(RELEASE_SLICE)/6_final.spef \
+  LIBERTY=$(2) FIGURES=$(RELEASE_DIR)/views/slice_arcs_$(RELEASE_CORNER).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
+  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_slice_arcs.tcl
+
+release-slice-arcs:
+	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
+	$(call release_arcs,flat,) > $(RELEASE_DIR)/views/slice_arcs_flat.log 2>&1 \
+	  || { grep '^ARCS' $(RELEASE_DIR)/views/slice_arcs_flat.log || tail -n 5 $(RELEASE_DIR)/views/slice_arcs_flat.log; exit 1; }
+	awk '/pin\(/ { inside = /pin\("cull_mask\[0\]"\)/ } \
+	  inside && /cell_(rise|fall)/ { arc = 1 } \
+	  inside && arc && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), delays, ","); \
+	    late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", delays[i] + 50); \
+	    sub(/"[^"]*"/, "\"" late "\""); arc = 0 } { print }' \
+	  $(RELEASE_SLICE)/oit_slice_$(RELEASE_CORNER).lib > $(RELEASE_FAULTS)/oit_slice_late_output.lib
+	@$(call release_must_fail,slice_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_arcs,view,$(RELEASE_FAULTS)/oit_slice_late_output.lib))
+	$(call release_arcs,view,$(RELEASE_SLICE)/oit_slice_$(RELEASE_CORNER).lib) > $(RELEASE_DIR)/views/slice_arcs_view.log 2>&1 \
+	  || { sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log; exit 1; }
+	sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log

@@ -55,15 +55,15 @@
     "plusargs": [
       "+test=workload",
       "+test=two_tile",
-      "+test=latency",
       "+test=hazard",
       "+test=backpressure",
+      "+test=cull_stall",
       "+test=tile_end",
       "+test=reset_top",
       "+test=reset_slice",
       "+test=reset_min",
+      "+test=cull_reset",
       "+test=power",
-      "+test=config",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

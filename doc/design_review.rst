@@ -215,10 +215,22 @@ Findings
        is still high at the first edge that samples ``rst_n`` low, and a quad offered
        then is taken and cleared by the reset without a mask.
      - minor
-     - Both specifications now say that ``quad_ready`` is low from the edge after the
-       first low edge, and that a packet taken at that edge is cleared without a mask.
+     - Fixed: the ``rst_n`` pin gates the registered ``quad_ready``, so no quad is taken
+       at an edge that samples the reset, as the requirements ask of every port. Both
+       specifications say so. The gate is the block's only input-to-output path, and
+       ``rst_n`` now enters on the west edge beside ``quad_ready``.
      - ``reset_top`` and ``reset_min`` (traffic runs through each reset, and the
        scoreboard expects no mask for a quad taken at the first low edge)
+   * - C5
+     - The four-state simulation of the final netlists (release checks) drives the
+       slices unknown through a power-down and power-up. ``scan_out`` is unknown from
+       cycle 8 in functional mode, since the chains' last flops have no reset, and the
+       requirements allow no unknown output. The Interface specification called
+       ``scan_out`` undefined with ``scan_en`` low.
+     - serious
+     - Fixed: every chain ends in an AND with ``scan_en`` (in the RTL for the slices'
+       chains, at scan insertion for the top's), so ``scan_out`` is 0 outside shift.
+     - ``make release-isolation-sim`` on the next routed top; scan shift simulation
    * - N1
      - Credit loop. Two and eight tiles at one quad per cycle with ``cull_ready`` low
        once for 1 to 40 cycles, alternating for 100 cycles, in bursts of 2 low and 5

@@ -33,9 +33,10 @@ Port                Dir   Width  Meaning
 ``scan_out``        out   36     scan chain outputs, same numbering
 ==================  ====  =====  ==========================================================
 
-``quad_ready`` and ``srt_idle`` come straight from registers. ``cull_valid``,
-``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from the output queues'
-registers.
+``srt_idle`` comes straight from a register. ``quad_ready`` comes from a register
+through one AND gate with the ``rst_n`` pin, the block's only path from an input to an
+output. ``cull_valid``, ``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from
+the output queues' registers. ``scan_out`` is 0 while ``scan_en`` is low.
 
 Quad port
 ---------
@@ -226,10 +227,9 @@ Reset           Effect
                 table as in the clamp case.
 ==============  =====================================================================
 
-``quad_ready`` is registered. It is still high at the first edge that samples ``rst_n``
-low, and a quad taken at that edge is cleared by the reset without a mask. From the next
-edge it is low while ``rst_n`` is low, and, with the clamp off, while any stage of
-the slice reset is asserted. It rises only at an edge from which an accepted quad
+``quad_ready`` is low in every cycle in which ``rst_n`` is low, so no quad is taken at
+an edge that samples the reset, and, with the clamp off, while any stage of the slice
+reset is asserted. It rises only at an edge from which an accepted quad
 reaches slices that are already out of reset. With the reset sampled low at edges
 ``a`` to ``b-1``, the first edge that can accept a quad is ``b+3`` for ``srt_rst_n``
 with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is high).
@@ -248,5 +248,7 @@ Scan
 ``scan_en`` high shifts every chain by one flop per clock. Chains ``4s`` to ``4s+3`` run
 through slice ``s``, chains 32 to 35 through the top. The clamp enable registers are on
 no chain, and neither is the top's reset register, from which they load, so shifting
-never moves a clamp. With ``scan_en`` low the scan ports have no effect and ``scan_out`` is
-undefined.
+never moves a clamp. With ``scan_en`` low the scan ports have no effect and every
+``scan_out`` is 0, since each chain ends in an AND with ``scan_en``. ``scan_en`` must be
+low while packets are offered, and a slice's chains read 0 at ``scan_out`` while it is
+clamped.

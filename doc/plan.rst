@@ -33,6 +33,14 @@ or a failing test. Since the freeze:
   changes above found that two alternating tiles lock at 50 quads per 100 cycles after
   one idle or stalled cycle, since each quad then finds its slice three cycles after
   that slice's last one (Design review, row C1; bench run ``cull_stall``).
+- The ``rst_n`` pin gates ``quad_ready``, which was registered alone and so still high
+  at the first edge that samples the reset, where a quad was taken and then cleared.
+  Reason: no port may accept a transfer while the logic behind it is in reset (Design
+  review, row C4).
+- Every ``scan_out`` is held at 0 while ``scan_en`` is low, by an AND at the end of each
+  chain. Reason: the chains' last flops have no reset, so the four-state isolation
+  simulation of the final netlists saw ``scan_out`` unknown in functional mode, and no
+  output of the block may be unknown (Design review, row C5).
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -222,9 +230,9 @@ pointers, record valid bits) is reset directly, so one low edge at the last stag
 clears everything. We set the minimum length of each reset to two edges, one more than
 that, so that a pulse is never shorter than the reset register's own sampling.
 
-``quad_ready`` is registered, so it falls at the edge after the first edge that
-samples ``rst_n`` low, and a quad taken at that first edge is cleared by the reset
-without a mask. From then on it stays low while ``rst_n`` is low and, with the clamp off, while any
+``quad_ready`` is registered, and the ``rst_n`` pin gates it, so that it is low in
+every cycle in which ``rst_n`` is low and no quad is taken at an edge that samples the
+reset. It also stays low, with the clamp off, while any
 stage of the slice reset is asserted or for as many cycles after it as a quad needs to
 reach a slice that is out of reset. The bench checks an access in the first cycle after
 each reset ends.
@@ -262,8 +270,8 @@ Floorplan
 ---------
 
 The die holds two rows of four slices, mirrored about a horizontal spine. Quads enter
-on the west edge, cull and resolve outputs leave on the east edge, power control,
-reset, clock and scan enter on the north edge. Every channel and margin is at most
+on the west edge with ``rst_n``, cull and resolve outputs leave on the east edge, power
+control, the slices' reset, clock and scan enter on the north edge. Every channel and margin is at most
 10 um wide. The input stage and the open-tile table sit at the west end of the spine.
 The cull masks return east along the spine, and the resolve beats along the north and
 south margins, each through one OR stage beside every slice, to the cull collect

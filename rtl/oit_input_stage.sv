@@ -10,6 +10,7 @@ module oit_input_stage
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                quad_ready,
   input  logic                                accept_allowed,
+  input  logic                                reset_pin_n,   // rst_n as it comes in
   input  logic                                clamp_enable,
   input  logic                                pop,
   input  logic [NUM_SLICES-1:0]               open_select,
@@ -85,7 +86,7 @@ module oit_input_stage
   // SLOTS
   // The slots never move, so that only the pointers and valid bits wait for the dispatch decision.
   // While ready is high the write slot is free, and it is loaded whether or not a packet comes.
-  assign push      = quad_valid & quad_ready_q;
+  assign push      = quad_valid & quad_ready;
   assign push_slot = {push & write_q, push & ~write_q};
   assign load_slot = {quad_ready_q & write_q, quad_ready_q & ~write_q};
   assign pop_slot  = {pop & read_q, pop & ~read_q};
@@ -167,7 +168,9 @@ module oit_input_stage
     quad_ready_q <= accept_allowed & ~(&slot_valid_next);
   end
 
-  assign quad_ready       = quad_ready_q;
+  // The registered ready is still high at the first edge that samples rst_n low, when the
+  // buffer is about to be cleared, so the pin itself holds ready low in every cycle of a reset.
+  assign quad_ready       = quad_ready_q & reset_pin_n;
   assign head_valid       = head_valid_q;
   assign head_bypass      = head_kind_q.bypass;
   assign head_is_quad     = head_kind_q.is_quad;

@@ -114,6 +114,7 @@ module oit_top
     .quad_data        (quad_data),
     .quad_ready       (quad_ready),
     .accept_allowed   (accept_allowed),
+    .reset_pin_n      (rst_n),
     .clamp_enable     (clamp_enable),
     .pop              (pop),
     .open_select      (open_select),
@@ -326,7 +327,10 @@ module oit_top
     );
   end
 
-  assign scan_out = {{TOP_CHAINS{1'b0}}, clamped_scan_out};
+  // The chains' last flops have no reset, so every scan_out is held at 0 outside shift, which
+  // keeps the block's outputs known in functional mode. Scan insertion gates the top's own
+  // chains the same way.
+  assign scan_out = {{TOP_CHAINS{1'b0}}, clamped_scan_out & {(NUM_SLICES * SLICE_CHAINS){scan_en}}};
 
   // RETURN CHAINS
   // The cull masks run east along the spine through one OR stage beside every slice, taking

@@ -273,6 +273,102 @@ module oit_tb;
     settle();
   endtask
 
+  // CULL PORT STALLS
+  tile_t stream_tiles [2];
+  int    stream_addresses = 4;
+  int    stream_next = 0;
+
+  // Near fragments of full coverage in the first addresses of two tiles. Every later fragment
+  // behind them is culled, so its mask comes back as its own coverage and masks rarely repeat.
+  task automatic fill_near(tile_t first, tile_t second, int addresses);
+    stream_tiles[0] = first;
+    stream_tiles[1] = second;
+    stream_addresses = addresses;
+    stream_next = 0;
+    for (int n = 0; n < SLOTS; n++)
+      for (int address = 0; address < addresses; address++) begin
+        bench.send(bench.quad_fixed(first, address % 8, address / 8, '1, 10 + n));
+        bench.send(bench.quad_fixed(second, address % 8, address / 8, '1, 10 + n));
+      end
+  endtask
+
+  function automatic logic [QUAD_W-1:0] far_quad(tile_t tile);
+    int address = $urandom_range(stream_addresses - 1);
+    logic [QUAD_W-1:0] data = bench.quad_at(tile, address % 8, address / 8, 500, 500);
+    data[Q_MASK_LSB +: 4*MASK_W] = (4*MASK_W)'($urandom);
+    return data;
+  endfunction
+
+  // quad port offered in every cycle, the two tiles alternating
+  task automatic feed(int count);
+    repeat (count) begin
+      while (bench.offers.size() < 2) begin
+        bench.send(far_quad(stream_tiles[stream_next]));
+        stream_next ^= 1;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic stall(int low, int high);
+    repeat (low)
+      bench.cull_pattern.push_back(1'b0);
+    repeat (high)
+      bench.cull_pattern.push_back(1'b1);
+    while (bench.cull_pattern.size() > 0)
+      feed(1);
+  endtask
+
+  task automatic two_tile_rate(string when);
+    int rate;
+    bench.open_window();
+    feed(200);
+    rate = bench.window_rate();
+    $display("two tiles took %0d quads per 100 cycles %s", rate, when);
+    if (rate < 100)
+      bench.fail($sformatf("two alternating tiles accepted %0d quads per 100 cycles %s, expected 100", rate, when));
+  endtask
+
+  // Masks held back ahead of a reset. They are taken at the first low edges of the reset, or
+  // cull_ready stays low into it.
+  task automatic cull_before_reset(int kind);
+    int choice = $urandom_range(2);
+    if (choice == 0)
+      return;
+    bench.cull_ready_pct = 0;
+    if (kind == 0)
+      feed($urandom_range(10, 30));
+    else
+      cycles($urandom_range(10, 30));
+    if (choice == 1) begin
+      bench.cull_ready_pct = 100;
+      if (kind == 0)
+        feed(1);
+      else
+        cycles(1);
+    end
+  endtask
+
+  // Called one cycle ahead of the release, so that the pattern starts at the first edge that
+  // samples the reset pin high, or a few edges later.
+  function automatic void cull_after_reset();
+    int lead = $urandom_range(3) == 0 ? $urandom_range(1, 3) : 0;
+    bench.cull_ready_pct = 100;
+    bench.cull_pattern.delete();
+    repeat (lead)
+      bench.cull_pattern.push_back(1'b1);
+    case ($urandom_range(4))
+      0: bench.cull_pattern.push_back(1'b0);
+      1: repeat (2) bench.cull_pattern.push_back(1'b0);
+      2: repeat (30) bench.cull_pattern.push_back(1'b0);
+      3: repeat (10) begin
+        bench.cull_pattern.push_back(1'b0);
+        bench.cull_pattern.push_back(1'b1);
+      end
+      default: repeat (60) bench.cull_pattern.push_back(1'b0);
+    endcase
+  endfunction
+
   // TESTS
   task automatic test_workload();
     tile_t tiles [8];
@@ -779,6 +875,138 @@ module oit_tb;
     settle();
   endtask
 
+  // Stretches of cull_ready low of exactly 1, 2 and 30 cycles at one quad per cycle, then held
+  // low until quad_ready falls.
+  task automatic test_cull_stall();
+    int lows [3] = '{1, 2, 30};
+    tile_t first = bench.make_tile(70, 3);
+    tile_t second = bench.make_tile(71, 3);
+    bench.check_drain = 1;
+    bench.check_credits = 1;
+    fill_near(first, second, 64);
+    feed(40);
+
+    foreach (lows[i])
+      for (int n = 0; n < (lows[i] == 30 ? 40 : 300); n++)
+        stall(lows[i], $urandom_range(1, lows[i] == 30 ? 40 : 12));
+    for (int n = 0; n < 300; n++)
+      stall(lows[$urandom_range(2)], $urandom_range(1, 20));
+
+    for (int n = 0; n < 30; n++) begin
+      bench.cull_ready_pct = 0;
+      while (quad_ready)
+        feed(1);
+      feed($urandom_range(5));
+      bench.cull_ready_pct = 100;
+      feed($urandom_range(1, 30));
+    end
+
+    feed(40);
+    two_tile_rate("after the random stalls");
+
+    // A full stall released with cull_ready high, low and then high again returns the first two
+    // credits two cycles apart.
+    bench.cull_ready_pct = 0;
+    feed(40);
+    bench.cull_pattern = '{1'b1, 1'b0};
+    bench.cull_ready_pct = 100;
+    feed(60);
+    two_tile_rate("after a full stall released high, low, high");
+
+    // an idle port, then one idle cycle between the first quads of the two tiles
+    wait_sent();
+    cycles(20);
+    bench.send(far_quad(first));
+    bench.send(far_quad(second), 1);
+    stream_next = 0;
+    feed(60);
+    two_tile_rate("after one idle cycle between the first quads of the two tiles");
+    wait_sent();
+    bench.send(bench.tile_end(first));
+    bench.send(bench.tile_end(second));
+    settle();
+  endtask
+
+  // cull_ready low or toggling from the first edge after each reset, with quads offered in every
+  // cycle: rst_n, srt_rst_n alone, and the power-up sequence (clamp, srt_rst_n, clamp cleared).
+  task automatic test_cull_reset();
+    bench.check_drain = 1;
+    bench.check_credits = 1;
+    bench.max_cycles = 80000;
+    for (int round = 0; round < 24; round++) begin
+      int kind = round % 3;
+      int length = $urandom_range(2, kind == 0 ? 4 : 6);
+
+      // Each round starts from an empty table. Spare tiles move the pair onto other slices.
+      repeat ($urandom_range(2))
+        bench.send(bench.random_quad(bench.fresh_tile()));
+      fill_near(bench.fresh_tile(), bench.fresh_tile(), 4);
+      bench.cull_ready_pct = $urandom_range(1) ? 100 : 60;
+      feed($urandom_range(20, 150));
+      bench.cull_ready_pct = 100;
+
+      // Ahead of a slice reset or a clamp the quad port and the input buffer fall idle, and the
+      // stream goes on to fresh tiles from the first edge after it, since the quads in flight may
+      // reopen theirs. A quad held in the buffer through a clamp for want of a credit would be
+      // dispatched to the slices after it, which the scoreboard does not follow.
+      if (kind != 0) begin
+        wait_sent();
+        cycles(20);
+      end
+      cull_before_reset(kind);
+
+      case (kind)
+        0: begin
+          rst_n = 1'b0;
+          feed(length - 1);
+          cull_after_reset();
+          feed(1);
+          rst_n = 1'b1;
+          bench.expect_accept = bench.cycle + 1 + 3;
+          fill_near(bench.fresh_tile(), bench.fresh_tile(), 4);
+        end
+        1: begin
+          srt_rst_n = 1'b0;
+          cycles(1);
+          fill_near(bench.fresh_tile(), bench.fresh_tile(), 4);
+          feed(length - 2);
+          cull_after_reset();
+          feed(1);
+          srt_rst_n = 1'b1;
+          bench.flush_tainted();
+        end
+        default: begin
+          srt_clamp = 1'b1;
+          cycles(1);
+          stream_tiles[0] = bench.fresh_tile();
+          stream_tiles[1] = bench.fresh_tile();
+          feed($urandom_range(4, 40));
+          srt_rst_n = 1'b0;
+          feed(length - 1);
+          cull_after_reset();
+          feed(1);
+          srt_rst_n = 1'b1;
+          feed($urandom_range(1, 3));
+          if ($urandom_range(1))
+            cull_after_reset();
+          feed(1);
+          srt_clamp = 1'b0;
+          bench.flush_tainted();
+          fill_near(bench.fresh_tile(), bench.fresh_tile(), 4);
+        end
+      endcase
+
+      feed($urandom_range(60, 150));
+      bench.cull_pattern.delete();
+      bench.cull_ready_pct = 100;
+      wait_sent();
+      bench.end_open_tiles();
+      wait_sent();
+      wait_idle(4000);
+    end
+    settle();
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -791,9 +1019,15 @@ module oit_tb;
     power_on();
     case (bench.test_name)
       "workload":     test_workload();
-      "two_tile":     test_two_tile();
+      "two_tile": begin
+        test_latency();
+        test_two_tile();
+      end
       "latency":      test_latency();
-      "hazard":       test_hazard();
+      "hazard": begin
+        test_hazard();
+        test_config();
+      end
       "backpressure": test_backpressure();
       "tile_end":     test_tile_end();
       "reset_top":    test_reset_top();
@@ -802,6 +1036,8 @@ module oit_tb;
       "power":        test_power();
       "config":       test_config();
       "random":       test_random();
+      "cull_stall":   test_cull_stall();
+      "cull_reset":   test_cull_reset();
       default:        bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     bench.report_end();

@@ -21,6 +21,8 @@ package oit_tb_pkg;
     logic [CULL_W-1:0] alternative;
     bit                uncertain;
     int                cycle;
+    int                start;         // last edge that held the cull port back
+    int                ahead;         // masks ahead of it at that edge
   } cull_expect_t;
 
   typedef struct {
@@ -63,6 +65,21 @@ package oit_tb_pkg;
     int             missed_first_accesses = 0;
     bit             after_reset = 0;
 
+    // CULL PORT STALLS
+    bit             check_drain = 0;       // every mask out within 12 cycles plus the masks ahead
+    bit             check_credits = 0;     // a full stall holds exactly the queue and the input buffer
+    int             expect_accept = -1;    // edge that must take the quad offered there
+    int             cull_low_run = 0;
+    int             port_stall_run = 0;
+    int             quiet_run = 0;
+    int             quads_in_row = 0;
+    int             saturations = 0;
+    bit             saturation_seen = 0;
+    bit             credit_wait = 0;       // port full for want of credits, first transfer not yet seen
+    int             credit_transfer = -1;
+    int             credit_refills = 0;
+    int             drain_checked = 0;
+
     // Pin histories, bit 0 sampled at this edge. They start at 1 so that the checks of the
     // reset itself begin only with the first low sample.
     logic [7:0] rst_history = '1;
@@ -88,6 +105,7 @@ package oit_tb_pkg;
     int                offer_since = 0;
     int                cull_ready_pct = 100;
     int                resolve_ready_pct = 100;
+    bit                cull_pattern [$];    // cull_ready values to drive ahead of cull_ready_pct
     logic              drive_valid = 0;
     logic [QUAD_W-1:0] drive_data = '0;
     logic              drive_cull_ready = 0;
@@ -144,6 +162,8 @@ package oit_tb_pkg;
         entry.alternative = '0;
         entry.uncertain = 0;
         entry.cycle = cycle;
+        entry.start = cycle;
+        entry.ahead = cull_expected.size();
         if (bypass) begin
           entry.mask = '0;
         end else begin
@@ -156,6 +176,7 @@ package oit_tb_pkg;
       end else begin
         void'(model.configuration(data, packet_seq, bypass));
       end
+      quads_in_row = data[Q_TYPE] ? 0 : quads_in_row + 1;
       inflight.push_back(record);
       last_accept_cycle = cycle;
     endfunction
@@ -327,6 +348,58 @@ package oit_tb_pkg;
         fail("srt_idle low with no work in the block");
     endfunction
 
+    // CULL DRAIN AND CREDITS
+    // Once cull_ready stays high, a mask leaves within the uncontended limit of 12 cycles plus one
+    // cycle for each mask ahead of it, counted from its acceptance or from the last edge that held
+    // the port back (cull_ready low, a reset or a clamp change). With cull_ready low long enough
+    // for every credit to come home and the quad port refusing a quad, the 16 credits of the cull
+    // queue and the two entries of the input buffer are exactly what is held. The first transfer
+    // after that, at edge k, returns its credit at k+1, so no quad is taken before k+3.
+    function void check_cull_flow(logic quad_valid, logic quad_ready, logic cull_ready, bit transfer,
+                                  bit taken);
+      bit held = !cull_ready || rst_history[4:0] != '1 || slice_history[4:0] != '1 ||
+                 enable_history[0] != enable_history[1];
+      cull_low_run = cull_ready ? 0 : cull_low_run + 1;
+      port_stall_run = (quad_valid && !quad_ready) ? port_stall_run + 1 : 0;
+      quiet_run = (rst_history[4:0] != '1 || slice_history[4:0] != '1 || enable_history[0] != enable_history[1]) ?
+                  0 : quiet_run + 1;
+      if (held)
+        foreach (cull_expected[i]) begin
+          cull_expected[i].start = cycle;
+          cull_expected[i].ahead = i;
+        end
+      if (check_drain && cull_expected.size() > 0) begin
+        drain_checked++;
+        if (cycle - cull_expected[0].start == 12 + cull_expected[0].ahead + 1)
+          fail($sformatf("mask of quad %0d not out within %0d cycles of edge %0d with %0d masks ahead",
+                         cull_expected[0].seq, 12 + cull_expected[0].ahead, cull_expected[0].start,
+                         cull_expected[0].ahead));
+      end
+      if (credit_wait && quiet_run == 0)
+        credit_wait = 0;
+      if (credit_wait && transfer && credit_transfer < 0)
+        credit_transfer = cycle;
+      if (credit_wait && taken) begin
+        credit_wait = 0;
+        credit_refills++;
+        if (credit_transfer < 0 || cycle < credit_transfer + 3)
+          fail($sformatf("quad taken at edge %0d after a full stall, first transfer at edge %0d, expected edge %0d at the earliest",
+                         cycle, credit_transfer, credit_transfer + 3));
+      end
+      if (port_stall_run == 0)
+        saturation_seen = 0;
+      if (check_credits && !saturation_seen && port_stall_run >= 2 && cull_low_run >= 10 && quiet_run >= 10 &&
+          quads_in_row >= 2) begin
+        saturation_seen = 1;
+        saturations++;
+        credit_wait = 1;
+        credit_transfer = -1;
+        if (cull_expected.size() != 18)
+          fail($sformatf("%0d quads held with cull_ready low and quad_ready low, expected 18 (16 cull queue credits and two input buffer entries)",
+                         cull_expected.size()));
+      end
+    endfunction
+
     // EDGE
     // Called at every rising edge with the values that the DUT sees and drives at that edge.
     function void step(logic rst_n, logic srt_rst_n, logic srt_clamp, logic quad_valid,
@@ -399,6 +472,13 @@ package oit_tb_pkg;
           missed_first_accesses++;
       end
 
+      if (expect_accept == cycle) begin
+        expect_accept = -1;
+        if (!(quad_valid && quad_ready))
+          fail($sformatf("quad offered at edge %0d after rst_n not taken (quad_valid %0d quad_ready %0d)",
+                         cycle, quad_valid, quad_ready));
+      end
+
       if (quad_valid && quad_ready) begin
         taken = 1;
         last_progress_cycle = cycle;
@@ -418,6 +498,8 @@ package oit_tb_pkg;
       else if (!srt_rst_n && srt_history[1] && !enable_history[0] && !enable_history[1])
         lose_in_flight(1);
 
+      if (reset_acted && rst_history[2])
+        check_cull_flow(quad_valid, quad_ready, cull_ready, cull_valid && cull_ready, taken);
       check_idle(srt_idle);
 
       last_cull_valid = cull_valid;
@@ -466,7 +548,10 @@ package oit_tb_pkg;
       drive_data = offer_data;
       if (!offering)
         drive_data = QUAD_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      drive_cull_ready = cull_ready_pct >= 100 || $urandom_range(99) < cull_ready_pct;
+      if (cull_pattern.size() > 0)
+        drive_cull_ready = cull_pattern.pop_front();
+      else
+        drive_cull_ready = cull_ready_pct >= 100 || $urandom_range(99) < cull_ready_pct;
       drive_resolve_ready = resolve_ready_pct >= 100 || $urandom_range(99) < resolve_ready_pct;
     endfunction
 
@@ -511,6 +596,9 @@ package oit_tb_pkg;
       if (events > 0)
         $display("%0d lost tiles, %0d of them cut short, %0d masks in flight, %0d of them all-pass",
                  lost_tiles, emptied_tiles, uncertain_masks, all_pass_masks);
+      if (check_drain || check_credits)
+        $display("cull port: %0d full stalls held 18 quads, %0d refills timed, drain limit checked at %0d edges",
+                 saturations, credit_refills, drain_checked);
       if (first_accesses + missed_first_accesses > 0)
         $display("first cycle of quad_ready after a reset: %0d with a packet offered, %0d without",
                  first_accesses, missed_first_accesses);

@@ -23,10 +23,11 @@ proc pin_names {patterns} {
 }
 
 # WEST EDGE
-# Quads enter in a band about the spine, beside the input stage.
+# Quads enter in a band about the spine, beside the input stage. rst_n
+# comes in with them, since it holds quad_ready low through a gate.
 set quad_band 40.0
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_centre - $quad_band}] [expr {$spine_centre + $quad_band}]] \
-  -pin_names [pin_names {quad_valid quad_data[*] quad_ready}]
+  -pin_names [pin_names {quad_valid quad_data[*] quad_ready rst_n}]
 
 # EAST EDGE
 # Cull masks leave at the east end of the spine, next to the cull queue.
@@ -40,7 +41,8 @@ set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$spine_centre - $
   -pin_names [pin_names {resolve_valid resolve_data[*] resolve_ready}]
 
 # NORTH EDGE
-# Power control, reset, clock and scan enter over the middle channel.
+# Power control, the slices' reset, clock and scan enter over the middle
+# channel.
 set control_band 40.0
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$die_centre - $control_band}] [expr {$die_centre + $control_band}]] \
-  -pin_names [pin_names {clk rst_n srt_clamp srt_rst_n srt_idle scan_en scan_in[*] scan_out[*]}]
+  -pin_names [pin_names {clk srt_clamp srt_rst_n srt_idle scan_en scan_in[*] scan_out[*]}]

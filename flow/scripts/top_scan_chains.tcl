@@ -98,10 +98,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
+  # The chain's last flop has no reset, so the port takes it through an AND
+  # with scan_en, and holds 0 outside shift, as the slices' chains do.
   set port [$block findBTerm "scan_out\[$port_index\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$port_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [$block findNet scan_en]
+  set gated [odb::dbNet_create $block "scan_out_gated_$port_index"]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $port connect $gated
   if {$tied ne "NULL"} {
     remove_unloaded $tied
   }

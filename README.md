@@ -27,7 +27,7 @@ whole is not.
 | Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -84.1 ps setup on register paths, -279.8 ps to the `scan_out` ports, -4.3 ps hold at TT; flat: -259.4 ps setup (func SS, with the `scan_out` ports), +21.3 ps hold at SS, -7.1 ps setup and -2.7 ps hold at FF | s04, t08 |
 | Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; shift through all four top chains (2,887 flops) and the slice's four passes in simulation | s04, t08 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100 | bench `test=two_tile` |
-| Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=latency` |
+| Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s01 |
 | Slice utilization (cells over core less SRAMs) | 56% | 56.4% (signoff's utilisation_pct, with SRAMs: 79.4%) | s04 |
 | Channels and margins | at most 10 um | 9.72 to 9.744 um | t08 |

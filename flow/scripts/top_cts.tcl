@@ -77,8 +77,8 @@ foreach slice [$block getInsts] {
 # arbiter registers 137 um from their buffer had 276 ps of clock slew, and
 # the registers of a leaf fed across slice 7 came 64 ps after the mean.
 # A far register moves to the nearest leaf buffer. A leaf buffer whose
-# registers are clocked over 15 ps from the mean moves to the tree node
-# within 40 um that brings them closest to it.
+# registers are clocked over 15 ps from the target moves to the tree node
+# within 60 um that brings them closest to it.
 proc centre_of {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -109,25 +109,39 @@ proc mean_arrival {registers} {
 
 set leaves {}
 set nodes {}
+set mixed {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
       || $driver in $macro_tree} {
     continue
   }
-  if {[llength [clock_registers $net]] > 0} {
+  # Dummy loads of the tree builder drive nothing and do not count.
+  set registers [llength [clock_registers $net]]
+  set branches 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $driver && [$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
+      incr branches
+    }
+  }
+  if {$registers == 0} {
+    lappend nodes $driver
+  } elseif {$branches == 0} {
     lappend leaves $driver
   } else {
-    lappend nodes $driver
+    lappend mixed $driver
   }
 }
 
+# Registers on a branch net that also feeds buffers count as far, since a
+# leaf cannot be moved or delayed without its whole subtree.
 set far_limit 30.0
 set moved_registers 0
-foreach leaf $leaves {
+foreach leaf [concat $leaves $mixed] {
   set net [[$leaf findITerm Y] getNet]
   foreach register [clock_registers $net] {
-    if {[distance_between $leaf $register] <= $far_limit} {
+    if {$leaf ni $mixed && [distance_between $leaf $register] <= $far_limit} {
       continue
     }
     set nearest ""
@@ -150,7 +164,11 @@ set all_registers {}
 foreach leaf $leaves {
   lappend all_registers {*}[clock_registers [[$leaf findITerm Y] getNet]]
 }
-set mean [mean_arrival $all_registers]
+# The target is the arrival that 19 in 20 registers already have or
+# come before: late leaves can seldom be made earlier, early ones can
+# always be delayed.
+set arrivals [lsort -real [lmap inst $all_registers { get_property [get_pins [$inst getName]/CLK] arrival_max_rise }]]
+set mean [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
 set node_arrival [dict create]
 foreach node $nodes {
   dict set node_arrival $node [get_property [get_pins [$node getName]/Y] arrival_max_rise]
@@ -173,7 +191,7 @@ foreach leaf $leaves {
   set wanted [expr {[get_property [get_pins [$old_driver getName]/Y] arrival_max_rise] - $miss}]
   set best ""
   foreach node $nodes {
-    if {$node eq $old_driver || [distance_between $node $leaf] > 40.0
+    if {$node eq $old_driver || [distance_between $node $leaf] > 60.0
         || ([dict exists $taken $node] && [dict get $taken $node] >= 2)} {
       continue
     }
@@ -208,13 +226,63 @@ foreach move $moved {
       [$leaf getName] $old_miss $miss [[driver_of $new_net] getName]]
   }
 }
+# EARLY LEAVES
+# The H-tree reaches the spine near its root well before the die's ends
+# (registers from -90 to +80 ps about the mean in run t09). A leaf whose
+# registers are more than 15 ps early against the target gets one more
+# delay buffer in front of it in each round, measured between rounds, so
+# that no leaf overshoots (a BUFx4 stage takes 25 to 35 ps here at SS).
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  foreach leaf $leaves {
+    set registers [clock_registers [[$leaf findITerm Y] getNet]]
+    if {[llength $registers] == 0 || [mean_arrival $registers] - $mean > -15.0} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set previous [$input getNet]
+    set name "[$leaf getName]_delay_$round"
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master "${name}_buffer"]
+    $input disconnect
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  incr delay_count $added
+  if {$added == 0} {
+    break
+  }
+}
+
+# Tree nodes left without loads are removed.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+
 estimate_parasitics -placement
 set spread 0.0
 foreach inst $all_registers {
   set spread [expr {max($spread, abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean))}]
 }
-utl::info FLW 921 [format "Clock tree: %d far registers and %d leaf buffers moved, registers within %.1f ps of the %.1f ps mean" \
-  $moved_registers $moved_leaves $spread $mean]
+utl::info FLW 921 [format "Clock tree: %d far registers and %d leaf buffers moved, %d delay buffers, registers within %.1f ps of the %.1f ps target" \
+  $moved_registers $moved_leaves $delay_count $spread $mean]
 
 global_connect
 

@@ -173,9 +173,11 @@ Findings
      - serious
      - Fixed in the dispatcher: a quad refused under the three-cycle rule waits for the
        fifth cycle after its slice's last quad instead of the fourth, which puts the two
-       slices one cycle apart again (Specification, Open-tile table and dispatch). On a
-       scratch copy it gave 100, 100 and 100 in ``cull_stall`` and passed the other
-       runs; the bench result on the committed RTL is in the README.
+       slices one cycle apart again (Specification, Open-tile table and dispatch).
+       ``cull_stall`` now runs both lock cases on every pair of slices, each slice
+       leading once, and checks the exact gaps of the first quads (2, 3, then 1) as well
+       as the rate, since a rule missing on one slice alone still recovers to full rate
+       a cycle late.
      - ``cull_stall``
    * - C2
      - The isolation strategy of the UPF still names ``clamp_enable``, which now drives
@@ -239,8 +241,8 @@ Findings
        credit register added up to 16, and the store never held more than 15 entries.
        The rate came back to 100 in every case but C1, and the uncontended latency was
        10. At one quad per cycle the counter holds 6 after each edge, so 5 credits are
-       spare, as specified. A full stall held exactly 18 quads (143 times in
-       ``cull_stall``), and the first quad after it was taken at ``k+3``.
+       spare, as specified. A full stall held exactly 18 quads (143 times in the
+       scratch run of ``cull_stall``), and the first quad after it was taken at ``k+3``.
      - no fault
      - none needed
      - ``two_tile``, ``workload``, ``cull_stall``

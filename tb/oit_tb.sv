@@ -329,6 +329,62 @@ module oit_tb;
       bench.fail($sformatf("two alternating tiles accepted %0d quads per 100 cycles %s, expected 100", rate, when));
   endtask
 
+  // The lead tile's second quad finds its slice three cycles after its first, so it waits for
+  // the fifth cycle. From then on the two tiles take one quad per cycle.
+  task automatic check_lock_gaps(string what, int edges [$]);
+    int    expected [8] = '{2, 3, 1, 1, 1, 1, 1, 1};
+    string seen = "";
+    bit    wrong = edges.size() < 9;
+    for (int i = 0; i < 8 && i + 1 < edges.size(); i++) begin
+      seen = {seen, $sformatf(" %0d", edges[i + 1] - edges[i])};
+      if (edges[i + 1] - edges[i] != expected[i])
+        wrong = 1;
+    end
+    if (wrong)
+      bench.fail($sformatf("%s: gaps of%s cycles, expected 2 3 1 1 1 1 1 1", what, seen));
+  endtask
+
+  // Two ways into the lock, each from an empty pipeline with every credit home. The lead tile is
+  // dispatched first, and its slice is the one that must hold its second quad to the fifth cycle.
+  task automatic pair_lock(tile_t lead, tile_t other, string slices);
+    stream_tiles[0] = lead;
+    stream_tiles[1] = other;
+
+    // one idle cycle between the first quads of the two tiles, seen at the cull port
+    wait_sent();
+    drain();
+    cycles(20);
+    bench.cull_edges.delete();
+    bench.log_edges = 1;
+    bench.send(far_quad(lead));
+    bench.send(far_quad(other), 1);
+    stream_next = 0;
+    feed(60);
+    bench.log_edges = 0;
+    check_lock_gaps($sformatf("cull transfers after one idle cycle between the first quads, lead on %s", slices),
+                    bench.cull_edges);
+    two_tile_rate($sformatf("after one idle cycle between the first quads, lead on %s", slices));
+
+    // A full stall released with cull_ready high, low and then high again returns the first two
+    // credits two cycles apart. Sixteen quads take the credits, so the lead's quad heads the input
+    // buffer, and every later dispatch shows as an acceptance one edge after it.
+    wait_sent();
+    drain();
+    cycles(20);
+    stream_next = 0;
+    bench.cull_ready_pct = 0;
+    feed(40);
+    bench.accept_edges.delete();
+    bench.log_edges = 1;
+    bench.cull_pattern = '{1'b1, 1'b0};
+    bench.cull_ready_pct = 100;
+    feed(60);
+    bench.log_edges = 0;
+    check_lock_gaps($sformatf("quads taken after a full stall released high, low, high, lead on %s", slices),
+                    bench.accept_edges);
+    two_tile_rate($sformatf("after a full stall released high, low, high, lead on %s", slices));
+  endtask
+
   // Masks held back ahead of a reset. They are taken at the first low edges of the reset, or
   // cull_ready stays low into it.
   task automatic cull_before_reset(int kind);
@@ -876,7 +932,8 @@ module oit_tb;
   endtask
 
   // Stretches of cull_ready low of exactly 1, 2 and 30 cycles at one quad per cycle, then held
-  // low until quad_ready falls.
+  // low until quad_ready falls. Then two alternating tiles are led into the lock and out of it,
+  // with every slice leading once.
   task automatic test_cull_stall();
     int lows [3] = '{1, 2, 30};
     tile_t first = bench.make_tile(70, 3);
@@ -904,26 +961,24 @@ module oit_tb;
     feed(40);
     two_tile_rate("after the random stalls");
 
-    // A full stall released with cull_ready high, low and then high again returns the first two
-    // credits two cycles apart.
-    bench.cull_ready_pct = 0;
-    feed(40);
-    bench.cull_pattern = '{1'b1, 1'b0};
-    bench.cull_ready_pct = 100;
-    feed(60);
-    two_tile_rate("after a full stall released high, low, high");
+    // Every slice leads the lock once. Pairs kept open move the next pair up by two slices, since
+    // a new tile takes the lowest-numbered free slice.
+    pair_lock(first, second, "slice 0");
+    pair_lock(second, first, "slice 1");
+    for (int pair = 1; pair < NUM_SLICES / 2; pair++) begin
+      tile_t lead = bench.make_tile(70 + 2 * pair, 3);
+      tile_t other = bench.make_tile(71 + 2 * pair, 3);
+      wait_sent();
+      fill_near(lead, other, 4);
+      wait_sent();
+      if (bench.model.open_tiles.size() != 2 * pair + 2)
+        bench.fail($sformatf("bench fault: %0d tiles open, expected %0d", bench.model.open_tiles.size(), 2 * pair + 2));
+      pair_lock(lead, other, $sformatf("slice %0d", 2 * pair));
+      pair_lock(other, lead, $sformatf("slice %0d", 2 * pair + 1));
+    end
 
-    // an idle port, then one idle cycle between the first quads of the two tiles
     wait_sent();
-    cycles(20);
-    bench.send(far_quad(first));
-    bench.send(far_quad(second), 1);
-    stream_next = 0;
-    feed(60);
-    two_tile_rate("after one idle cycle between the first quads of the two tiles");
-    wait_sent();
-    bench.send(bench.tile_end(first));
-    bench.send(bench.tile_end(second));
+    bench.end_open_tiles();
     settle();
   endtask
 

@@ -123,6 +123,11 @@ package oit_tb_pkg;
     int  window_start_cycle = 0;
     int  window_start_count = 0;
 
+    // EDGE LOGS
+    bit  log_edges = 0;
+    int  accept_edges [$];            // edges that took a quad
+    int  cull_edges [$];              // edges of cull port transfers
+
     // RUN CONTROL
     function void finish_run();
       if (finished)
@@ -173,6 +178,8 @@ package oit_tb_pkg;
         end
         cull_expected.push_back(entry);
         quads_accepted++;
+        if (log_edges)
+          accept_edges.push_back(cycle);
       end else begin
         void'(model.configuration(data, packet_seq, bypass));
       end
@@ -196,6 +203,8 @@ package oit_tb_pkg;
       end
       entry = cull_expected.pop_front();
       retire_inflight(entry.seq);
+      if (log_edges)
+        cull_edges.push_back(cycle);
       if (mask != entry.mask && !(entry.uncertain && (mask == '0 || mask == entry.alternative)))
         fail($sformatf("cull mask of quad %0d: expected %h%s, seen %h", entry.seq, entry.mask,
                        entry.uncertain ? " or all-pass" : "", mask));

@@ -233,6 +233,16 @@ Findings
      - Fixed: every chain ends in an AND with ``scan_en`` (in the RTL for the slices'
        chains, at scan insertion for the top's), so ``scan_out`` is 0 outside shift.
      - ``make release-isolation-sim`` on the next routed top; scan shift simulation
+   * - C6
+     - Run t09: the resolve header's tile ran from the arbiter's selection (east end) to
+       the table's read mux (west end) and back to the resolve queue in one cycle, 31 ps
+       short after routing. Worked through the arbiter: the header is pushed at
+       ``s+4`` after the start edge ``s``, the selection holds from ``s+1`` until the
+       entry is freed, and a freed entry is never read again before the next start.
+     - note
+     - The table registers its read; the header sees the tile selected at ``s+3``, the
+       same as at ``s+1``.
+     - ``tile_end``, ``two_tile``, ``random`` (header tile checked against the model)
    * - N1
      - Credit loop. Two and eight tiles at one quad per cycle with ``cull_ready`` low
        once for 1 to 40 cycles, alternating for 100 cycles, in bursts of 2 low and 5

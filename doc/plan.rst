@@ -37,6 +37,11 @@ or a failing test. Since the freeze:
   at the first edge that samples the reset, where a quad was taken and then cleared.
   Reason: no port may accept a transfer while the logic behind it is in reset (Design
   review, row C4).
+- The open-tile table registers the tile that the resolve arbiter reads for its
+  header. The arbiter uses it four edges after it selects the entry, and the entry
+  keeps its tile until it is freed, so the function and the cycle timing are
+  unchanged. Reason: in run t09 the read ran from the arbiter at the east end to the
+  table at the west end and back to the resolve queue in one cycle, 31 ps short.
 - Every ``scan_out`` is held at 0 while ``scan_en`` is low, by an AND at the end of each
   chain. Reason: the chains' last flops have no reset, so the four-state isolation
   simulation of the final netlists saw ``scan_out`` unknown in functional mode, and no

@@ -24,6 +24,8 @@ module oit_tile_table
   logic [NUM_SLICES-1:0]                 ended_q;
   logic [NUM_SLICES-1:0]                 lost_q;
   logic [NUM_SLICES-1:0][2*TILE_W-1:0]   tile_q;
+  logic [2*TILE_W-1:0]                   read_tile_next;
+  logic [2*TILE_W-1:0]                   read_tile_q;
   logic [NUM_SLICES-1:0][NUM_SLICES-1:0] ahead;   // ahead[i][j]: entry j comes before entry i
   logic [NUM_SLICES-1:0]                 free_entries;
   logic [NUM_SLICES-1:0]                 move_back;
@@ -91,12 +93,21 @@ module oit_tile_table
     assign resolve_head[i] = ended_q[i] & ~|(ended_q & ahead[i]);
   end
 
+  // The read is registered, since the resolve arbiter sits at the other end of the die. It
+  // takes the tile for its header four edges after it selects the entry, and the entry holds
+  // its tile until the arbiter frees it.
   always_comb begin
-    read_tile = '0;
+    read_tile_next = '0;
     for (int index = 0; index < NUM_SLICES; index++) begin
-      read_tile = read_tile | (tile_q[index] & {2*TILE_W{read_select[index]}});
+      read_tile_next = read_tile_next | (tile_q[index] & {2*TILE_W{read_select[index]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    read_tile_q <= read_tile_next;
+  end
+
+  assign read_tile = read_tile_q;
 
   assign tiles         = tile_q;
   assign open_entries  = open_q;

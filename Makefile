@@ -56,7 +56,7 @@ TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
 FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk $(wildcard flow/scripts/slice_*.tcl) \
   $(wildcard constraints/oit_slice*.sdc)
 FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk \
-  $(filter-out flow/scripts/top_abstract.tcl,$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
+  $(filter-out flow/scripts/top_abstract.tcl flow/scripts/top_eco.tcl,$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
   $(wildcard constraints/oit_top*.sdc) $(wildcard upf/*.upf)
 OIT_SLOTS_FLOW ?=
 
@@ -114,9 +114,11 @@ $(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(
 # without repeating the other.
 $(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-# The ECO does not run at the top: on the routed top the resizer crashed in its global-route
-# bookkeeping, so the top goes from routing to finishing.
-$(eval $(call flow_stage,oit_top,base,finish,route,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+# The top's ECO repairs on extracted parasitics and routes the block again from a fresh
+# global route, since the router's routes rebuilt from a routed database carry no usage.
+TOP_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
 $(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))

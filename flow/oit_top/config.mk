@@ -106,11 +106,11 @@ export TOP_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
 # Timing and slew are repaired after the tree and again on the global
-# route's parasitics, with the router following the changes. The
-# routed-database ECO (eco.tcl) does not run at the top: there the resizer
-# crashed in its global-route bookkeeping (run t07). With the queues in vertical strips the
-# route converges in under a minute; a route that ends with overflow still
-# writes its database and congestion report for inspection.
+# route's parasitics, with the router following the changes, and last on
+# extracted parasitics in the routed-database ECO (top_eco.tcl). With the
+# queues in vertical strips the route converges in under a minute; a route
+# that ends with overflow still writes its database and congestion report
+# for inspection.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose

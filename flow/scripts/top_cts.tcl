@@ -337,12 +337,14 @@ foreach tap $taps {
 }
 
 # FEED CHAINS
-# A feed is a row of BUFx16f repeaters at most 100 um apart, ending in a
+# A feed is a row of BUFx16f repeaters at most 60 um apart, ending in a
 # smaller buffer 5 um from the pin, which keeps the pin's slew low. On this
-# spine a repeater stage takes about 45 ps at SS.
+# spine a repeater stage takes about 30 ps at SS. At 100 um the stages were
+# mostly wire, and the feeds came 70 ps late at FF against the cells of the
+# tree and the slice (hold into slice 4 in run t09).
 set repeater_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set last_masters [lmap name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} { $db findMaster $name }]
-set ::feed_pitch 100.0
+set ::feed_pitch 60.0
 set ::feed_last_gap 5.0
 set tolerance 8.0
 

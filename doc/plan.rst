@@ -359,40 +359,49 @@ Power grid
 The workload run draws 25.8 mW in each slice (run s04) and 12.7 mW in the top's own
 cells (run t08), so at 0.7 V VDD_SRT carries 295 mA, VDD 18 mA and VSS both, 313 mA.
 The top's share of the drop is 1.8%, 12.6 mV. Sheet resistances are those of the
-sign-off extraction: 0.40 ohm per square on M7 to M9, 0.46 on M5, 8.2 ohm a cut on V6
-and V7 and 6.3 on V8.
+sign-off extraction: 0.40 ohm per square on M7 to M9, 0.46 on M5, 11.8 ohm a cut on V4
+and V5, 8.2 on V6 and V7 and 6.3 on V8.
 
-- M9 straps are 1.96 um wide, the most that M9.W.5 allows, at 5 um pitch, the closest
-  that pdngen keeps. Each 50 um bump period holds three VDD_SRT straps under the
-  VDD_SRT bump, two VDD straps under the spine's VDD bump 12.5 um further, and five VSS
-  straps under the VSS bumps of both kinds of row. A bump feeds every strap of its net
-  under its 16 um pad. A strap has 0.20 ohm/um, and a slice's 36.8 mA reaches it from
-  two bump rows 50 um apart on about two periods of straps.
-- M8 runs 1.6 um straps at 10.8 um pitch across each slice row, in sets of VDD_SRT,
+- M9 straps are 1.96 um wide, just under the 2 um of M9.W.5, at 5 um pitch, the
+  closest that pdngen keeps. Each 50 um bump period holds three VDD_SRT straps under
+  the VDD_SRT bump, two VDD straps under the spine's VDD bump 12.5 um further, and five
+  VSS straps under the VSS bumps of both kinds of row. A bump feeds every strap of its
+  net under its 16 um pad. A strap has 0.20 ohm/um. The die is 41 um wider than nine
+  periods, so single straps without a bump (VDD, VSS and VDD at the west end, two of
+  VDD at the east end beside the resolve queue) shorten the way from M9 to the end
+  channels.
+- M8 runs 1.96 um straps at 10.8 um pitch across each slice row, in sets of VDD_SRT,
   VSS and VDD (ten sets a row), and one VDD and VSS pair along the middle of each
   horizontal channel. The row's VDD straps feed the vertical channels. M8 meets M9 in
-  arrays of 14 by 16 cuts at 114 nm.
+  arrays of cuts at 114 nm.
 - Over each slice, M7 straps of VDD_SRT and VSS (0.544 um at 10.8 um pitch) join the M8
   sets to the slice's M6 supply pins, with 4 by 7 cuts at 78 nm on every crossing.
-- In the channels, M1 and M2 rails reach M5 straps (0.12 um, pairs at 5.4 um), and
+- In the channels, M1 and M2 rails reach M5 straps (0.312 um, pairs at 5.4 um), and
   each M5 strap takes a stacked via up to every M8 strap of its net that crosses it:
   91 per net along each horizontal channel and 70 per net in each vertical channel of
-  a row. Their cut arrays are two by one at 78 nm, since an M6 pad may be at most
-  640 nm tall (M6.W.2), about 14 ohm a stack. The channels have no M6 straps. In run
+  a row. Each stack has two rows of four cuts at 78 nm, since an M6 pad may be at most
+  640 nm tall (M6.W.2), about 3.5 ohm a stack. The channels have no M6 straps: in run
   t08 an M6 strap of one net under the other net's M8 strap blocked the stacks of that
   net along whole channels, and the VSS drop reached 79%.
+- The channel grid reaches 0.78 um from each slice, 0.3 um past the rows' own halo,
+  so that the rails along the channels' edges get their vias. In run t09 the VSS rails
+  along both edges of the spine had none and dropped 22%.
 
-An own estimate with OpenROAD's analyzer on the placement of run t08, the top's power
-spread evenly over its cells and each slice at 25.8 mW, gives the grid below against
-the grid of run t08. The sign-off figures of the next run are in its record.
+An own estimate with OpenROAD's analyzer on the placement of run t09, the top's power
+spread evenly over its cells and each slice at 25.8 mW, against the sign-off figures of
+run t09 (whose grid had 0.12 um M5 straps, 1.6 um M8 straps, no end straps and the
+spine's edge rails unconnected):
 
-==========  ============  ==========
-Rail        Grid of t08   This grid
-==========  ============  ==========
-VDD         21.0%         1.6%
-VSS         31.3%         1.6%
-VDD_SRT     2.9%          1.8%
-==========  ============  ==========
+==========  ===============  =================  ===========================
+Rail        t09, sign-off    t09, own estimate  This grid, own estimate
+==========  ===============  =================  ===========================
+VDD         2.85%            1.60%              0.89%
+VSS         22.05%           2.13%              1.50%
+VDD_SRT     at most 1.8%     1.77%              1.64%
+==========  ===============  =================  ===========================
+
+The estimate reads VDD lower than sign-off, which weighs the top's power by activity
+(1.8 times at the worst point of t09), and it did not see the unconnected edge rails.
 
 Test
 ----

@@ -38,18 +38,24 @@ proc straps_under {straps centre half} {
   return $found
 }
 
+# A group of two or more straps marks a bump. The single straps at the die's
+# ends carry no bump.
 proc bump_centres {straps} {
   set centres {}
+  set groups {}
   set group {}
   foreach strap [lsort -real -index 0 $straps] {
     if {[llength $group] > 0 && [lindex $strap 0] - [lindex $group end 1] > 4.0} {
-      lappend centres [expr {([lindex $group 0 0] + [lindex $group end 1]) / 2}]
+      lappend groups $group
       set group {}
     }
     lappend group $strap
   }
-  if {[llength $group] > 0} {
-    lappend centres [expr {([lindex $group 0 0] + [lindex $group end 1]) / 2}]
+  lappend groups $group
+  foreach group $groups {
+    if {[llength $group] > 1} {
+      lappend centres [expr {([lindex $group 0 0] + [lindex $group end 1]) / 2}]
+    }
   }
   return $centres
 }

@@ -66,10 +66,10 @@ set channel_pitch [expr {$slice_height + $gap}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # One VDD and VSS pair of M8 along the middle of each horizontal channel.
-set m8_width 1.6
+set m8_width 1.96
 set m8_spacing 1.0
 set m8_pitch 10.8
 set pair_height [expr {2 * $m8_width + $m8_spacing}]
@@ -113,20 +113,35 @@ foreach {net offsets} {
   }
 }
 
+# The die is 41 um wider than nine periods, so the channels at its west and
+# east ends lie 25 to 50 um from the nearest VDD strap. Straps without a
+# bump are added there: VDD and VSS at the west end, VDD at the east end
+# beside the resolve queue.
+set last_bump [expr {$first_bump + ($periods - 1) * $bump_pitch}]
+foreach {net x} [list VDD [expr {$first_bump - 20.0}] VSS [expr {$first_bump - 15.0}] VDD [expr {$first_bump - 10.0}] \
+    VDD [expr {$last_bump + 45.0}] VDD [expr {$last_bump + 55.0}]] {
+  if {$x - $m9_width / 2 > 1.0 && $x + $m9_width / 2 < $die_width - 1.0} {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $die_width \
+      -offset [expr {$x - $core_left}] -number_of_straps 1
+  }
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # A stacked via from M5 to M8 takes pads on M6 as tall as its cut array,
 # and M6 may be at most 640 nm tall (M6.W.2), so the arrays are two by two.
 # Their cuts keep the kit's pitch of 78 nm (V6.S.1-2-3 in run t08).
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 4 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE PINS
 # The slice supply pins are M6 straps. M7 straps over each slice tie them
-# to the M8 pairs of its row. The halo equals the row halo, so no channel
-# row loses its rails.
+# to the M8 pairs of its row. The halo is 0.3 um short of the row halo, so
+# that the channel grid reaches past the outermost rails: with equal halos
+# the VSS rails along both edges of the spine got no via and dropped 22%
+# (run t09).
 define_pdn_grid -name slice -macro -cells oit_slice -grid_over_boundary -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [lrepeat 4 [expr {$::env(MACRO_ROWS_HALO_X) - 0.3}]]
 add_pdn_stripe -grid slice -layer M7 -nets {VDD_SRT VSS} -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}

@@ -187,3 +187,14 @@ its RTL and scripts.
      - 552 (deck), 3 shorts
      - not read
      - not read
+   * - `t09 <t09_top_grid.rst>`_
+     - top
+     - 08d5d4d
+     - GDS, sign-off FAIL (misses listed)
+     - -38.1 (-41.5 to ports)
+     - -301.8 (flow)
+     - -42.2 (FF)
+     - 0
+     - 0 (deck), 7 route violations
+     - not read
+     - 2,907

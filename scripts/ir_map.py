@@ -7,9 +7,10 @@ VOLTAGE_CSV is the NET.voltage.csv that the sign-off command's ir check
 writes (instance, terminal, layer, x and y in um, voltage). Each pixel is
 half a micron and shows the largest drop of the points in it, as a share
 of 0.7 V: black for none, through blue and green to yellow at LIMIT_PCT
-(1.8 by default) and red at twice that or more. The strip along the bottom
-is the scale from 0 to twice the limit. Written with the standard library
-only.
+(1.8 by default) and red at twice that or more. A rail read at only a few
+points, such as a hardened block's pins, gets large marks. The strip along
+the bottom is the scale from 0 to twice the limit. Written with the
+standard library only.
 """
 import csv
 import struct
@@ -59,10 +60,13 @@ def main():
     width = int(max(x for x, _, _ in points) * pixels_per_um) + 2
     height = int(max(y for _, y, _ in points) * pixels_per_um) + 2
     worst = [[-1.0] * width for _ in range(height)]
+    # A rail read only at a few points (a block's pins) gets large marks.
+    mark = 1 if len(points) > 1000 else 12
     for x, y, share in points:
-        column = int(x * pixels_per_um)
-        row = height - 1 - int(y * pixels_per_um)
-        worst[row][column] = max(worst[row][column], share)
+        for column in range(int(x * pixels_per_um) - mark // 2, int(x * pixels_per_um) + mark // 2 + 1):
+            for row in range(height - 1 - int(y * pixels_per_um) - mark // 2, height - int(y * pixels_per_um) + mark // 2):
+                if 0 <= row < height and 0 <= column < width:
+                    worst[row][column] = max(worst[row][column], share)
     rows = []
     for line in worst:
         pixels = []

@@ -186,11 +186,12 @@ Findings
        asks that the signal is a net of the top, so it passes, and the handed-off power
        intent declares an enable that drives none of the isolation gates.
      - serious
-     - One strategy per slice, on that slice's outputs, each naming its own
-       ``slice_clamp_enable[s]``. The UPF check should trace each strategy's signal to
-       the gates of its slice, and the Integration notes (Power intent) follow.
-     - needs a check that fails when a strategy's signal does not drive its slice's
-       clamps, seen failing once on the present UPF
+     - Fixed: one slice domain and isolation strategy per slice, each naming its own
+       ``slice_clamp_enable[s]``. The floorplan's UPF check traces each strategy's
+       signal to the clamp gates on its slice's outputs, and the Integration notes
+       (Power intent) follow.
+     - the floorplan's UPF check, seen failing on the earlier UPF and on one with two
+       enables swapped
    * - C3
      - Power-up with ``srt_rst_n`` sampled low at edges ``a`` and ``a+1`` (the minimum)
        and ``srt_clamp`` sampled low at ``a+2``, the edge that samples the release. All

@@ -208,10 +208,10 @@ Findings
      - The rule is now stated in both specifications: ``srt_clamp`` may be sampled low
        no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
        high. With the minimum reset, that is the slice's first reset edge.
-     - needs a four-state run with the slice state unknown from rail-on and the clamp
-       cleared at the earliest allowed edge. The isolation simulation now holds the
-       slice outputs unknown only until two edges after the release and clears the
-       clamp a cycle after that, so it cannot see this case.
+     - ``make release-isolation-sim``, item earliest: the four-state simulation of the
+       final netlists clears the clamp at the earliest edge allowed and passes; one
+       edge earlier the slices' unknown state reached ``u_cull_return`` (t08
+       netlists)
    * - C4
      - The Interface specification (Resets) and the Specification (Resets) say that
        ``quad_ready`` is low while ``rst_n`` is low. ``quad_ready`` is registered, so it

@@ -11,7 +11,7 @@ slice_netlist=${SLICE_NETLIST:-$SLICE_RESULTS/6_final.v}
 fault_netlist=${FAULT_NETLIST:-$work/oit_top_unclamped.v}
 bench=tests/oit_isolation_gates_tb.sv
 items=("$@")
-[ ${#items[@]} -eq 0 ] && items=(netlist fault)
+[ ${#items[@]} -eq 0 ] && items=(netlist earliest fault)
 mkdir -p $work
 
 # SLICE OUTPUTS
@@ -116,7 +116,8 @@ run_isolation() {
   mkdir -p $work/$name
   watch_list "$2" $work/oit_slice.v $work/$name/isolation_watch.svh
   for slots in 5 4 3; do
-    if simulate $work/$name.log -s oit_isolation_gates_tb -Poit_isolation_gates_tb.STOP_ERRORS=${3:-20} -I $work/$name \
+    if simulate $work/$name.log -s oit_isolation_gates_tb -Poit_isolation_gates_tb.STOP_ERRORS=${3:-20} \
+        -Poit_isolation_gates_tb.CLAMP_DELAY=${4:-4} -I $work/$name \
         -DOIT_SLOTS=$slots rtl/oit_pkg.sv $SRAM_MODEL "${KIT_MODELS[@]}" $work/oit_slice.v "$2" $bench; then
       used_slots=$slots
       return 0
@@ -192,6 +193,14 @@ for item in "${items[@]}"; do
       fi
       ;;
 
+    earliest)
+      if run_isolation earliest $work/oit_top.v 20 1; then
+        verdict 0 isolation_gates_earliest "clamp cleared at the earliest edge allowed: $(grep -m 1 "^isolation checked" $work/earliest.log)"
+      else
+        verdict 1 isolation_gates_earliest "clamp cleared at the earliest edge allowed: $(first_error $work/earliest.log), see $work/earliest.log"
+      fi
+      ;;
+
     fault)
       if ! unclamp > "$fault_netlist" 2> $work/fault_gate.txt; then
         verdict 1 isolation_gates_fault "no AND gate fed by a slice output in $top_netlist"
@@ -210,7 +219,7 @@ for item in "${items[@]}"; do
       ;;
 
     *)
-      verdict 1 "$item" "unknown item, the items are netlist and fault"
+      verdict 1 "$item" "unknown item, the items are netlist, earliest and fault"
       ;;
   esac
 done

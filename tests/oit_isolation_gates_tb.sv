@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module oit_isolation_gates_tb #(
-  parameter int STOP_ERRORS = 20  // the run ends at this many errors
+  parameter int STOP_ERRORS = 20,  // the run ends at this many errors
+  parameter int CLAMP_DELAY = 4    // 1 clears the clamp at the earliest edge the interface allows
 );
   import oit_pkg::*;
 
@@ -52,7 +53,7 @@ module oit_isolation_gates_tb #(
 
   int cycle = 0;
   bit progress = $test$plusargs("progress");
-  int clamp_delay = 4;  // cycles from rail on to the reset, and from its end to the clamp's
+  int clamp_delay = CLAMP_DELAY;  // cycles from rail on to the reset, and from its end to the clamp's
   int errors = 0;
   bit watching = 1'b0;
   bit slices_off = 1'b0;

@@ -1,15 +1,15 @@
 # M6 OVER THE SLICES
 # The top reads the slice abstract without its M6 obstruction (see
 # top_slice_lef.py), so that the global router keeps M7 over the slices.
-# The slice routes and straps on M6, so the top blocks M6 over each slice's
-# whole outline itself. The abstract's obstructions stop short of the west
-# and east edges (1.08 and 0.94 um), where the slice's M6 supply pins end:
-# a blockage over the obstructions' box let the router drop a via on a
-# pin's end (run t08). With M6 blocked to the edges, the router still ran
-# M5 in those strips and its via pads hit the blockage (run t09), so M1 to
-# M5 are blocked there too; no slice pin lies in them. The grid script
-# runs this first; the grid still makes its vias from the M7 straps down to
-# the slices' M6 supply pins.
+# The slice routes and straps on M6, so the top blocks M6 over it itself.
+# The abstract's obstructions leave a strip open at the west edge (1.08 um)
+# and at the east edge (0.94 um) of each slice, where its M6 supply pins
+# end. At the east edge the router dropped a via on a pin's end (run t08),
+# so there M1 to M6 are blocked up to the edge. The west strip stays open:
+# blocked, it left the end channels' horizontal wires no room (7 route
+# violations at slice 0 in run t09). The grid script runs this first; the
+# grid still makes its vias from the M7 straps down to the slices' M6
+# supply pins.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
@@ -33,13 +33,12 @@ foreach inst [$block getInsts] {
     error "[$inst getName]: no M5 obstruction, or an orientation that flips x"
   }
   set outline [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
   set x0 [$outline xMin]
-  foreach {left right} [list $x0 [expr {$x0 + [lindex $inner 0]}] [expr {$x0 + [lindex $inner 1]}] [$outline xMax]] {
-    if {$right > $left} {
-      foreach name {M1 M2 M3 M4 M5} {
-        odb::dbObstruction_create $block [$tech findLayer $name] $left [$outline yMin] $right [$outline yMax]
-      }
+  odb::dbObstruction_create $block $m6 [expr {$x0 + [lindex $inner 0]}] [$outline yMin] [$outline xMax] [$outline yMax]
+  if {[$outline xMax] > $x0 + [lindex $inner 1]} {
+    foreach name {M1 M2 M3 M4 M5} {
+      odb::dbObstruction_create $block [$tech findLayer $name] [expr {$x0 + [lindex $inner 1]}] [$outline yMin] \
+        [$outline xMax] [$outline yMax]
     }
   }
   incr blocked
@@ -47,4 +46,4 @@ foreach inst [$block getInsts] {
 if {$blocked != 8} {
   error "expected one M6 blockage on each of 8 slices, made $blocked"
 }
-utl::info FLW 917 "Slices: M6 blocked over the outline of each of 8 slices, M1 to M5 over its side strips"
+utl::info FLW 917 "Slices: M6 blocked over each of 8 slices to its east edge, M1 to M5 in its east strip"

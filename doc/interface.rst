@@ -36,7 +36,9 @@ Port                Dir   Width  Meaning
 ``srt_idle`` comes straight from a register. ``quad_ready`` comes from a register
 through one AND gate with the ``rst_n`` pin, the block's only path from an input to an
 output. ``cull_valid``, ``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from
-the output queues' registers. ``scan_out`` is 0 while ``scan_en`` is low.
+the output queues' registers. While a valid is low its data bits carry no meaning, but
+from the first reset edge on no output is ever unknown. ``scan_out`` is 0 while
+``scan_en`` is low.
 
 Quad port
 ---------
@@ -82,7 +84,7 @@ Bits       Width  Field
 Opcode   Name        Action
 =======  ==========  =======================================================
 1        TILE_END    ends the tile and starts its resolve, see `Tiles`_
-2        CONTROL     sets the cull enable for every later quad
+2        CONTROL     sets the cull enable for every quad accepted after it
 other    reserved    accepted and dropped
 =======  ==========  =======================================================
 
@@ -153,7 +155,8 @@ clamp enable is 1 when it is accepted or when it is dispatched. The slices' cont
 are undefined after the clamp has been on, so the power controller must reset the
 slices with ``srt_rst_n`` before it clears ``srt_clamp``. ``srt_clamp`` may be sampled
 low no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
-high.
+high. VDD_SRT may be switched off no earlier than one cycle after the first edge that
+samples ``srt_clamp`` high, and switched on only while the clamp is on.
 
 Tiles
 -----

@@ -9,8 +9,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set slew_margin $::env(SLEW_MARGIN)
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set global_route_args $::env(GLOBAL_ROUTE_ARGS)
+set dont_use $::env(DONT_USE_CELLS)
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
+
+# The flow's stages bar the platform's delay cells and others; a script
+# of its own must bar them too. Without it, hold repair put HB1xp67 and
+# HB4xp67 cells of 200 to 280 ps on the srt_clamp paths and left setup at
+# -471 ps after the reroute (run t10).
+set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -7,7 +7,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The margins and router arguments belong to earlier stages, so they are
 # read before those variables are cleared.
 set slew_margin $::env(SLEW_MARGIN)
-set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+# Hold is repaired to 5 ps here, on extracted parasitics, against the
+# flow's 12 ps on estimates.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set global_route_args $::env(GLOBAL_ROUTE_ARGS)
 set dont_use $::env(DONT_USE_CELLS)
 erase_non_stage_variables route
@@ -18,6 +20,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 # HB4xp67 cells of 200 to 280 ps on the srt_clamp paths and left setup at
 # -471 ps after the reroute (run t10).
 set_dont_use $dont_use
+
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -48,6 +51,15 @@ proc report_eco {when} {
 }
 
 extract_for_timing 5_4_eco_before
+
+# INPUT HOLD
+# The flow's constraints let every input arrive 20 ps early, to cover the
+# estimates. On extracted parasitics the inputs' own minimum (0) is used:
+# with the margin, hold repair strung buffers on srt_clamp to the nine
+# clamp enable registers and setup fell to -364 ps after the reroute (run
+# t10).
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
 report_eco before
 
 # REPAIR
@@ -57,6 +69,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 report_eco repaired
 detailed_placement
 check_placement -verbose

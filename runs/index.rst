@@ -198,3 +198,14 @@ its RTL and scripts.
      - 0 (deck), 7 route violations
      - not read
      - 2,907
+   * - `t10 <t10_top_eco.rst>`_
+     - top
+     - eea831e
+     - GDS, sign-off FAIL (misses listed)
+     - -16.7
+     - -119.9 (flow)
+     - -3.4 (FF)
+     - 0
+     - 0 (deck), 0 route violations
+     - not read
+     - not read

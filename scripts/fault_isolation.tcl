@@ -28,6 +28,8 @@ switch $fault {
   clamp {
     set input [[$gate findITerm A] getNet]
     set output [[$gate findITerm Y] getNet]
+    # The flow keeps slice output nets from repair (dont_touch).
+    $input setDoNotTouch 0
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect

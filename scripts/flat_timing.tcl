@@ -63,6 +63,12 @@ set ::clock_tree_built 1
 source constraints/oit_top_$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# A scan flop's SI checks hold only while SE is 1 (the Liberty's 'when'), but
+# OpenSTA applies them whatever SE is. The functional modes hold scan_en at 0,
+# so SI never reaches a flop there, and its checks are left out of them.
+if {$mode ne "shift"} {
+  set_false_path -to [get_pins -hierarchical */SI]
+}
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
 }

@@ -10,7 +10,7 @@ notes give what the chip team needs beyond that: pin placement, budgets, supplie
 the power sequence, scan and the views.
 
 The block is not signed off. The figures below come from the slice of run s04 and the
-top of run t08, whose open items are listed in the run records.
+top of run t10, whose open items are listed in the run records.
 
 Figures
 -------
@@ -21,27 +21,27 @@ only this table. Figures marked (est.) rest on the SRAM's typical-only Liberty.
 =========================================  =================================  ===============================================
 Figure                                     Value                              Source
 =========================================  =================================  ===============================================
-die, ``oit_top``                           491.40 x 250.56 um                 t08, final database
+die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
-signal pins, top / slice                   420 / 323                          t08 / s04, ``make release-views``
-mean clock arrival at the top's            473.6 ps (SS), 300.3 ps (FF)       t08, flat timing (``func``)
+signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
+mean clock arrival at the top's            518.5 ps (SS), 323.0 ps (FF)       t10, flat timing (``func``)
 registers from ``clk``
-clock tree path in the top's Liberty       376 to 582 ps (SS), 289 to 461     t08, ``oit_top_{slow,typ,fast}.lib``
-                                           ps (TT), 239 to 394 ps (FF)
+clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
+                                           ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            -84.1 ps inside, -279.8 ps to      t08, sign-off
-                                           ``scan_out``
-worst setup, ``slices_off`` SS             -83.9 ps                           t08, ``make release-sdc``
-worst hold                                 -4.3 ps at TT                      t08, sign-off
-flat timing, ``func`` SS (est.)            setup -259.4 ps, hold +21.3 ps     t08, ``make flat-timing``
-static IR drop                             VSS 79.3%, VDD 29.1%,              t08, sign-off (limit 1.8% at the top)
-                                           VDD_SRT 2.56%
+worst setup, ``func`` SS (est.)            -16.7 ps (``resolve_ready`` into   t10, sign-off
+                                           the resolve arbiter)
+worst setup, ``slices_off`` SS             -16.7 ps                           t10, sign-off
+worst hold                                 -3.4 ps at FF (shift path)         t10, sign-off
+flat timing, ``func`` SS (est.)            setup -28.2 ps, hold +33.6 ps      t10, ``make flat-timing``
+static IR drop                             VDD 1.74%, VSS 1.47%,              t10, sign-off (limit 1.8% at the top)
+                                           VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
 scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``
-scan chain lengths, top                    721, 722, 722, 722 flops           t08, ``scan_chains.txt``
-bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t08, ``signoff/oit_top.toml``
-slice outputs buffered before their clamp  99 (92 hold, 7 placement buffers)  t08, ``make release-isolation-db``
+scan chain lengths, top                    732, 732, 732, 732 flops           t10, ``scan_chains.txt``
+bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t10, ``signoff/oit_top.toml``
+slice outputs buffered before their clamp  0 (t08: 99)                        t10, ``make release-isolation-db``
 slice Liberty against flat timing, SS:     within 2.2 ps                      s04, ``make release-slice-arcs``
 clock-to-output
 slice Liberty against flat timing, SS:     up to 26.3 ps optimistic           s04, ``make release-slice-arcs``
@@ -57,16 +57,17 @@ Pins and sides
 
 Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on the
 north edge. The south edge has no pins. Coordinates are from the lower left corner of
-the macro (run t08).
+the macro (run t10).
 
 =====  =====  =====================================================  ====  =============================
 Edge   Layer  Ports                                                  Pins  Span
 =====  =====  =====================================================  ====  =============================
-west   M4     ``quad_valid``, ``quad_data[175:0]``, ``quad_ready``   178   y = 85.3 to 165.2 um
+west   M4     ``quad_valid``, ``quad_data[175:0]``, ``quad_ready``,  179   y = 85.3 to 165.2 um
+              ``rst_n``
 east   M4     ``cull_valid``, ``cull_mask[31:0]``, ``cull_ready``    34    y = 113.3 to 137.2 um
 east   M4     ``resolve_valid``, ``resolve_data[127:0]``,            130   y = 45.3 to 205.2 um
               ``resolve_ready``
-north  M5     ``clk``, ``rst_n``, ``srt_clamp``, ``srt_rst_n``,      78    x = 205.7 to 285.6 um
+north  M5     ``clk``, ``srt_clamp``, ``srt_rst_n``,                 77    x = 205.7 to 285.6 um
               ``srt_idle``, ``scan_en``, ``scan_in[35:0]``,
               ``scan_out[35:0]``
 =====  =====  =====================================================  ====  =============================
@@ -114,24 +115,24 @@ grids are carried on M8 and M9 over the whole macro. The bumps have a 50 um pitc
 16 um pads.
 
 =========  =====  ====================================================================
-Supply     Bumps  Placement (run t08)
+Supply     Bumps  Placement (run t10)
 =========  =====  ====================================================================
-VDD        9      one row over the spine (y = 125.3 um), x = 38.7 to 438.7 um
+VDD        9      one row over the spine (y = 125.3 um), x = 39.5 to 439.5 um
 VDD_SRT    36     four rows over the slices (y = 25.3, 75.3, 175.3, 225.3 um),
-                  x = 26.2 to 426.2 um
-VSS        45     the same five rows, between the supply bumps, x = 51.2 to 451.2 um
+                  x = 27.0 to 427.0 um
+VSS        45     the same five rows, between the supply bumps: x = 52.0 to 452.0 um
+                  over the slices, 64.5 to 464.5 um over the spine
 =========  =====  ====================================================================
 
 The static IR-drop limit is 3% at 1.25 times the peak load, shared as 1.8% at the top
-and 0.6% inside a slice. Run t08 misses it on the top's grid (Figures table).
+and 0.6% inside a slice. Run t10 meets it on every rail (Figures table).
 
 Power-down and power-up
 -----------------------
 
 The power controller drives ``srt_clamp`` and ``srt_rst_n`` and switches VDD_SRT.
 ``srt_clamp`` is sampled at every edge into the clamp enable registers: one for each
-slice's clamps and one for the top's logic (in the netlist of run t08 a single register
-still drives all of them). While the clamp enable is 1, every slice output is held at zero by an
+slice's clamps and one for the top's logic. While the clamp enable is 1, every slice output is held at zero by an
 AND gate on VDD and the top answers quads in bypass.
 
 =====  ================================================================================
@@ -229,9 +230,9 @@ and keep what they declare. It then checks that every supply net reaches a suppl
 port, that every domain's nets are supply nets, that the slice domains hold exactly the
 slice instances of the netlist, and that each strategy's signal is a net of the top
 that drives, through buffers and inverters, the clamp gates on its own slice's outputs.
-Run t08 read the earlier file, with one slice domain and one strategy, and reported::
+Run t10 read it and reported::
 
-    UPF oit_top.upf: 2 domains, 3 supply nets, 1 isolation strategy
+    UPF oit_top.upf: 9 domains, 3 supply nets, 8 isolation strategy
 
 No tool checked the port states, the power state table, the isolation sense or the
 clamp value against the gates, or which supply each cell is on. Isolation is checked
@@ -242,8 +243,7 @@ simulation of both final netlists through a power-down and power-up
 LVS checks of sign-off, which take every supply as on, so nothing was checked with
 VDD_SRT off beyond that simulation.
 
-On run t08 the simulation passes, but the structural check fails. Repair placed
-always-on buffers between some slice outputs and their clamps (Figures table), so
-those buffers have a floating input while VDD_SRT is off. The clamps still hold the
-top's logic at zero, which is why the simulation cannot see it. The slice output nets
-must be kept from repair in the next run.
+On run t10 both pass. In run t08 repair had placed always-on buffers between 99 slice
+outputs and their clamps, whose inputs float while VDD_SRT is off; the simulation could
+not see them, since the clamps still held the top's logic at zero. The flow now keeps
+the slice output nets from repair.

@@ -17,6 +17,7 @@
     "rtl/oit_dispatcher.sv",
     "rtl/oit_spine_stage.sv",
     "rtl/oit_cull_return.sv",
+    "rtl/oit_resolve_return.sv",
     "rtl/oit_or_stage.sv",
     "rtl/oit_resolve_arbiter.sv",
     "rtl/oit_power_ctrl.sv",

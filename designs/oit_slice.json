@@ -34,6 +34,7 @@
       "rtl/oit_dispatcher.sv",
       "rtl/oit_spine_stage.sv",
       "rtl/oit_cull_return.sv",
+      "rtl/oit_resolve_return.sv",
       "rtl/oit_resolve_arbiter.sv",
       "rtl/oit_power_ctrl.sv",
       "rtl/oit_top.sv",

@@ -15,6 +15,12 @@ list the cases worked without a fault, so that the table shows what the review
 covered. Cycle-level cases were run in a scratch bench, not kept in the repository,
 beside the top bench.
 
+The two changes made for run t10 (the resolve credit returned through a register beside
+the resolve queue, and ``srt_clamp`` registered once beside its pin) were reviewed in the
+same way. Rows C7 to C9 are the faults found, all in the text, and rows N4 to N6 the
+cases that hold. The scratch bench ran the changed RTL and the RTL before the change
+side by side under the same stimulus, on Verilator, and a four-state case on Icarus.
+
 Findings
 --------
 
@@ -279,3 +285,111 @@ Findings
      - none needed
      - ``power``, the isolation check (one register per slice), top timing of the next
        run
+   * - C7
+     - The clamp term of ``quad_ready`` now comes from the clamp request register, one
+       edge behind the reset pins. The Interface specification (Resets) gives ``b+2``
+       as the first accepting edge after ``rst_n`` when ``srt_clamp`` is sampled high
+       from edge ``b-1`` on. In the scratch run the quad was taken at ``b+2`` with
+       ``srt_clamp`` first sampled high at ``b-2``, ``b-1`` or ``b``, and at ``b+3``
+       when first sampled high at ``b+1``, so the stated condition is one edge too
+       early and a check written from it fails at ``b``. With ``srt_clamp`` first
+       sampled high and ``srt_rst_n`` first sampled low at the same edge ``e``, no quad
+       is taken at ``e+1`` (the RTL before the change took one there, in bypass), and
+       the text does not say so. Every quad taken on the clamp term carried the bypass
+       bit, since the term and that bit load from the same cycle of the request
+       register.
+     - minor
+     - No RTL change. The Interface specification (Resets) should read "``b+2`` if
+       ``srt_clamp`` is sampled high at edge ``b``" and state that the clamp term
+       is ``srt_clamp`` as sampled one edge before the reset pins, so that a clamp
+       raised at the edge that first samples ``srt_rst_n`` low leaves ``quad_ready``
+       low at the next edge.
+     - ``reset_top`` (``srt_clamp`` high at the first edge after the resets, then
+       from the second), ``power``
+   * - C8
+     - The text of the resolve credit return is incomplete. The Interface
+       specification (Resets) lists the cull credit register among the registers that
+       ``rst_n`` clears and says that the same register restarts the cull count at 16,
+       but names neither the resolve credit register nor the resolve count of 8. The
+       new row for ``resolve_ready`` low (Where requests meet) says the stream keeps
+       one beat per cycle while ``resolve_ready`` is high. That holds from a tile's
+       first pixel beat to its last, but a tile that starts from idle waits 7 cycles
+       after its header for its first pixel beat, in the RTL before the change as
+       well, and 4 cycles stay empty between tiles.
+     - minor
+     - No RTL change. Add the resolve credit register and the count of 8 to the
+       Resets text, and limit the one-beat-per-cycle sentence to the beats from a
+       tile's first pixel beat to its last.
+     - ``backpressure`` (resolve port stalls, checked from pixel beat 1 on),
+       ``reset_top``
+   * - C9
+     - The Integration notes (Power-down and power-up) say that with the clamp sampled
+       low one edge before the earliest allowed edge, unknown values from the unreset
+       slices reach the top's cull return registers. That was seen on the t08
+       netlists, whose clamp enables sampled the pin. The enables now fall one edge
+       later. In a four-state RTL run on Icarus, with the slice output registers
+       forced unknown while the rail was off and ``srt_rst_n`` sampled low at ``a``
+       and ``a+1``, the changed RTL stayed known with ``srt_clamp`` first sampled low
+       at ``a+2`` and let unknowns into the resolve arbiter's request register only
+       when first sampled low at ``a+1``. The RTL before the change did so at ``a+2``. The rule itself (``a+3``
+       at the earliest) still holds, with one edge more margin.
+     - note
+     - No RTL change and no change to the rule. The sentence in the Integration notes
+       should name the netlists it was seen on, or be measured again on the next
+       netlists.
+     - ``make release-isolation-sim`` on the next routed top, item earliest, run by
+       hand also one and two edges earlier
+   * - N4
+     - Resolve credit loop. Eight tiles of 4 or 8 quads each, back to back, with
+       ``resolve_ready`` high, alternating, in 30 patterns of 1 to 3 low and 1 to 10
+       high, low for 30 then a single high and a single low, and random at 50 to 95%.
+       In every cycle the counter, the tokens on the beat line, the queue's entries
+       and the credit register added up to 8, and the queue's store never held more
+       than 7. The 86,352 beats came out in the same order and with the same contents
+       as from the RTL before the change. After a tile's first pixel beat no cycle with
+       ``resolve_ready`` high lacked a beat, and with ``resolve_ready`` high the tiles
+       followed each other 5 edges apart, as before. With ``resolve_ready`` toggling
+       the stream took at most 8 cycles more per eight tiles, at the tile changes. A
+       credit is reused every 7 cycles, so one of the 8 is spare. The syntactic change
+       in the cull chain lets Icarus compile the top, which it refused before
+       (``step`` in a constant expression), and changes no beat or mask.
+     - no fault
+     - none needed
+     - ``backpressure``, ``workload``
+   * - N5
+     - Resets with resolve traffic. ``rst_n`` for 2, 3 and 4 edges at 12 phases of
+       the stream, with ``resolve_ready`` high at the first low edges in 24 of the 36
+       cases, so that a transfer there could leave a credit in the register as the
+       reset came. The register, the counter and the queue clear at the same edges,
+       the sum was 8 in every cycle with ``rst_n`` high, the counter read 8 two edges
+       after the release, and eight further tiles then completed with 256 pixel beats
+       each. With the register's reset removed, 8 of the 36 resets left 9 credits, so
+       the check sees the fault. In 24 further cases ``srt_rst_n`` or a full clamp
+       cycle (clamp, ``srt_rst_n`` pulse, clamp cleared) came mid-resolve with
+       ``resolve_ready`` random. Every tile completed with 256 pixel beats, the beats
+       matched the RTL before the change, and the counter was 8 at idle.
+     - no fault
+     - none needed
+     - ``reset_top``, ``reset_min``, ``reset_slice``, ``power``
+   * - N6
+     - Clamp request register. With ``srt_clamp`` first sampled high at edge 17 the
+       nine enables were 1 after edge 18 and equal in every cycle of every run, so the
+       rail may go off at ``e+2`` as specified. The rail-on rule needs nothing new,
+       since the enables stay 1 until the edge after ``srt_clamp`` is first sampled
+       low, which the rule places after the slice reset. Every quad taken on the clamp term
+       alone (18, at a clamp rise on the edge that first samples ``srt_rst_n`` low and
+       after ``rst_n`` with the clamp on) carried the bypass bit. With the term taken
+       from the pin as before and the enables from the request register, two quads
+       were taken without it, so the term must lag the pin as it now does. Run t11,
+       still running when it was read, keeps ``u_power_ctrl/srt_clamp_q$_DFF_P_`` as a
+       plain flop, and its floorplan log reports 2929 flops swapped and 11 kept off
+       the chains (nine clamp enables, the reset register and the request register).
+       Its detailed placement puts the register at (208.0, 246.5) um, beside the
+       ``srt_clamp`` pin at (209.0, 250.5) um. In ``slices_off`` the case analysis still matches exactly the nine
+       clamp enable flops by name and holds them at 1. The request register then
+       drives only their D pins and the clamp term of ``quad_ready``, both timed as in
+       ``func``, so nothing needs to be held. Its skew against the port limit has not
+       been timed, since that run was still in clock tree synthesis.
+     - no fault
+     - none needed
+     - ``power``, ``reset_top``, the scan shift simulation, top timing of the next run

@@ -131,16 +131,18 @@ Power-down and power-up
 -----------------------
 
 The power controller drives ``srt_clamp`` and ``srt_rst_n`` and switches VDD_SRT.
-``srt_clamp`` is sampled at every edge into the clamp enable registers: one for each
-slice's clamps and one for the top's logic. While the clamp enable is 1, every slice output is held at zero by an
+``srt_clamp`` is sampled at every edge into a register beside its pin, from which the
+clamp enable registers load at the next edge: one for each slice's clamps and one for
+the top's logic. While the clamp enable is 1, every slice output is held at zero by an
 AND gate on VDD and the top answers quads in bypass.
 
 =====  ================================================================================
 Step   Action
 =====  ================================================================================
 1      Wait for ``srt_idle`` = 1.
-2      Raise ``srt_clamp``. The clamps hold from the next edge.
-3      After at least one more cycle, switch VDD_SRT off. The block keeps accepting
+2      Raise ``srt_clamp``. With it first sampled high at edge ``e``, the clamps hold
+       from edge ``e+1``.
+3      Switch VDD_SRT off no earlier than edge ``e+2``. The block keeps accepting
        quads and answers them with all-pass masks.
 4      Switch VDD_SRT on, with ``srt_clamp`` still high.
 5      Hold ``srt_rst_n`` low for at least two edges, then release it.
@@ -151,9 +153,11 @@ Step   Action
 A slice register sees the slice reset three edges after the pin, so the earliest edge
 for step 6 is the first at which every slice register has taken a reset edge. The
 gate-level isolation simulation (``make release-isolation-sim``) clears the clamp four
-cycles after the reset rises. Run by hand with the clamp sampled low at that earliest
-edge, it also passes. With the clamp sampled low one edge earlier, unknown values from
-the unreset slices reach the top's cull return registers. Clearing the clamp without step 5 is not allowed, because the
+cycles after the reset rises. On the netlists of run t10, run by hand with the clamp
+sampled low at that earliest edge, it also passed, and with the clamp sampled low one
+edge earlier, unknown values from the unreset slices reached the top's cull return
+registers. Since then the clamp enables follow ``srt_clamp`` one edge later, which adds
+one edge of margin to the rule. Clearing the clamp without step 5 is not allowed, because the
 slices' contents are undefined after power-up. ``rst_n`` also resets the slices and
 sets every clamp enable to 1.
 
@@ -164,9 +168,10 @@ There are 36 chains, each on its own ``scan_in`` and ``scan_out`` pair. Chains `
 ``4s+3`` run through slice ``s`` and chains 32 to 35 through the top. The lengths are
 in the Figures table, and ``scan_chains.txt`` in each level's results gives the order.
 ``scan_en`` high shifts at 10 ns. ASAP7's scan flop has an inverting output only, so a
-chain may invert. The clamp enable registers and the top's reset register are on no
-chain. The slice chains leave through the clamps, so they shift only with VDD_SRT on
-and ``srt_clamp`` low. With ``scan_en`` low, ``scan_out`` is undefined.
+chain may invert. The clamp enable registers, the clamp request register and the top's
+reset register are on no chain. The slice chains leave through the clamps, so they
+shift only with VDD_SRT on and ``srt_clamp`` low. With ``scan_en`` low, every
+``scan_out`` is 0.
 
 Hand-off views
 --------------

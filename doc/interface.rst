@@ -140,10 +140,12 @@ Power control
 =============  ===============================================================
 Signal         Behaviour
 =============  ===============================================================
-``srt_clamp``  sampled every cycle into the clamp enable registers, one for each
-               slice's clamps and one for the top's logic, which all load 1 in
-               reset and always hold the same value. While it is 1, every slice
-               output is forced to zero and the block runs in bypass.
+``srt_clamp``  sampled every cycle into the clamp request register beside its
+               pin. The clamp enable registers, one for each slice's clamps and
+               one for the top's logic, load from it at the next edge, all load 1
+               in reset, and always hold the same value. While the clamp enable
+               is 1, every slice output is forced to zero and the block runs in
+               bypass.
 ``srt_rst_n``  resets the slices. ``rst_n`` resets them too.
 ``srt_idle``   1 when no tile is open, ended or being streamed, and no accepted
                quad or TILE_END is still in the top or on its way to a slice.
@@ -155,8 +157,11 @@ clamp enable is 1 when it is accepted or when it is dispatched. The slices' cont
 are undefined after the clamp has been on, so the power controller must reset the
 slices with ``srt_rst_n`` before it clears ``srt_clamp``. ``srt_clamp`` may be sampled
 low no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
-high. VDD_SRT may be switched off no earlier than one cycle after the first edge that
-samples ``srt_clamp`` high, and switched on only while the clamp is on.
+high. The clamp enables follow ``srt_clamp`` one edge after the pin is sampled: with
+``srt_clamp`` first sampled high at edge ``e``, the clamps are on from edge ``e+1``, and
+VDD_SRT may be switched off no earlier than edge ``e+2``. VDD_SRT may be switched on
+only while the clamp is on. With ``srt_clamp`` first sampled low at edge ``f``, the
+clamps are off from edge ``f+1``.
 
 Tiles
 -----
@@ -200,13 +205,17 @@ quads after TILE_END for the same tile            they open a new entry
                                                   ``k+2`` at the earliest, and the next quad is accepted at
                                                   ``k+3`` at the earliest. Nothing is lost or reordered
 ``resolve_ready`` low                             streaming stops; quads of open tiles still flow while the
-                                                  cull queue has room
+                                                  cull queue has room. A transfer at edge ``k`` returns its
+                                                  resolve queue credit at edge ``k+1``. The eight credits
+                                                  cover the loop, so from a tile's first pixel beat to its
+                                                  last the stream keeps one beat per cycle while
+                                                  ``resolve_ready`` is high. Nothing is lost or reordered
 clamp rises with work in flight                   quads in flight get all-pass masks; every tile in the table
                                                   is ended and completed by the top with empty pixel beats
                                                   (and its header if unsent); TILE_END is dropped while clamped;
                                                   tiles ended this way come out after those already ended,
                                                   in a free order among themselves
-``srt_rst_n`` low with work in flight              the same as the clamp for tiles and quads in flight;
+``srt_rst_n`` low with work in flight             the same as the clamp for tiles and quads in flight;
                                                   ``quad_ready`` is low while the slices are in reset unless
                                                   the clamp is on
 ``rst_n`` low                                     everything is cleared; no beat or mask of earlier packets
@@ -223,7 +232,7 @@ rising edges of ``clk``.
 Reset           Effect
 ==============  =====================================================================
 ``rst_n``       clears the top and the slices: table, queues, credit counters and the
-                cull credit register, pipelines, record valid bits. The clamp enables
+                cull and resolve credit registers, pipelines, record valid bits. The clamp enables
                 become 1 and the cull enable 1.
 ``srt_rst_n``   clears the slices only. The top keeps its queues and counts, answers
                 quads in flight with all-pass masks and completes every tile in the
@@ -235,13 +244,16 @@ an edge that samples the reset, and, with the clamp off, while any stage of the 
 reset is asserted. It rises only at an edge from which an accepted quad
 reaches slices that are already out of reset. With the reset sampled low at edges
 ``a`` to ``b-1``, the first edge that can accept a quad is ``b+3`` for ``srt_rst_n``
-with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is high).
+with the clamp off, and ``b+3`` for ``rst_n`` (``b+2`` if ``srt_clamp`` is sampled
+high at edge ``b``). The clamp term of ``quad_ready`` is ``srt_clamp`` as sampled one
+edge before the reset pins, as the clamp enables take it, so a clamp raised at the edge
+that first samples ``srt_rst_n`` low leaves ``quad_ready`` low at the next edge.
 
 The output queues are cleared by the top's reset register, which samples ``rst_n``.
 ``cull_valid`` and ``resolve_valid`` are therefore low after the second edge at which
 ``rst_n`` is sampled low, and transfers at the first two low edges complete normally.
 Their credits are not returned, since the same register restarts the cull credit count
-at 16 with an empty queue.
+at 16 and the resolve credit count at 8 with empty queues.
 Nothing that predates a reset is offered after that. A packet still in the input buffer
 when a slice reset starts is dispatched after it, against the table as it stands then.
 
@@ -250,8 +262,8 @@ Scan
 
 ``scan_en`` high shifts every chain by one flop per clock. Chains ``4s`` to ``4s+3`` run
 through slice ``s``, chains 32 to 35 through the top. The clamp enable registers are on
-no chain, and neither is the top's reset register, from which they load, so shifting
-never moves a clamp. With ``scan_en`` low the scan ports have no effect and every
+no chain, and neither are the top's reset register and the clamp request register,
+from which they load, so shifting never moves a clamp. With ``scan_en`` low the scan ports have no effect and every
 ``scan_out`` is 0, since each chain ends in an AND with ``scan_en``. ``scan_en`` must be
 low while packets are offered, and a slice's chains read 0 at ``scan_out`` while it is
 clamped.

@@ -46,6 +46,15 @@ or a failing test. Since the freeze:
   chain. Reason: the chains' last flops have no reset, so the four-state isolation
   simulation of the final netlists saw ``scan_out`` unknown in functional mode, and no
   output of the block may be unknown (Design review, row C5).
+- A resolve port transfer returns its queue credit to the resolve arbiter through a
+  register beside the resolve queue, one cycle later than before. The stream still
+  runs at one beat per cycle. Reason: in run t10 the path from ``resolve_ready`` at the
+  east edge to the arbiter's credit counter missed setup by 16.7 ps on 4 endpoints.
+- ``srt_clamp`` is registered once beside its pin, and the clamp enable registers and
+  the clamp term of the quad port hold-off take it from there, one edge later than
+  before. Reason: in run t10 the nine clamp enable registers, which sampled the pin
+  across the die, sat up to 96 ps after the clock tree's mean, beyond the port skew
+  limit of 44.5 ps.
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -54,12 +63,12 @@ clocking, power and test.
 Levels and modes
 ----------------
 
-==========  ===========  ==========================  =========================
-Level       Module       Instances                   Supply
-==========  ===========  ==========================  =========================
-top         ``oit_top``  1                           VDD, always on
-slice       ``oit_slice``  ``u_slice_0`` .. ``u_slice_7``  VDD_SRT, switched
-==========  ===========  ==========================  =========================
+==========  =============  ==================================  =========================
+Level       Module         Instances                           Supply
+==========  =============  ==================================  =========================
+top         ``oit_top``    1                                   VDD, always on
+slice       ``oit_slice``  ``u_slice_0`` .. ``u_slice_7``      VDD_SRT, switched
+==========  =============  ==================================  =========================
 
 ==============  ===========  ===============================================================
 Mode            Clock        Held
@@ -209,6 +218,20 @@ credit register (``credit_q``)     ``u_cull_return/credit$_SDFF_PN0_``          
 The credit register sits in ``u_cull_return``, which the flow places with the cull
 queue in the eastern vertical channel.
 
+Resolve credits
+~~~~~~~~~~~~~~~
+
+The resolve arbiter's counter starts at 8, the resolve queue's depth, and loses a credit
+with every token (header, pixel beat or empty beat). A transfer on the resolve port is
+registered beside the queue (``u_resolve_return``) and returned to the counter at the
+next edge, since ``resolve_ready`` arrives at the east edge too late to reach the
+counter in the same cycle. A token in cycle ``c`` writes the queue at edge ``c+5``, is
+offered from then on, and is transferred at edge ``c+6`` at the earliest. Its credit
+is back in the counter at ``c+7``, so a credit is reused every 7 cycles and the 8 credits
+keep one beat per cycle. The counter, the tokens in flight, the queue's entries and the
+credit register always add up to 8. All of them are cleared by the top's reset register
+in the same edge.
+
 The resolve reader in a slice makes its first read three edges after it captures
 TILE_END. The accept rule keeps TILE_END at least two cycles behind the tile's last
 quad, whose write comes four edges after that quad's capture, so the first read always
@@ -245,8 +268,9 @@ each reset ends.
 Power-down and power-up
 -----------------------
 
-1. Power-down: the controller waits for ``srt_idle``, raises ``srt_clamp``, waits one
-   cycle and switches VDD_SRT off at the regulator.
+1. Power-down: the controller waits for ``srt_idle``, raises ``srt_clamp``, waits two
+   cycles and switches VDD_SRT off at the regulator. The clamps are on from the edge
+   after the first one that samples ``srt_clamp`` high.
 2. Power-up: VDD_SRT is switched on with the clamp still on, ``srt_rst_n`` is held low
    for at least two cycles and released, and ``srt_clamp`` is cleared. ``srt_clamp``
    may be sampled low no earlier than the edge after the first edge at which
@@ -254,10 +278,13 @@ Power-down and power-up
    edge only then.
 
 The clamps are AND gates in the top on VDD, one per slice output bit, driven by the
-inverted clamp enable. Each slice's clamps (``g_clamp[s]``) have their own clamp
-enable register, so that no enable crosses the die. All nine clamp enable registers
-load ``~reset_q | srt_clamp`` at every edge, so they become 1 one edge after the top's
-reset register and always agree. None is on a scan chain.
+inverted clamp enable. A slice output runs to its clamp with no other cell between
+them, so the flow places each clamp just outside the slice's edge at its pin. Each slice's clamps (``g_clamp[s]``) have their own clamp
+enable register, so that no enable crosses the die. ``srt_clamp`` is registered once
+beside its pin (``srt_clamp_q``), so that only that register is on the port's path, and
+all nine clamp enable registers load ``~reset_q | srt_clamp_q`` at every edge. They
+become 1 one edge after the top's reset register and always agree. Neither they nor the
+clamp request register are on a scan chain.
 
 ===================================  =================================================  =====================================
 Register                             Instance after synthesis                           Drives
@@ -265,6 +292,8 @@ Register                             Instance after synthesis                   
 ``slice_clamp_enable_q[s]``          ``u_power_ctrl/slice_clamp_enable[s]$_DFF_P_``     the clamps of slice ``s`` only
 ``clamp_enable_q``                   ``u_power_ctrl/clamp_enable$_DFF_P_``              bypass in the input stage and the
                                                                                         dispatcher, end of every table entry
+``srt_clamp_q``                      ``u_power_ctrl/srt_clamp_q$_DFF_P_``               the nine clamp enable registers and
+                                                                                        the clamp term of ``quad_ready``
 ===================================  =================================================  =====================================
 
 The registers carry a keep attribute, since synthesis would otherwise merge the nine

@@ -21,6 +21,7 @@ module oit_power_ctrl
   logic [NUM_SLICES-1:0] slice_reset_stage_q;
   logic                  slice_reset_shadow_q;
   logic                  slices_in_reset_q;
+  logic                  srt_clamp_q;
   logic                  clamp_enable_q;
   logic [NUM_SLICES-1:0] slice_clamp_enable_q;
   logic                  clamp_enable_next;
@@ -58,11 +59,21 @@ module oit_power_ctrl
     slices_in_reset_q <= ~(slice_reset_pins & slice_reset_q & slice_reset_shadow_q);
   end
 
+  // CLAMP REQUEST
+  // srt_clamp is registered once beside its pin, and everything inside takes the clamp from
+  // that register. The clamp enable registers lie beside the slices across the die, so their
+  // clocks cannot all sit within the port budget's skew of the tree's mean (run t10); only
+  // this register is on the port's path. Keep stops synthesis from merging it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    srt_clamp_q <= srt_clamp;
+  end
+
   // CLAMP ENABLE
   // The central register serves the top's own logic. Each slice's clamps have a copy of their
   // own, which the placer puts beside the slice, so that no clamp enable crosses the die. Keep
   // stops synthesis from merging the copies, the central one included.
-  assign clamp_enable_next = ~reset_q | srt_clamp;
+  assign clamp_enable_next = ~reset_q | srt_clamp_q;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -77,9 +88,10 @@ module oit_power_ctrl
   end
 
   // QUAD PORT HOLD-OFF
-  // Taken from the pins, so that quad_ready is already low in the first cycle of either reset.
-  // It stays low one cycle after the top reset, while the clamp enable still holds its reset value.
-  assign accept_allowed = rst_n & reset_q & (srt_clamp | (srt_rst_n & slice_reset_q & slice_reset_shadow_q));
+  // Taken from the reset pins, so that quad_ready is already low in the first cycle of either
+  // reset. It stays low one cycle after the top reset, while the clamp enable still holds its
+  // reset value. The clamp term comes from the clamp request register, as the clamp enables do.
+  assign accept_allowed = rst_n & reset_q & (srt_clamp_q | (srt_rst_n & slice_reset_q & slice_reset_shadow_q));
 
   // IDLE FLAG
   always_ff @(posedge clk) begin

@@ -83,6 +83,7 @@ module oit_top
   logic [CULL_W-1:0]                      cull_push_mask;
   logic                                   cull_line_busy;
   logic                                   cull_credit;
+  logic                                   resolve_credit;
   logic                                   resolve_push;
   logic [BEAT_W:0]                        resolve_push_data;
   logic [BEAT_W:0]                        resolve_entry;
@@ -336,13 +337,16 @@ module oit_top
   // The cull masks run east along the spine through one OR stage beside every slice, taking
   // the north and south slice of each column in turn. The resolve beats run east along the
   // north and south margins, one chain a row. The chains end at the east end.
+  // The first stage is named by a parameter, as in the beat chains: with a condition on the
+  // index itself there, Icarus takes the index for a variable and refuses the port expression.
   for (genvar step = 0; step < NUM_SLICES; step++) begin : g_cull_chain
     localparam int SLICE = step / 2 + (step % 2) * (NUM_SLICES / 2);
+    localparam bit FIRST = step == 0;
 
     oit_or_stage #(
       .WIDTH (CULL_W)
     ) u_stage (
-      .chain_in  (step == 0 ? CULL_W'(0) : cull_chain[step == 0 ? step : step - 1]),
+      .chain_in  (FIRST ? CULL_W'(0) : cull_chain[FIRST ? step : step - 1]),
       .data      (clamped_cull_mask[SLICE]),
       .chain_out (cull_chain[step])
     );
@@ -405,7 +409,14 @@ module oit_top
     .grant         (grant),
     .push          (resolve_push),
     .push_data     (resolve_push_data),
-    .queue_taken   (resolve_valid & resolve_ready)
+    .queue_taken   (resolve_credit)
+  );
+
+  oit_resolve_return u_resolve_return (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .taken   (resolve_valid & resolve_ready),
+    .credit  (resolve_credit)
   );
 
   oit_fifo #(

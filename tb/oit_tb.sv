@@ -151,7 +151,9 @@ module oit_tb;
   // cycle in which quad_ready is high again.
   task automatic pulse_top_reset(int length);
     rst_n = 1'b0;
-    traffic(length);
+    traffic(length - 1);
+    bench.resolve_after_reset();
+    traffic(1);
     rst_n = 1'b1;
   endtask
 
@@ -173,7 +175,9 @@ module oit_tb;
     srt_rst_n = 1'b0;
     if (with_top)
       rst_n = 1'b0;
-    traffic(length);
+    traffic(length - 1);
+    bench.resolve_after_reset();
+    traffic(1);
     srt_rst_n = 1'b1;
     rst_n = 1'b1;
     bench.flush_tainted();
@@ -182,7 +186,9 @@ module oit_tb;
   // Traffic runs on through the slice reset and the fall of the clamp.
   task automatic power_up(int reset_length);
     srt_rst_n = 1'b0;
-    traffic(reset_length);
+    traffic(reset_length - 1);
+    bench.resolve_after_reset();
+    traffic(1);
     srt_rst_n = 1'b1;
     traffic(1 + $urandom_range(2));
     srt_clamp = 1'b0;
@@ -266,7 +272,9 @@ module oit_tb;
 
     cycles(4);
     srt_rst_n = 1'b0;
-    cycles(2);
+    cycles(1);
+    bench.resolve_after_reset();
+    cycles(1);
     srt_rst_n = 1'b1;
     cycles(2);
     srt_clamp = 1'b0;
@@ -581,9 +589,35 @@ module oit_tb;
     bench.resolve_ready_pct = 5;
     traffic(400);
     bench.resolve_ready_pct = 60;
+    traffic(200);
+    resolve_stalls();
     wait_sent();
     bench.end_open_tiles();
     settle();
+  endtask
+
+  // RESOLVE PORT STALLS
+  // resolve_ready low for 1, 2 and 30 cycles between runs held high, then toggling every cycle,
+  // with tiles ending often enough that the stream seldom stops.
+  task automatic resolve_stalls();
+    int lows [3] = '{1, 2, 30};
+    bench.check_resolve_stalls = 1;
+    bench.resolve_ready_pct = 100;
+    bench.cull_ready_pct = 100;
+    bench.traffic_end_pm = 25;
+    foreach (lows[i])
+      repeat (lows[i] == 30 ? 12 : 60) begin
+        repeat ($urandom_range(1, 40))
+          bench.resolve_pattern.push_back(1'b1);
+        repeat (lows[i])
+          bench.resolve_pattern.push_back(1'b0);
+      end
+    repeat (300) begin
+      bench.resolve_pattern.push_back(1'b0);
+      bench.resolve_pattern.push_back(1'b1);
+    end
+    while (bench.resolve_pattern.size() > 0)
+      traffic(1);
   endtask
 
   task automatic test_tile_end();
@@ -678,7 +712,9 @@ module oit_tb;
     // both resets together, then rst_n in mid-traffic with resolve stalled
     rst_n = 1'b0;
     srt_rst_n = 1'b0;
-    traffic(3);
+    traffic(2);
+    bench.resolve_after_reset();
+    traffic(1);
     rst_n = 1'b1;
     srt_rst_n = 1'b1;
     traffic(250);
@@ -689,6 +725,31 @@ module oit_tb;
     bench.resolve_ready_pct = 100;
     bench.traffic_end_pm = 15;
     traffic(200);
+
+    // Both resets at their minimum length, then srt_clamp high at the first edge after them
+    // only, or from the second edge on. The quad waiting at the port is taken at the second
+    // edge after the resets in the first case alone. A clamp that rises after the resets is
+    // cleared only after another slice reset.
+    for (int late = 0; late < 2; late++) begin
+      wait_sent();
+      rst_n = 1'b0;
+      srt_rst_n = 1'b0;
+      cycles(1);
+      bench.resolve_after_reset();
+      cycles(1);
+      rst_n = 1'b1;
+      srt_rst_n = 1'b1;
+      srt_clamp = late == 0;
+      bench.send(bench.random_quad(bench.fresh_tile()));
+      if (late == 0)
+        bench.expect_accept = bench.cycle + 1 + 2;
+      cycles(1);
+      srt_clamp = late == 1;
+      cycles(1);
+      if (late == 1)
+        power_up(2);
+      traffic(100);
+    end
     wait_sent();
     bench.end_open_tiles();
     settle();
@@ -1015,6 +1076,7 @@ module oit_tb;
           rst_n = 1'b0;
           feed(length - 1);
           cull_after_reset();
+          bench.resolve_after_reset();
           feed(1);
           rst_n = 1'b1;
           bench.expect_accept = bench.cycle + 1 + 3;
@@ -1026,6 +1088,7 @@ module oit_tb;
           fill_near(bench.fresh_tile(), bench.fresh_tile(), 4);
           feed(length - 2);
           cull_after_reset();
+          bench.resolve_after_reset();
           feed(1);
           srt_rst_n = 1'b1;
           bench.flush_tainted();
@@ -1039,6 +1102,7 @@ module oit_tb;
           srt_rst_n = 1'b0;
           feed(length - 1);
           cull_after_reset();
+          bench.resolve_after_reset();
           feed(1);
           srt_rst_n = 1'b1;
           feed($urandom_range(1, 3));

@@ -80,13 +80,26 @@ package oit_tb_pkg;
     int             credit_refills = 0;
     int             drain_checked = 0;
 
+    // RESOLVE PORT STALLS
+    bit             check_resolve_stalls = 0;  // every kind of stall below must have held a beat
+    int             resolve_low_run = 0;       // edges with resolve_ready low and a beat offered
+    int             resolve_toggle_run = 0;
+    int             resolve_stalls_1 = 0;
+    int             resolve_stalls_2 = 0;
+    int             resolve_stalls_long = 0;   // 30 cycles or more
+    int             resolve_toggles = 0;       // 10 edges or more of resolve_ready alternating
+    int             resets_ended = 0;
+    int             resolve_low_after_reset = 0;
+    int             resolve_rate_edges = 0;
+    int             resolve_rate_beats = 0;
+
     // Pin histories, bit 0 sampled at this edge. They start at 1 so that the checks of the
     // reset itself begin only with the first low sample.
     logic [7:0] rst_history = '1;
     logic [7:0] srt_history = '1;
     logic [7:0] slice_history = '1;   // rst_n & srt_rst_n
     logic [7:0] clamp_history = '1;
-    logic [7:0] enable_history = '1;  // clamp enable register
+    logic [7:0] enable_history = '1;  // clamp enable register, one edge behind the clamp request
     bit         reset_acted = 0;      // outputs are judged only once the power-on reset has cleared them
 
     logic                 last_cull_valid = 0;
@@ -106,6 +119,7 @@ package oit_tb_pkg;
     int                cull_ready_pct = 100;
     int                resolve_ready_pct = 100;
     bit                cull_pattern [$];    // cull_ready values to drive ahead of cull_ready_pct
+    bit                resolve_pattern [$]; // resolve_ready values to drive ahead of resolve_ready_pct
     logic              drive_valid = 0;
     logic [QUAD_W-1:0] drive_data = '0;
     logic              drive_cull_ready = 0;
@@ -409,6 +423,67 @@ package oit_tb_pkg;
       end
     endfunction
 
+    // RESOLVE STREAM
+    // Inside a tile, from its first pixel beat on, the stream keeps one beat per cycle while
+    // resolve_ready is high, whatever stalls came before. The eight queue credits must cover the
+    // credit return, so any gap here is a credit shortfall. Edges near a reset or a clamp change
+    // are left out.
+    function void check_resolve_flow(logic resolve_valid, logic resolve_ready);
+      bit stable = rst_history == '1 && slice_history == '1 &&
+                   (enable_history == '0 || enable_history == '1);
+      if (resolve_valid && !resolve_ready) begin
+        resolve_low_run++;
+      end else if (resolve_low_run > 0) begin
+        if (resolve_low_run == 1)
+          resolve_stalls_1++;
+        else if (resolve_low_run == 2)
+          resolve_stalls_2++;
+        else if (resolve_low_run >= 30)
+          resolve_stalls_long++;
+        resolve_low_run = 0;
+      end
+      if (resolve_valid && resolve_ready != last_resolve_ready) begin
+        resolve_toggle_run++;
+        if (resolve_toggle_run == 10)
+          resolve_toggles++;
+      end else begin
+        resolve_toggle_run = 0;
+      end
+      if (stable && in_tile && beat_count >= 1 && resolve_ready) begin
+        resolve_rate_edges++;
+        if (resolve_valid)
+          resolve_rate_beats++;
+        else
+          fail($sformatf("resolve stream of tile (%0d,%0d) stopped after pixel beat %0d with resolve_ready high, one beat per cycle specified",
+                         candidates[0].x, candidates[0].y, beat_count - 1));
+      end
+    endfunction
+
+    // first edge that samples a reset pin high
+    function void count_reset_end(logic resolve_ready);
+      if (!(rst_history[1:0] == 2'b01 || slice_history[1:0] == 2'b01))
+        return;
+      resets_ended++;
+      if (!resolve_ready)
+        resolve_low_after_reset++;
+    endfunction
+
+    // Called one cycle ahead of a release: resolve_ready low at the first edge that samples the
+    // reset pin high, then a short stall, a long one or toggling.
+    function void resolve_after_reset();
+      resolve_pattern.delete();
+      resolve_pattern.push_back(1'b0);
+      case ($urandom_range(3))
+        0: ;
+        1: resolve_pattern.push_back(1'b0);
+        2: repeat (29) resolve_pattern.push_back(1'b0);
+        default: repeat (10) begin
+          resolve_pattern.push_back(1'b1);
+          resolve_pattern.push_back(1'b0);
+        end
+      endcase
+    endfunction
+
     // EDGE
     // Called at every rising edge with the values that the DUT sees and drives at that edge.
     function void step(logic rst_n, logic srt_rst_n, logic srt_clamp, logic quad_valid,
@@ -424,21 +499,21 @@ package oit_tb_pkg;
       srt_history = {srt_history[6:0], srt_rst_n};
       slice_history = {slice_history[6:0], rst_n & srt_rst_n};
       clamp_history = {clamp_history[6:0], srt_clamp};
-      enable_history = {enable_history[6:0], rst_history[1] ? srt_clamp : 1'b1};
+      enable_history = {enable_history[6:0], rst_history[1] ? clamp_history[1] : 1'b1};
       if (!rst_history[2])
         reset_acted = 1;
 
       // Ports in reset. With rst_n sampled low from edge a to edge b-1, the top's reset register
       // clears the output queues at edge a+1, so transfers at edges a and a+1 complete as usual
       // and nothing is offered from edge a+2. quad_ready is low from edge a+1, and no quad is
-      // taken before edge b+3 (b+2 with the clamp on). With the clamp off, no quad is taken
-      // while a stage of the slice reset is asserted.
+      // taken before edge b+3, or b+2 when srt_clamp is sampled high at edge b. With the clamp
+      // enable off, no quad is taken while a stage of the slice reset is asserted.
       if ((!rst_history[1] || !rst_history[2]) && quad_ready)
         fail("quad_ready high in rst_n");
       if (!rst_history[2] && (cull_valid || resolve_valid))
         fail($sformatf("output offered in rst_n: cull_valid %0d resolve_valid %0d", cull_valid, resolve_valid));
-      if (!rst_history[3] && clamp_history[3:1] == 3'b000 && quad_ready)
-        fail("quad_ready high at the second edge after rst_n");
+      if (!rst_history[3] && !clamp_history[2] && quad_ready)
+        fail("quad_ready high at the second edge after rst_n with srt_clamp low at the first");
       if (enable_history[4:1] == 4'h0 && slice_history[3:1] != 3'b111 && quad_ready)
         fail("quad_ready high while a stage of the slice reset is asserted");
 
@@ -449,6 +524,10 @@ package oit_tb_pkg;
       if (reset_acted && rst_history[2] && last_resolve_valid && !last_resolve_ready &&
           (!resolve_valid || resolve_data != last_resolve_data))
         fail($sformatf("resolve offer %h withdrawn or changed before transfer", last_resolve_data));
+
+      if (reset_acted && rst_history[2])
+        check_resolve_flow(resolve_valid, resolve_ready);
+      count_reset_end(resolve_ready);
 
       if (reset_acted && rst_history[2]) begin
         if (cull_valid && cull_ready) begin
@@ -561,7 +640,10 @@ package oit_tb_pkg;
         drive_cull_ready = cull_pattern.pop_front();
       else
         drive_cull_ready = cull_ready_pct >= 100 || $urandom_range(99) < cull_ready_pct;
-      drive_resolve_ready = resolve_ready_pct >= 100 || $urandom_range(99) < resolve_ready_pct;
+      if (resolve_pattern.size() > 0)
+        drive_resolve_ready = resolve_pattern.pop_front();
+      else
+        drive_resolve_ready = resolve_ready_pct >= 100 || $urandom_range(99) < resolve_ready_pct;
     endfunction
 
     // STATUS FOR THE TESTS
@@ -608,6 +690,15 @@ package oit_tb_pkg;
       if (check_drain || check_credits)
         $display("cull port: %0d full stalls held 18 quads, %0d refills timed, drain limit checked at %0d edges",
                  saturations, credit_refills, drain_checked);
+      $display("resolve port: %0d of %0d edges with resolve_ready high inside a tile carried a beat; stalls holding a beat: %0d of 1 cycle, %0d of 2, %0d of 30 or more, %0d toggled runs",
+               resolve_rate_beats, resolve_rate_edges, resolve_stalls_1, resolve_stalls_2, resolve_stalls_long,
+               resolve_toggles);
+      if (resets_ended > 0)
+        $display("resolve_ready low at the first edge after %0d of %0d reset releases", resolve_low_after_reset,
+                 resets_ended);
+      if (check_resolve_stalls && (resolve_stalls_1 == 0 || resolve_stalls_2 == 0 || resolve_stalls_long == 0 ||
+                                   resolve_toggles == 0 || resolve_rate_edges == 0))
+        fail("bench fault: a resolve_ready stall of 1, 2 or 30 cycles, a toggled run or a checked stream did not occur");
       if (first_accesses + missed_first_accesses > 0)
         $display("first cycle of quad_ready after a reset: %0d with a packet offered, %0d without",
                  first_accesses, missed_first_accesses);

@@ -347,11 +347,12 @@ module oit_isolation_gates_tb #(
     resolve_ready = 1'b1;
     drain(4000);
 
-    // Power-down in the order of the Interface specification: clamp, then rail off. The clamp
-    // enable registers take srt_clamp at the next edge.
+    // Power-down in the order of the Interface specification: clamp, then rail off. srt_clamp is
+    // first sampled at edge e and the clamp enables load it at e+1, so the rail goes off just
+    // after e+2, the earliest edge allowed.
     srt_clamp = 1'b1;
-    @(posedge clk);
-    @(posedge clk);
+    repeat (3)
+      @(posedge clk);
     #(PERIOD_NS / 8.0);
     unknown_at_power_down = unknown_flops();
     for (int index = 0; index < FLOPS && shown < 10; index++)
@@ -377,7 +378,8 @@ module oit_isolation_gates_tb #(
     srt_rst_n = 1'b1;
     cycles(clamp_delay);
     srt_clamp = 1'b0;
-    @(posedge clk);
+    repeat (2)
+      @(posedge clk);
     isolating = 1'b0;
     cycles(3);
 

@@ -315,11 +315,11 @@ module oit_isolation_tb;
     resolve_ready = 1'b1;
     drain(4000);
 
-    // Power-down: the clamp enable register takes srt_clamp at the next edge, and the slices
-    // go off one cycle after that.
+    // Power-down: srt_clamp is first sampled at edge e, the clamp enables load it at e+1, and the
+    // slices go off just after e+2, the earliest edge allowed.
     srt_clamp = 1'b1;
-    @(posedge clk);
-    @(posedge clk);
+    repeat (3)
+      @(posedge clk);
     #(PERIOD_NS / 8.0);
     unknown_at_power_down = unknown_flops();
     switch_off();

@@ -5,7 +5,7 @@
 # along the channel too: the cull queue in the spine's last 100 um put 120
 # nets across it (run t06). So the queues and the input end sit in vertical
 # strips, where the same wiring runs on vertical layers: the resolve queue
-# in the east margin and the cull collect register and queue in the
+# and its credit return register in the east margin and the cull collect register and queue in the
 # eastern vertical channel, each within 100 um of the spine, and the input
 # stage, the open-tile table and the dispatcher in the west margin beside
 # the quad port. Inclusive regions hold them there during global placement
@@ -53,7 +53,7 @@ set east [region_box $block east_margin $last_right [expr {$spine_centre - $band
 set channel [region_box $block east_channel $channel_left [expr {$spine_centre - $band}] $last_left [expr {$spine_centre + $band}]]
 set west [region_box $block west_margin [$core xMin] [expr {$spine_centre - $band}] $first_left [expr {$spine_centre + $band}]]
 
-foreach {region prefixes} [list $east u_resolve_queue $channel {u_cull_return u_cull_queue} \
+foreach {region prefixes} [list $east {u_resolve_queue u_resolve_return} $channel {u_cull_return u_cull_queue} \
     $west {u_input_stage u_tile_table u_dispatcher}] {
   set group [odb::dbGroup_create $region [$region getName]]
   foreach prefix $prefixes {

@@ -5,9 +5,9 @@
 # scan_en low.
 #
 # The clamp enable registers, the central one and one beside each slice, stay
-# plain flops, so shift never moves a clamp. The top reset register stays one
-# too, because the clamp enables load from it every cycle and would follow any
-# bit shifted through it.
+# plain flops, so shift never moves a clamp. The top reset register and the
+# clamp request register stay plain too, because the clamp enables load from
+# them every cycle and would follow any bit shifted through them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -26,11 +26,13 @@ if {$slices == 0 || [llength $kept] != $slices + 1} {
   utl::error FLW 911 "[llength $kept] clamp enable registers for $slices slices, expected one per slice and the central one"
 }
 
-set reset_register [$block findInst {u_power_ctrl/reset_n$_DFF_P_}]
-if {$reset_register eq "NULL"} {
-  utl::error FLW 920 "no register u_power_ctrl/reset_n to keep off the scan chains"
+foreach name {{u_power_ctrl/reset_n$_DFF_P_} {u_power_ctrl/srt_clamp_q$_DFF_P_}} {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    utl::error FLW 920 "no register $name to keep off the scan chains"
+  }
+  lappend kept $register
 }
-lappend kept $reset_register
 
 set flops {}
 foreach inst [$block getInsts] {

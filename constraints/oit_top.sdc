@@ -92,12 +92,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Sign-off takes each corner's own mean register as the ports' reference,
 # so an input's hold at the typical corner differs from what the flow sees
 # at its two corners by the spread of the tree (-4.3 ps at TT in run t08).
-# The flow lets every input arrive 12 ps early to cover that spread, which
-# with the global route's hold margin of 20 ps keeps the 32 ps that met TT
-# in run t10. At 20 ps early and that margin, hold buffers on the quad port
-# took its setup to -43 ps at global route (run t11, first try).
+# The flow lets every input arrive 20 ps early to cover that spread.
 if {$top_mode eq "flow"} {
-  set_input_delay {*}$outside -min -12 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
 }
 
 # SCAN PORTS IN THE FLOW

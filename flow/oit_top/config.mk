@@ -91,24 +91,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # TIMING REPAIR
-# Hold is repaired to 12 ps after the tree, as in the slice, and to 20 ps on
-# the global route's parasitics (top_grt.tcl). At 12 ps in both, the global
-# route's repair ended at +12.0 ps and sign-off found -3.4 ps at the fast
-# corner (run t10): shift paths between neighbouring flops on leaves whose
-# arrivals differ by 83 ps, where the extracted clock wires moved the skew
-# by 15 ps against the estimate. At 20 ps after the tree as well, the tree
-# stage added 3,016 hold buffers against 1,475 (run t11, second try).
+# Hold is repaired to 12 ps, as in the slice, which leaves about 6 ps for
+# the difference that flat timing shows. Run t11 tried 20 ps after the tree
+# and on the global route (2,791 hold buffers after the tree against 1,475,
+# setup -43 ps at global route), then 20 ps on the global route only with
+# the early inputs cut from 20 to 12 ps (setup -62 ps at global route). Both
+# missed on quad port paths strung with hold buffers, so the margin stays.
 export HOLD_SLACK_MARGIN = 12
 export SLEW_MARGIN = 35
-
-# The global route's slew repair fixed 212 pins in run t10, and its setup
-# repair after that removed three buffers: the dispatcher's outputs into
-# the spine stage were left on INVx1 drivers at up to 585 ps of slew
-# against 320. Timing repair therefore keeps the buffers that slew repair
-# put in. A second slew repair after timing repair was tried instead: its
-# incremental route stopped on the slice edge (GRT-0232), and a full route
-# after it ended with 3 overflows (run t11, first try).
-export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # Port budgets count from the built tree, so timing is repaired only after

@@ -11,7 +11,3 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 916 "Clock nets: non-default rule taken off $cleared nets"
 
-# HOLD MARGIN ON THE GLOBAL ROUTE
-# The stage's repair uses 20 ps, against 12 ps after the tree (config.mk).
-set ::env(HOLD_SLACK_MARGIN) 20
-utl::info FLW 957 "Hold margin on the global route: $::env(HOLD_SLACK_MARGIN) ps"

@@ -279,7 +279,7 @@ Power-down and power-up
 
 The clamps are AND gates in the top on VDD, one per slice output bit, driven by the
 inverted clamp enable. A slice output runs to its clamp with no other cell between
-them, so the flow places each clamp just outside the slice's edge at its pin. Each slice's clamps (``g_clamp[s]``) have their own clamp
+them. Each slice's clamps (``g_clamp[s]``) have their own clamp
 enable register, so that no enable crosses the die. ``srt_clamp`` is registered once
 beside its pin (``srt_clamp_q``), so that only that register is on the port's path, and
 all nine clamp enable registers load ``~reset_q | srt_clamp_q`` at every edge. They

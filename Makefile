@@ -203,8 +203,10 @@ ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json
 	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json
 
-signoff: signoff-top
-	$(MAKE) -k verify flat-timing ir-sum release
+# The own checks run whatever the sign-off's verdict: in run r01 a failing top sign-off
+# stopped them.
+signoff:
+	$(MAKE) -k signoff-top verify flat-timing ir-sum release
 
 include mk/verify.mk
 include mk/release.mk

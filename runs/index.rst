@@ -209,3 +209,25 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - not read
      - not read
+   * - `t11 <t11_top_credit_clamp.rst>`_
+     - top
+     - 55a9f4c
+     - GDS, sign-off FAIL (misses listed)
+     - -31.3
+     - -488.3 (flow)
+     - -53.6 (FF)
+     - 0
+     - 0 (deck), 3 route violations
+     - 21,748
+     - 2,934
+   * - `r01 <r01_release.rst>`_
+     - slice, top
+     - 55a9f4c
+     - release 1.0 from a fresh clone: slice SIGNOFF PASS, top SIGNOFF FAIL
+     - -31.3 (top)
+     - -488.3 (flow)
+     - -53.6 (FF, top)
+     - 0
+     - 0 (deck), 3 route violations
+     - 21,748 (top)
+     - 2,934 (top)

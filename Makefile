@@ -192,12 +192,12 @@ flat-timing:
 	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
 	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$(mode)_$(corner).log 2>&1 || true; \
 	  grep '^FLAT' build/flat/$(mode)_$(corner).log || true;))
-	! grep -l 'FLAT FAIL' build/flat/*.log
-	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 6
 	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \
 	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
 	  EXTRA_SDC=tests/cases/flat_slow_cells.sdc sta -no_init -exit scripts/flat_timing.tcl > build/flat_bad_input.log 2>&1
 	grep -q '^FLAT FAIL func slow: setup' build/flat_bad_input.log
+	! grep -l 'FLAT FAIL' build/flat/*.log
+	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 6
 
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json

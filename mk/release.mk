@@ -73,7 +73,9 @@ release-sdc:
 # The abstract and the Liberty of each level against its final database. The bad inputs are a
 # slice abstract with one pin moved to another layer and a slice Liberty with one output
 # turned into an input.
-release-views:
+# The top's views come from their own stage, which the top's flow does not run: in run r01
+# this check found no abstract of the top.
+release-views: oit_top-base-views_typ
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
 	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef \
 	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_SLICE)/oit_slice_$(corner).lib)" \

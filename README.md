@@ -88,12 +88,15 @@ Open (also in `signoff/pending`, with figures and causes):
 - Top routing: 3 violations at slice 6's east edge (run t10 had none).
 - The top's figures are not recorded, since no top run has passed its other checks.
 - In run r01, `make signoff` stopped after the top's failing sign-off, before the
-  project's own checks, which were then run in the same build with `make -k`. Since
-  release 1.0 the Makefile runs them whatever the verdict; that has not been run from
-  an empty build yet.
+  project's own checks, which were then run in the same build with `make -k`, and no
+  target that it ran built the top's views, so the views check passed only after `make
+  oit_top-base-views_typ`; the flat timing's run on its bad input came after its
+  verdict and did not run. Since release 1.0 the Makefile runs the own checks whatever
+  the verdict, builds the views for that check and runs the bad input first; none of
+  that has been run from an empty build yet.
+- The slice's Liberty view differs from flat timing of the slice by up to 33.7 ps at
+  482 of 644 port checks (run r01, the same as s04).
 - The top's routed-database ECO is out of the chain (run t10).
-- The slice's Liberty view is optimistic against flat timing of the slice (run s04);
-  flat timing is the reference across the levels.
 - A mutant of the top bench survives: the top reset's term in the clamp enables
   (`~reset_q` stuck at 0) changes no port in the two-state bench; the four-state
   isolation benches would see it but are not part of the bench's run.

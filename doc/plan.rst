@@ -364,14 +364,28 @@ all inputs                   30%     driven by the spine or margin register besi
 Clocking
 --------
 
-There is one clock, ``clk``. Slices take it from the top's tree. The top's tree reaches
-each slice's ``clk`` pin early by the slice's own insertion delay, so that registers
-on a cross-level path are clocked within 30 ps of each other. Each slice pin gets a
-feed of its own along the spine: BUFx16f repeaters at most 100 um apart from a node of
-the register tree, and a smaller buffer 5 um from the pin, whose size trims the arrival.
-The node is chosen by timing the feed, since a stage takes about 45 ps at the slow
-corner and the westernmost slices lie 250 um from the root. SRAM clock pins hang on
-the register tree. There are no clock gates in this version: the wide pipeline
+There is one clock, ``clk``. The top's registers lie only in the strips between the
+slices (the west and east margins, the spine, the vertical channels and the north and
+south margins), and no horizontal clock wire can cross a slice, whose outline the top
+blocks on M6. So the top's tree is built one strip at a time:
+
+- Each strip has a root buffer where it meets the spine (the spine itself is cut into
+  one strip per slice column, the north and south margins have theirs at their
+  registers' mean), and the tree builder builds a tree inside each strip from its root.
+- A trunk of BUFx16f repeaters at most 60 um apart runs from the ``clk`` port along the
+  north margin and down the channel nearest the port to a hub buffer on the spine. From
+  the hub, a repeater chain runs to each strip root along the spine, and up or down a
+  channel and along the margin for the north and south margins.
+- The strip whose registers come last sets the target. The other roots get BUFx4 delay
+  buffers in front of them until their registers' mean is within about 15 ps of it,
+  and leaves that are still early inside a strip get delay buffers of their own.
+
+Slices take the clock from the same trunk and chains. Each slice's ``clk`` pin is
+reached early by the slice's own insertion delay, so that registers on a cross-level
+path are clocked within 30 ps of each other. Each slice pin gets a feed of its own:
+BUFx16f repeaters at most 60 um apart from a tap on the spine or in a channel, and a
+smaller buffer 5 um from the pin, whose size trims the arrival. The tap is chosen by
+timing the feed. SRAM clock pins hang on the slice's register tree. There are no clock gates in this version: the wide pipeline
 registers load on every cycle and their contents are qualified by valid bits.
 
 Power

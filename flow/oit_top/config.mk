@@ -105,6 +105,7 @@ export SLEW_MARGIN = 35
 # the constraints are read again in the post-tree hook.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_strips.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)

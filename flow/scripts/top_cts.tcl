@@ -70,24 +70,10 @@ foreach slice [$block getInsts] {
   }
 }
 
-# FAR SINKS AND LATE LEAVES
-# The tree builder places its H-tree as if the slices were not there, so a
-# few registers hang on a branch net whose buffer stands across a slice,
-# and a few leaf buffers are fed across a slice. In run t08 two resolve
-# arbiter registers 137 um from their buffer had 276 ps of clock slew, and
-# the registers of a leaf fed across slice 7 came 64 ps after the mean.
-# A far register moves to the nearest leaf buffer. A leaf buffer whose
-# registers are clocked over 15 ps from the target moves to the tree node
-# within 60 um that brings them closest to it.
 proc centre_of {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-proc distance_between {first second} {
-  lassign [centre_of $first] x1 y1
-  lassign [centre_of $second] x2 y2
-  expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 proc clock_registers {net} {
   set found {}
@@ -107,9 +93,197 @@ proc mean_arrival {registers} {
   expr {$sum / [llength $registers]}
 }
 
+# STRIP FEEDS
+# The strips' trees (top_cts_strips.tcl) start at root buffers on the
+# spine, or in the north and south margins. A trunk of BUFx16f repeaters at
+# most 60 um apart runs from the clock port along the north margin and down
+# the channel nearest it to a hub buffer on the spine; from the hub a chain
+# of the same repeaters runs to each root along the spine, and for the north
+# and south margins up or down a channel and along the margin, so that no
+# clock wire crosses a slice. The strip whose registers come last sets the
+# target; each other root gets BUFx4 delay buffers in front of it, one a
+# round and measured between rounds, until its registers' mean is within
+# 15 ps of the target.
+proc chain_along {block source points master prefix} {
+  set dbu [$block getDbUnitsPerMicron]
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(0, int(ceil($length / 60.0)) - 1)}]
+  set previous $source
+  for {set index 1} {$index <= $count} {incr index} {
+    # The point at this share of the way along the polyline.
+    set along [expr {$index * $length / ($count + 1)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$along <= $leg} {
+        set share [expr {$leg > 0 ? $along / $leg : 0.0}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        break
+      }
+      set along [expr {$along - $leg}]
+    }
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  return $previous
+}
+
+set repeater_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+# The tree builder may clone a root for a far register: the clones are
+# roots too.
+set roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clone_[0-9]+_)?clk_strip_[a-z0-9]+_root$} [$inst getName]]} {
+    lappend roots $inst
+  }
+}
+if {[llength $roots] == 0} {
+  error "clock strips: no strip root buffers found"
+}
+# Strip edges, from the slices as in top_cts_strips.tcl.
+set lefts {}
+set rights {}
+set bottoms {}
+set tops {}
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] eq "oit_slice"} {
+    set box [$slice getBBox]
+    lappend lefts [expr {double([$box xMin]) / $dbu}]
+    lappend rights [expr {double([$box xMax]) / $dbu}]
+    lappend bottoms [expr {double([$box yMin]) / $dbu}]
+    lappend tops [expr {double([$box yMax]) / $dbu}]
+  }
+}
+set lefts [lsort -real -unique $lefts]
+set rights [lsort -real -unique $rights]
+set spine_y [expr {([lindex [lsort -real -unique $tops] 0] + [lindex [lsort -real -unique $bottoms] end]) / 2.0}]
+set north_y [expr {([lindex [lsort -real $tops] end] + double([[$block getCoreArea] yMax]) / $dbu) / 2.0}]
+set channel_x {}
+foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] {
+  lappend channel_x [expr {($right + $left) / 2.0}]
+}
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+proc nearest_of {values x} {
+  set best ""
+  foreach value $values {
+    if {$best eq "" || abs($value - $x) < abs($best - $x)} {
+      set best $value
+    }
+  }
+  return $best
+}
+set hub_x [nearest_of $channel_x $port_x]
+set port_net [$port getNet]
+set hub_in [chain_along $block $port_net [list [list $port_x $port_y] [list $port_x $north_y] [list $hub_x $north_y] [list $hub_x $spine_y]] \
+  $repeater_master clk_trunk]
+set hub [odb::dbInst_create $block $repeater_master clk_trunk_hub]
+set hub_net [odb::dbNet_create $block clk_trunk_hub_out]
+$hub_net setSigType CLOCK
+[$hub findITerm A] connect $hub_in
+[$hub findITerm Y] connect $hub_net
+$hub setLocation [expr {round($hub_x * $dbu)}] [expr {round($spine_y * $dbu)}]
+$hub setPlacementStatus PLACED
+
+set strip_registers [dict create]
+foreach root $roots {
+  lassign [centre_of $root] root_x root_y
+  if {abs($root_y - $spine_y) < 10.0} {
+    set points [list [list $hub_x $spine_y] [list $root_x $spine_y]]
+  } elseif {$root_y > $spine_y} {
+    set points [list [list $hub_x $spine_y] [list $hub_x $root_y] [list $root_x $root_y]]
+  } else {
+    set down_x [nearest_of $channel_x $root_x]
+    set points [list [list $hub_x $spine_y] [list $down_x $spine_y] [list $down_x $root_y] [list $root_x $root_y]]
+  }
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect [chain_along $block $hub_net $points $repeater_master clk_feed_[$root getName]]
+  dict set strip_registers $root [clock_registers [[$root findITerm Y] getNet]]
+}
+# Registers below a leaf of a strip's tree, found through the tree.
+proc strip_sinks {net} {
+  set found [clock_registers $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[strip_sinks [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+foreach root $roots {
+  dict set strip_registers $root [strip_sinks [[$root findITerm Y] getNet]]
+}
+# The target is fixed by the first measurement, and a root gets another
+# delay buffer only while its gap exceeds 60% of the step that its last
+# buffer gave, so that no root overshoots by more than that.
+estimate_parasitics -placement
+set means [dict create]
+set steps [dict create]
+dict for {root registers} $strip_registers {
+  dict set means $root [mean_arrival $registers]
+  dict set steps $root 20.0
+  utl::info FLW 925 [format "Clock strip %s: %d registers at %.1f ps fed from the hub" \
+    [$root getName] [llength $registers] [dict get $means $root]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set strip_delays 0
+for {set round 0} {$round < 60} {incr round} {
+  set added 0
+  dict for {root arrival} $means {
+    if {$target - $arrival <= 0.6 * [dict get $steps $root]} {
+      continue
+    }
+    set input [$root findITerm A]
+    set previous [$input getNet]
+    set name "[$root getName]_strip_delay_$round"
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+    $input disconnect
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  incr strip_delays $added
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {root registers} $strip_registers {
+    set arrival [mean_arrival $registers]
+    if {$arrival - [dict get $means $root] > 2.0} {
+      dict set steps $root [expr {$arrival - [dict get $means $root]}]
+    }
+    dict set means $root $arrival
+  }
+}
+dict for {root arrival} $means {
+  utl::info FLW 923 [format "Clock strip %s: %d registers at %.1f ps, %+.1f ps from the latest strip" \
+    [$root getName] [llength [dict get $strip_registers $root]] $arrival [expr {$arrival - $target}]]
+}
+utl::info FLW 924 "Clock strips: $strip_delays delay buffers in front of the roots"
+
 set leaves {}
-set nodes {}
-set mixed {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
@@ -117,7 +291,6 @@ foreach net [$block getNets] {
     continue
   }
   # Dummy loads of the tree builder drive nothing and do not count.
-  set registers [llength [clock_registers $net]]
   set branches 0
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
@@ -125,37 +298,8 @@ foreach net [$block getNets] {
       incr branches
     }
   }
-  if {$registers == 0} {
-    lappend nodes $driver
-  } elseif {$branches == 0} {
+  if {[llength [clock_registers $net]] > 0 && $branches == 0} {
     lappend leaves $driver
-  } else {
-    lappend mixed $driver
-  }
-}
-
-# Registers on a branch net that also feeds buffers count as far, since a
-# leaf cannot be moved or delayed without its whole subtree.
-set far_limit 30.0
-set moved_registers 0
-foreach leaf [concat $leaves $mixed] {
-  set net [[$leaf findITerm Y] getNet]
-  foreach register [clock_registers $net] {
-    if {$leaf ni $mixed && [distance_between $leaf $register] <= $far_limit} {
-      continue
-    }
-    set nearest ""
-    foreach other $leaves {
-      if {$other ne $leaf && ($nearest eq "" || [distance_between $other $register] < [distance_between $nearest $register])} {
-        set nearest $other
-      }
-    }
-    if {$nearest ne "" && [distance_between $nearest $register] <= $far_limit} {
-      set pin [$register findITerm CLK]
-      $pin disconnect
-      $pin connect [[$nearest findITerm Y] getNet]
-      incr moved_registers
-    }
   }
 }
 
@@ -169,70 +313,12 @@ foreach leaf $leaves {
 # always be delayed.
 set arrivals [lsort -real [lmap inst $all_registers { get_property [get_pins [$inst getName]/CLK] arrival_max_rise }]]
 set mean [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
-set node_arrival [dict create]
-foreach node $nodes {
-  dict set node_arrival $node [get_property [get_pins [$node getName]/Y] arrival_max_rise]
-}
-set moved {}
-set taken [dict create]
-foreach leaf $leaves {
-  set input [$leaf findITerm A]
-  set old_driver [driver_of [$input getNet]]
-  set registers [clock_registers [[$leaf findITerm Y] getNet]]
-  if {$old_driver eq "" || [llength $registers] == 0} {
-    continue
-  }
-  set miss [expr {[mean_arrival $registers] - $mean}]
-  if {abs($miss) <= 15.0} {
-    continue
-  }
-  # The new node's output should be early or late by the miss. Each node
-  # takes two more leaves at most, so that its own arrival holds.
-  set wanted [expr {[get_property [get_pins [$old_driver getName]/Y] arrival_max_rise] - $miss}]
-  set best ""
-  foreach node $nodes {
-    if {$node eq $old_driver || [distance_between $node $leaf] > 60.0
-        || ([dict exists $taken $node] && [dict get $taken $node] >= 2)} {
-      continue
-    }
-    set error [expr {abs([dict get $node_arrival $node] - $wanted)}]
-    if {$error < abs($miss) && ($best eq "" || $error < [lindex $best 1])} {
-      set best [list $node $error]
-    }
-  }
-  if {$best ne ""} {
-    set node [lindex $best 0]
-    dict incr taken $node
-    lappend moved [list $leaf [$input getNet] $miss]
-    $input disconnect
-    $input connect [[$node findITerm Y] getNet]
-  }
-}
 
-# A move that left its registers further from the mean is undone.
-estimate_parasitics -placement
-set moved_leaves 0
-foreach move $moved {
-  lassign $move leaf old_net old_miss
-  set input [$leaf findITerm A]
-  set new_net [$input getNet]
-  set miss [expr {[mean_arrival [clock_registers [[$leaf findITerm Y] getNet]]] - $mean}]
-  if {abs($miss) >= abs($old_miss)} {
-    $input disconnect
-    $input connect $old_net
-  } else {
-    incr moved_leaves
-    utl::info FLW 920 [format "Clock leaf %s: %+.1f ps from the mean, now %+.1f ps from %s" \
-      [$leaf getName] $old_miss $miss [[driver_of $new_net] getName]]
-  }
-}
 # EARLY LEAVES
-# The H-tree reaches the spine near its root well before the die's ends
-# (registers from -90 to +80 ps about the mean in run t09). A leaf whose
+# Inside a strip, leaves near its tree's root come early. A leaf whose
 # registers are more than 15 ps early against the target gets one more
 # delay buffer in front of it in each round, measured between rounds, so
 # that no leaf overshoots (a BUFx4 stage takes 25 to 35 ps here at SS).
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set delay_count 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
@@ -244,7 +330,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set input [$leaf findITerm A]
     set previous [$input getNet]
-    set name "[$leaf getName]_delay_$round"
+    set name "[$leaf getName]_leaf_delay_$round"
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $delay_master "${name}_buffer"]
@@ -277,12 +363,9 @@ foreach name $clock_nets {
 }
 
 estimate_parasitics -placement
-set spread 0.0
-foreach inst $all_registers {
-  set spread [expr {max($spread, abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean))}]
-}
-utl::info FLW 921 [format "Clock tree: %d far registers and %d leaf buffers moved, %d delay buffers, registers within %.1f ps of the %.1f ps target" \
-  $moved_registers $moved_leaves $delay_count $spread $mean]
+set arrivals [lmap inst $all_registers { get_property [get_pins [$inst getName]/CLK] arrival_max_rise }]
+utl::info FLW 921 [format "Clock tree: %d leaf delay buffers, registers from %+.1f to %+.1f ps about the %.1f ps target" \
+  $delay_count [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
 
 global_connect
 

@@ -53,10 +53,11 @@ clean:
 # The variant "base" is the design; "ci" is the landing checks' own copy through placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
+TOP_LATE_SCRIPTS := flow/scripts/top_grt_slew.tcl flow/scripts/top_eco.tcl flow/scripts/top_abstract.tcl
 FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk $(wildcard flow/scripts/slice_*.tcl) \
   $(wildcard constraints/oit_slice*.sdc)
 FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk \
-  $(filter-out flow/scripts/top_abstract.tcl flow/scripts/top_eco.tcl,$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
+  $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
   $(wildcard constraints/oit_top*.sdc) $(wildcard upf/*.upf)
 OIT_SLOTS_FLOW ?=
 
@@ -112,7 +113,10 @@ $(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLIC
 $(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # Global route is a stage of its own, so that it is judged, and detailed routing restarted,
 # without repeating the other.
-$(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+# The global route ends with its own slew step, which makes the drivers of nets that its
+# incremental reroutes took on detours stronger (top_grt_slew.tcl).
+$(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,flow/scripts/top_grt_slew.tcl,SLICE_VIEWS=$(SLICE_VIEWS_base) \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_grt_slew.tcl $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The top's ECO repairs on extracted parasitics and routes the block again from a fresh
 # global route, since the router's routes rebuilt from a routed database carry no usage.

@@ -327,6 +327,17 @@ is, the top saw no M7 tracks over the slices (run t03). The top's flow therefore
 a copy of the abstract without its M6 obstruction and blocks M6 over each slice with a
 routing obstruction of its own. The hand-off abstract keeps the obstruction.
 
+The west margin meets the spine at the most crowded point of the top. About 250 nets
+leave the west margin, most of them into the first few um of the spine, beside the
+spine's own traffic. When the global route's incremental reroutes after repair find no
+room there, they take a net up the west margin, along the north margin and back down
+over slice 0 on M7, at 2.6 times its length. So every driver of a net that leaves the
+west margin is made at least an INVx3 or BUFx4 before the global route, and the global
+route ends with a slew step of its own: the driver of each net still over the slew
+limit is made one size stronger a round and only the nets that legalization touches
+are rerouted, and a net whose driver has no larger size gets a BUFx12f at the far end
+of its detour.
+
 Slice outline
 ~~~~~~~~~~~~~
 

@@ -33,9 +33,6 @@ extract_for_timing 5_4_eco_before
 report_slack before
 
 # REPAIR
-# The flow's barred cells stay barred here: without the list, hold repair
-# took three HB4xp67 delay cells (run s04).
-set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

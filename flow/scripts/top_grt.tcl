@@ -11,6 +11,38 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 916 "Clock nets: non-default rule taken off $cleared nets"
 
+# INPUT BUFFERS AT THEIR PINS
+# The placer leaves a port's input buffer beside the logic it feeds, so the
+# port's own driver pulls the wire from the die edge: cull_ready's 129 um
+# took 76 ps before its buffer, and its path into the cull queue missed
+# setup by 12.8 ps (run t13). An input buffer more than 15 um from its pin
+# is moved to the pin, where it drives that wire itself.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set box [$buffer getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {abs($pin_x - ([$box xMin] + [$box xMax]) / 2) + abs($pin_y - ([$box yMin] + [$box yMax]) / 2) <= 15 * $dbu} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box getDY])}]
+  $buffer setLocation $x $y
+  incr moved_buffers
+}
+utl::info FLW 931 "Input buffers: $moved_buffers moved to their pins"
 
 # DRIVERS OUT OF THE WEST MARGIN
 # The nets from the west margin into the spine meet the most crowded corner
@@ -20,7 +52,8 @@ utl::info FLW 916 "Clock nets: non-default rule taken off $cleared nets"
 # 3.5 times their length, 538 ps of slew at SS), after the last slew
 # repair. An INVx3 holds such a detour at about 180 ps, so every net that
 # leaves the west margin gets a driver of at least that strength before
-# the first route, legalised here so that no later step has to move it.
+# the first route. Both changes are legalised here, so that no later step
+# has to move them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_edge [[$block getCoreArea] xMax]

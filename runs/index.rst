@@ -231,3 +231,36 @@ its RTL and scripts.
      - 0 (deck), 3 route violations
      - 21,748 (top)
      - 2,934 (top)
+   * - `t12 <t12_t14_top_strips.rst>`_
+     - top
+     - 34e3175
+     - global route, stopped in detailed routing
+     - +0.1 (global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+   * - `t13 <t12_t14_top_strips.rst>`_
+     - top
+     - a4b2f7a
+     - GDS, sign-off FAIL (misses listed)
+     - -12.8
+     - -172.9 (22 endpoints)
+     - +3.0 (FF)
+     - 0
+     - 0 (deck), 33 route violations
+     - 19,429
+     - 2,735
+   * - `t14 <t12_t14_top_strips.rst>`_
+     - top
+     - 034f4c0
+     - GDS, sign-off FAIL (misses listed)
+     - -9.7
+     - -49.5 (10 endpoints)
+     - +7.6 (FF)
+     - 0
+     - 0 (deck), 12 route violations
+     - 19,513
+     - 2,745

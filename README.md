@@ -12,8 +12,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (release run r01, the same layout as run t11): eight slices in two rows
-about the spine, the input stage and open-tile table at the west end (red), the cull
+The routed block (run t14): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
 queue in the vertical channel east of the middle (green), the resolve queue along the
 east edge (blue).
 
@@ -23,29 +22,38 @@ Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `m
 signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
 the slice, 8 for the top). The slice is signed off (SIGNOFF PASS). The top and so the
 block are not signed off: its sign-off ends SIGNOFF FAIL, with setup, hold, port skew,
-slew and routing misses listed below and in `signoff/pending`.
+slew and routing misses listed in its record.
+
+Since release 1.0 the top's clock tree, global route and input buffers have changed
+(runs t12 to t14, `runs/t12_t14_top_strips.rst`). Run t14, built with `make top` at
+commit 034f4c0 on the slice of run s04, is the layout that the figures below describe.
+Its sign-off ends SIGNOFF OPEN: every check passes except setup, slew and routing, each
+listed below and in `signoff/pending`, and the record, which waits for a passing run.
+It has not been built from a fresh clone, so there is no new release. Commits after
+034f4c0 change only documents and the pending list.
 
 ## Targets and results
 
-Every figure comes from release run r01 at commit 55a9f4c unless another run is named;
-run t11 built the same commit's layout stage by stage and gave the same figures. The
-bench figures come from the bench at that commit. Figures that rest on the SRAM's
-typical-only Liberty are estimates.
+Top figures come from run t14 (commit 034f4c0) and its sign-off; slice figures from run
+s04, which release run r01 reproduced and run t14 uses unchanged. The bench figures come
+from the bench at commit 034f4c0, which is that of release 1.0. Figures that rest on the
+SRAM's typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -31.3 ps setup (60 endpoints), hold -38.4 ps at SS, -48.9 ps at TT, -53.6 ps at FF; flat: -40.3 ps setup at SS, -41.4 ps hold at FF in func, -53.6 ps in shift | r01 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top +1.85 ns; flat shift setup +1.85 ns at SS; shift through the slice's chains passes in simulation | r01, s04 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -9.7 ps setup at SS (10 endpoints), hold +28.1 ps SS, +16.4 ps TT, +7.6 ps FF; flat: -31.4 ps setup at SS in func (the same input), hold +3.1 ps at FF | t14, s04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top +1.83 ns; shift through the slice's chains passes in simulation | t14, s04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 25.7 ps SS, 22.9 ps TT, 21.6 ps FF; clock-pin slew 28.4 ps | t14 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
-| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | r01 |
-| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | r01 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | r01 |
+| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t14 |
 | Channels and margins | at most 10 um | 9.684 to 9.744 um | r01 |
 | SLVT share | at most 35% of cells | slice 23.6%, top 24.8% | r01 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.75%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.63% | r01 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open (setup and hold above) | r01 |
-| Slice clock pins against the top's registers | within 30 ps | +17.7 ps at SS, -14.8 ps at FF (flat) | r01 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t14, s04 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open (setup above) | t14 |
+| Slice clock pins against the top's registers | within 30 ps | slice 4 +55.1 ps at SS, +42.3 ps at FF; the others within +26.1 ps (flat) | t14 |
 
 ## Status
 
@@ -59,51 +67,69 @@ Closed:
   among them cull and resolve port stalls of 1, 2 and 30 cycles, around every reset,
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
-  LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run r01, the
-  same figures as run s04).
-- The top's RTL misses of run t10: the resolve credit path (a register beside the
-  resolve queue) and the nine clamp enable registers' port skew (`srt_clamp` registered
-  at its pin). Neither path appears among the top's misses in run r01.
-- The top (run r01): no global-route overflow, DRC with no class of error beyond a stock
-  block's, LVS clean, static IR under 1.8% on all three rails.
+  LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04, again
+  on the slice of run t14).
+- The top's clock tree (run t14): one tree per strip between the slices, fed from a
+  trunk that never crosses a slice. Port skew, clock-pin slew and hold now pass at
+  every corner (run t11: port skew 119.7 ps, hold -53.6 ps at FF).
+- The top (run t14): no global-route overflow, DRC with no class of error beyond a
+  stock block's, LVS clean, static IR under 1.8% on all three rails, mutants 28 of 30
+  and 18 of 20.
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (structural
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
   the sign-off bump list, flat timing, IR sum, the stand-alone hand-off SDC of every
-  mode, and the LEF and Liberty of both levels against the layout.
+  mode, and the LEF and Liberty of both levels against the layout. Of these, only flat
+  timing and the IR sum were run on run t14; the others last ran in release run r01.
 
 Open (also in `signoff/pending`, with figures and causes):
-- Top timing (run r01): setup -31.3 ps from the resolve arbiter's tokens into the
-  resolve queue's store; hold -38.4 to -53.6 ps at every corner on scan paths of the
-  spine stage and input stage, and -41.4 ps at FF in flat functional timing. The clock
-  tree feeds some leaves through long nets (116 ps of wire to one input stage leaf at
-  the global route), so the tree hook's leaf moves and re-feeds are the next cause to
-  work on. Run t10's -16.7 ps on `resolve_ready` is gone.
-- Top clocks: port skew 119.7 ps at 41 of 599 port registers, the input stage's
-  (limit 44.5 ps). The nine clamp enable registers of run t10 are no longer port
-  registers.
-- Top slew: 17 pins over 320 ps at SS. The dispatcher's outputs into the spine stage
-  are rerouted round the west margin by the global route's incremental step after slew
-  repair (cause found, fix not yet run); clock leaf inputs reach 381 ps at TT and FF.
-- Top routing: 3 violations at slice 6's east edge (run t10 had none).
+- Top setup (run t14): -9.7 ps at SS in `func` and `slices_off`, 10 endpoints, from
+  `cull_ready` (445 ps into the cycle at the east edge) into the cull queue's output
+  register. With the input buffer moved to its pin the port and buffer take 24 ps (run
+  t13: 117 ps, -12.8 ps), but the gate behind them is now a NOR2x1 with seven loads
+  (101 ps); sizing it up on the routed database is the next fix, not yet tried.
+- Top slew (run t14): 4 pins over 320 ps at SS and 3 at TT, on input stage nets in the
+  west margin whose routes detour (405 ps at worst). Run t13, with the same flow on a
+  slice abstract 0.56 um wider at the west edge, had none; the margin is at the edge of
+  its routing capacity.
+- Top routing (run t14): 12 detailed-route violations, at slice 6's east edge (one net's
+  M3 spacing to VSS, and the top's M6 blockage overlapping the slice's obstruction), at
+  slice 0's west strip (one dispatcher net against the M6 blockage) and in the east
+  margin (one net).
 - The top's figures are not recorded, since no top run has passed its other checks.
-- In run r01, `make signoff` stopped after the top's failing sign-off, before the
-  project's own checks, which were then run in the same build with `make -k`, and no
-  target that it ran built the top's views, so the views check passed only after `make
-  oit_top-base-views_typ`; the flat timing's run on its bad input came after its
-  verdict and did not run. Since release 1.0 the Makefile runs the own checks whatever
-  the verdict, builds the views for that check and runs the bad input first; none of
-  that has been run from an empty build yet.
-- The slice's Liberty view differs from flat timing of the slice by up to 33.7 ps at
-  482 of 644 port checks (run r01, the same as s04).
-- The top's routed-database ECO is out of the chain (run t10).
-- A mutant of the top bench survives: the top reset's term in the clamp enables
-  (`~reset_q` stuck at 0) changes no port in the two-state bench; the four-state
-  isolation benches would see it but are not part of the bench's run.
-- The slice's routed-database ECO sets no don't-use list, so the slice holds three HB
-  delay cells that the flow bars elsewhere; its timing passes with them.
-- Tried in run t11 and taken out, with figures in its record: clamps placed at their
-  slice pins, a hold margin of 20 ps, a second slew repair after the global route.
+- Flat timing (run t14): setup -31.4 ps at SS in `func` and `slices_off` on the same
+  `cull_ready` path, and slice 4's registers +55.1 ps at SS and +42.3 ps at FF from the
+  top's (limit 30 ps). Its clock feed runs along the spine's crowded west end and came
+  12 ps late already at the tree stage; the other slices are within +26.1 ps. Hold is
+  met in every mode (run r01: -41.4 ps at FF).
+- The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
+  482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
+  cell is counted into the view's input checks and counted again by the reader (up to
+  21 ps where a pin carries 11 fF), write_timing_model leaves derates out of setup and
+  hold values (about 15 ps), and the view has one clock-to-output table, from the late
+  analysis (12 to 14 ps on output minimums). The first can be removed in the abstract
+  mode's constraints (tried on copies: inputs then match exactly with derates off); the
+  other two are beyond what write_timing_model writes. Flat timing is the reference
+  across the levels.
+- The top's routed-database ECO is out of the chain (run t10); this session's fixes went
+  into the flow's own stages instead.
+- Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
+  changes no port in two-state simulation. A bench check that bound into the power
+  control found it, but the sign-off rejects a bench that reaches inside the design, so
+  it was withdrawn. The same probe found that the bench misses per-slice clamp enables
+  stuck at 0 (not in the draw), since the scoreboard accepts either mask for quads in
+  flight when a clamp rises.
+- The slice's routed-database ECO sets no don't-use list, so the slice holds three
+  HB4xp67 delay cells that the flow bars elsewhere. Setting the list (run t13) moved the
+  slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and
+  cost the top 33 route violations beside slice 0, so the list was taken out again. The
+  slice's west strip should be kept free by a routing blockage before the list returns.
+- `make signoff` has not been run from an empty build since release 1.0; the Makefile
+  changes after it (own checks whatever the verdict, the top's views built for their
+  check, flat timing's bad input first) are untried from an empty build.
+- Tried and taken out, with figures in the records: clamps placed at their slice pins,
+  a hold margin of 20 ps, a second slew repair after the global route (run t11), a
+  buffer on a detour inserted with insert_buffer (run t12 trial, EST-0104).
 
 ## Tools
 

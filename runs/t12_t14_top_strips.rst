@@ -156,5 +156,8 @@ Own checks on run t14: flat timing (``make flat-timing``) fails: setup -31.4 ps 
 +55.1 ps at SS and +42.3 ps at FF from the top's (limit 30 ps); hold is met in every mode
 (+3.1 ps at FF). Slice 4's feed was already 12.1 ps late at the tree stage (the feed
 search's tolerance is 8 ps), and routing along the spine's crowded west end added the
-rest. The IR sum of the levels (``make ir-sum``) passes: (1.651% + 0.351%) x 1.25 = 2.503%, and fails as it must on its bad input. The other own checks (verify, isolation, SDC, views) were not run on
-this layout.
+rest. The IR sum of the levels (``make ir-sum``) passes: (1.651% + 0.351%) x 1.25 = 2.503%, and fails as it must on its bad input. ``make -k verify release`` on this layout: reset, isolation (simulation of both final
+netlists and the structural check), scan, SLVT share (top 27.4%), utilization, channels,
+the stand-alone SDC of every mode and the views of both levels pass, each also failing on
+its bad input; the slice Liberty against flat timing fails as before (482 of 644 port
+checks over 5 ps, 33.7 ps).

@@ -49,8 +49,8 @@ SRAM's typical-only Liberty are estimates.
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
 | Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04 |
 | Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t14 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | r01 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 24.8% | r01 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | t14 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.4% | t14 |
 | Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t14, s04 |
 | Timing in func, slices_off, shift | closed | slice closed in func and shift; top open (setup above) | t14 |
 | Slice clock pins against the top's registers | within 30 ps | slice 4 +55.1 ps at SS, +42.3 ps at FF; the others within +26.1 ps (flat) | t14 |
@@ -79,8 +79,9 @@ Closed:
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
   the sign-off bump list, flat timing, IR sum, the stand-alone hand-off SDC of every
-  mode, and the LEF and Liberty of both levels against the layout. Of these, only flat
-  timing and the IR sum were run on run t14; the others last ran in release run r01.
+  mode, and the LEF and Liberty of both levels against the layout. All of them ran on
+  run t14 (`make flat-timing ir-sum` and `make -k verify release`) and passed, except
+  flat timing and the slice Liberty comparison, which are listed below.
 
 Open (also in `signoff/pending`, with figures and causes):
 - Top setup (run t14): -9.7 ps at SS in `func` and `slices_off`, 10 endpoints, from

@@ -161,3 +161,19 @@ netlists and the structural check), scan, SLVT share (top 27.4%), utilization, c
 the stand-alone SDC of every mode and the views of both levels pass, each also failing on
 its bad input; the slice Liberty against flat timing fails as before (482 of 644 port
 checks over 5 ps, 33.7 ps).
+
+ECO trial on run t14
+--------------------
+
+A sizing-only ECO was tried on a copy of run t14's routed database, by a script outside
+the flow: the extracted parasitics read for each corner, three cells one size up (the
+NOR2x1 behind ``cull_ready`` to NOR2x2, and the drivers of two slew-failing nets; the
+third, a BUFx12f hold buffer, has no larger size), the other cells locked during
+legalization, the wires of the 7 touched nets removed, an incremental global route and a
+detailed route. On the old parasitics the sizing gave setup -2.0 ps and one slew pin.
+The resizer's setup repair crashed (signal 11) when run in place of the hand sizing, and
+with global routing in incremental mode it stopped at RSZ-0074 (a restored global route
+that reaches one of two pins). The detailed route kept the other nets' wires and started
+with 372,901 violations, reported connectivity breaks on untouched nets and crashed
+(signal 11) after 20 minutes. The trial is not in the flow; a routed ECO of the top still
+needs the fresh global and detailed route of ``top_eco.tcl``.

@@ -112,8 +112,10 @@ Open (also in `signoff/pending`, with figures and causes):
   mode's constraints (tried on copies: inputs then match exactly with derates off); the
   other two are beyond what write_timing_model writes. Flat timing is the reference
   across the levels.
-- The top's routed-database ECO is out of the chain (run t10); this session's fixes went
-  into the flow's own stages instead.
+- The top's routed-database ECO is out of the chain (run t10). A sizing-only ECO with an
+  incremental route, tried on a copy of run t14, sized the three cells behind the setup
+  and slew misses (setup -2.0 ps on the old parasitics) but its detailed route broke
+  untouched nets and crashed (record of runs t12 to t14).
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
   changes no port in two-state simulation. A bench check that bound into the power
   control found it, but the sign-off rejects a bench that reaches inside the design, so

@@ -118,14 +118,14 @@ $(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(
 $(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,flow/scripts/top_grt_slew.tcl,SLICE_VIEWS=$(SLICE_VIEWS_base) \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_grt_slew.tcl $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-# The top's ECO repairs on extracted parasitics and routes the block again from a fresh
-# global route, since the router's routes rebuilt from a routed database carry no usage.
-# It is not in the chain: in run t10 its repairs, judged on parasitics that the new cells'
-# nets did not have yet, took setup from -18 to -229 ps once rerouted. The finish stage
-# restores the route stage's database first, so that an ECO run beside it changes nothing.
+# The top's ECO repairs on extracted parasitics, on the routed database: cells on failing
+# paths and slew drivers go to the faster threshold of the same outline, and only where
+# that is not enough does a driver grow or a net get a buffer, after which the touched
+# nets and those that the route stage left with violations are routed again in their
+# guides (top_eco.tcl). It writes the database that the finish stage reads.
 TOP_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 $(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,finish,route,do-5_route do-5_route.sdc clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
 $(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))

@@ -338,6 +338,29 @@ limit is made one size stronger a round and only the nets that legalization touc
 are rerouted, and a net whose driver has no larger size gets a BUFx12f at the far end
 of its detour.
 
+The last repairs of the top are an ECO on the routed database, on extracted
+parasitics (``flow/scripts/top_eco.tcl``), between detailed routing and the finish
+stage. It changes wires only where it must:
+
+- A slice clock feed that arrives later than 30 ps before the top's register mean less
+  the slice's insertion delay gets its buffers on the faster threshold, from the pin
+  back. Flat timing reads every slice about 30 ps later than the top's view of its
+  feed (the view's clock tree arcs leave out the derates and the slice's own
+  parasitics), so the feeds aim early by that much.
+- Cells on paths with less than 12 ps of setup, and the drivers of nets over the slew
+  limit, go to the faster threshold of the same cell, whose outline and pins are the
+  same. Clock tree cells keep theirs; a swap that leaves any hold path under 3 ps is
+  undone. The 12 ps cover flat timing, which counts the port budgets from the mean of
+  every register, the slices' among them.
+- Where that is not enough, the slowest gate of a path is made one size stronger if its
+  path gains and the worst slack does not fall, and a slew driver one size a round; a
+  driver with no larger size gets a buffer at the far end of its net's detour.
+- Only the nets of the cells that changed size, and the nets that the route stage left
+  with violations, lose their wires. The detailed router then routes the block in the
+  global route's guides around every other wire; the cells that moved get guide boxes
+  joining their new place to the old. The extractor rewrites the wires it reads, so
+  each extraction runs in a process of its own on a written database.
+
 Slice outline
 ~~~~~~~~~~~~~
 

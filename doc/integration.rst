@@ -9,8 +9,8 @@ specification, and the pipeline, floorplan and power plan in the specification. 
 notes give what the chip team needs beyond that: pin placement, budgets, supplies,
 the power sequence, scan and the views.
 
-The block is not signed off. The top's figures below come from run t14 (commit
-034f4c0), the slice's from run s04, which release run r01 reproduced and run t14 uses;
+The block is not signed off. The top's figures below come from run t15 (commit
+149b5d7), the slice's from run s04, which runs r01 and t15 reproduced;
 a figure that those runs did not measure names its own run. The open items are listed
 in the run records.
 
@@ -26,18 +26,18 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            473.6 ps (SS), 299.5 ps (FF)       t14, flat timing (``func``)
+mean clock arrival at the top's            473.7 ps (SS), 299.6 ps (FF)       t15, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            -9.7 ps (``cull_ready`` into the   t14, sign-off
-                                           cull queue's output register)
-worst setup, ``slices_off`` SS             -9.7 ps                            t14, sign-off
-worst hold                                 +7.6 ps at FF                      t14, sign-off
-flat timing, ``func`` SS (est.)            setup -31.4 ps, hold +33.6 ps      t14, ``make flat-timing``
-static IR drop                             VDD 1.30%, VSS 1.47%,              t14, sign-off (limit 1.8% at the top)
-                                           VDD_SRT 1.65%
+worst setup, ``func`` SS (est.)            +13.4 ps                           t15, sign-off
+worst setup, ``slices_off`` SS             +13.4 ps                           t15, sign-off
+worst hold                                 +7.5 ps at FF                      t15, sign-off
+flat timing, ``func`` SS (est.)            setup -23.9 ps (spine stage into   t15, ``make flat-timing``
+                                           slice 3's inputs), hold +33.6 ps
+static IR drop                             VDD 1.30% (t15), VSS 1.47%,        t14 and t15, sign-off (limit 1.8% at
+                                           VDD_SRT 1.65% (t14)                the top)
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
 scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``

@@ -264,3 +264,14 @@ its RTL and scripts.
      - 0 (deck), 12 route violations
      - 19,513
      - 2,745
+   * - `t15 <t15_top_eco.rst>`_
+     - top
+     - 149b5d7
+     - GDS after the routed-database ECO, from an empty build; sign-off figures in the record
+     - +13.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,513
+     - 2,745

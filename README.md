@@ -12,48 +12,59 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (run t14): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
+The routed block (run t15): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
 queue in the vertical channel east of the middle (green), the resolve queue along the
 east edge (blue).
 
-## Release 1.0
+## Release 1.0 and run t15
 
 Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `make
 signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
 the slice, 8 for the top). The slice is signed off (SIGNOFF PASS). The top and so the
-block are not signed off: its sign-off ends SIGNOFF FAIL, with setup, hold, port skew,
+block were not signed off: its sign-off ended SIGNOFF FAIL, with setup, hold, port skew,
 slew and routing misses listed in its record.
 
-Since release 1.0 the top's clock tree, global route and input buffers have changed
-(runs t12 to t14, `runs/t12_t14_top_strips.rst`). Run t14, built with `make top` at
-commit 034f4c0 on the slice of run s04, is the layout that the figures below describe.
-Its sign-off ends SIGNOFF OPEN: every check passes except setup, slew and routing, each
-listed below and in `signoff/pending`, and the record, which waits for a passing run.
-It has not been built from a fresh clone, so there is no new release. Commits after
-034f4c0 change only documents and the pending list.
+Run t15 (`runs/t15_top_eco.rst`) is `make signoff` at commit 149b5d7, in a checkout with
+an empty `build/`, at the same thread counts. It is the first run with the top's
+routed-database ECO in the chain (Specification, Floorplan). Up to detailed routing it
+repeats run t14 figure for figure; the ECO then took setup from -9.6 to +13.4 ps and the
+slew misses from 4 pins to none, and its reroute of 17 nets left no route violation.
+After the top's finish stage the sign-offs and the own checks were run side by side in
+the same build, not one after another inside `make signoff`, to save time (as in run
+r01). The slice's sign-off gave SIGNOFF PASS. The top's, started before the slice's
+had written its report, ended SIGNOFF FAIL on five counts that are not misses of the
+layout: four pending rows that nothing failed under any more (slack, electrical,
+routing, record), which were then removed, and the check of the slice level, which
+found no slice report yet; `--only slack,electrical,routing` and `--only levels` on the same
+database then passed. The same ordering left the slice's power out of that run, so
+its VDD_SRT and VSS drops (0% and 1.00%) and the IR sum built on them are not valid
+figures. A full
+top sign-off after the slice's, with the pending list as committed, was started at
+the end of the session and its verdict is not in this commit. Flat timing still
+fails (below), so the block is not signed off, and run t15 is not a release.
 
 ## Targets and results
 
-Top figures come from run t14 (commit 034f4c0) and its sign-off; slice figures from run
-s04, which release run r01 reproduced and run t14 uses unchanged. The bench figures come
-from the bench at commit 034f4c0, which is that of release 1.0. Figures that rest on the
+Top figures come from run t15 (commit 149b5d7) and its sign-off; slice figures from run
+s04, which runs r01 and t15 reproduced from empty builds. The bench figures come from the
+bench at commit 149b5d7, which is that of release 1.0. Figures that rest on the
 SRAM's typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -9.7 ps setup at SS (10 endpoints), hold +28.1 ps SS, +16.4 ps TT, +7.6 ps FF; flat: -31.4 ps setup at SS in func (the same input), hold +3.1 ps at FF | t14, s04 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top +1.83 ns; shift through the slice's chains passes in simulation | t14, s04 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 25.7 ps SS, 22.9 ps TT, 21.6 ps FF; clock-pin slew 28.4 ps | t14 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: +13.4 ps setup at SS, hold +22.6 ps SS, +11.9 ps TT, +7.5 ps FF; flat: -23.9 ps setup at SS in func and slices_off (spine stage into slice 3's input register), hold +9.5 ps at FF | t15, s04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: met (shift mode in the top's sign-off); shift through the slice's chains passes in simulation | t15, s04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 25.7 ps SS, 23.0 ps TT, 21.6 ps FF; clock-pin slew 28.5 ps |  t15 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
 | Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t14 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | t14 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.4% | t14 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t14, s04 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top open (setup above) | t14 |
-| Slice clock pins against the top's registers | within 30 ps | slice 4 +55.1 ps at SS, +42.3 ps at FF; the others within +26.1 ps (flat) | t14 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t15 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | t15 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t15 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35% (s04); top VDD 1.30% (t15); top VDD_SRT 1.65%, VSS 1.47% and the sum of the levels x 1.25, 2.50%, from run t14, since run t15's top sign-off ran without the slices' power | t15, t14, s04 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in all three at SS, TT and FF; flat timing open (above) | t15 |
+| Slice clock pins against the top's registers | within 30 ps | slice 4 +21.4 ps at SS, +30.1 ps at FF; the others within +11.4 ps at SS and +9.3 ps at FF (flat) | t15 |
 
 ## Status
 
@@ -68,41 +79,46 @@ Closed:
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
   LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04, again
-  on the slice of run t14).
+  from an empty build in run t15).
 - The top's clock tree (run t14): one tree per strip between the slices, fed from a
   trunk that never crosses a slice. Port skew, clock-pin slew and hold now pass at
   every corner (run t11: port skew 119.7 ps, hold -53.6 ps at FF).
-- The top (run t14): no global-route overflow, DRC with no class of error beyond a
-  stock block's, LVS clean, static IR under 1.8% on all three rails, mutants 28 of 30
-  and 18 of 20.
+- The top (run t15): setup, hold, slew and capacitance met in `func`, `slices_off` and
+  `shift` at SS, TT and FF; no detailed-route violation; no global-route overflow; LVS
+  clean; static IR under 1.8% on all three rails (VDD_SRT and VSS from run t14); mutants 28 of 30 and 18 of 20; DRC with no
+  class of error beyond a stock block's (258 rules).
+- The top's routed-database ECO is a stage of the flow (run t15): slice clock feeds and
+  cells on short paths move to the faster threshold of the same outline, a few cells
+  grow one size, and only the touched nets and those with route violations are routed
+  again in their guides. On run t15 it took setup from -9.6 to +13.4 ps, slew misses
+  from 4 pins to none and route violations from 12 to none.
+- `make signoff` from an empty build (run t15, commit 149b5d7): every stage rebuilt, the
+  slice and top figures up to routing equal those of runs s04 and t14.
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (structural
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
   the sign-off bump list, flat timing, IR sum, the stand-alone hand-off SDC of every
   mode, and the LEF and Liberty of both levels against the layout. All of them ran on
-  run t14 (`make flat-timing ir-sum` and `make -k verify release`) and passed, except
-  flat timing and the slice Liberty comparison, which are listed below.
+  run t15 (`make flat-timing` and `make -k verify release`) and passed, except flat
+  timing and the slice Liberty comparison, which are listed below; the IR sum ran on
+  the top report that lacked the slice's power and is taken from run t14.
 
 Open (also in `signoff/pending`, with figures and causes):
-- Top setup (run t14): -9.7 ps at SS in `func` and `slices_off`, 10 endpoints, from
-  `cull_ready` (445 ps into the cycle at the east edge) into the cull queue's output
-  register. With the input buffer moved to its pin the port and buffer take 24 ps (run
-  t13: 117 ps, -12.8 ps), but the gate behind them is now a NOR2x1 with seven loads
-  (101 ps); sizing it up on the routed database is the next fix, not yet tried.
-- Top slew (run t14): 4 pins over 320 ps at SS and 3 at TT, on input stage nets in the
-  west margin whose routes detour (405 ps at worst). Run t13, with the same flow on a
-  slice abstract 0.56 um wider at the west edge, had none; the margin is at the edge of
-  its routing capacity.
-- Top routing (run t14): 12 detailed-route violations, at slice 6's east edge (one net's
-  M3 spacing to VSS, and the top's M6 blockage overlapping the slice's obstruction), at
-  slice 0's west strip (one dispatcher net against the M6 blockage) and in the east
-  margin (one net).
-- The top's figures are not recorded, since no top run has passed its other checks.
-- Flat timing (run t14): setup -31.4 ps at SS in `func` and `slices_off` on the same
-  `cull_ready` path, and slice 4's registers +55.1 ps at SS and +42.3 ps at FF from the
-  top's (limit 30 ps). Its clock feed runs along the spine's crowded west end and came
-  12 ps late already at the tree stage; the other slices are within +26.1 ps. Hold is
-  met in every mode (run r01: -41.4 ps at FF).
+- Flat timing (run t15): setup -23.9 ps at SS in `func` and `slices_off`, from the
+  spine stage's packet register into slice 3's input register, where a BUFx2 at the
+  end of the spine's wire gives a slow edge to the slice's HB4xp67 hold buffer behind
+  its pin; the top's sign-off, which times the slice by its Liberty view, has at least
+  +13.4 ps on that path. Slice 4's registers sit +30.1 ps from the top's at FF, 0.1 ps
+  over the limit (+21.4 ps at SS; run t14: +55.1 ps at SS, +42.3 ps at FF), with all
+  six of its feed buffers already on SLVT. Hold is met in every mode (+9.5 ps at FF).
+  Run t14's flat miss on `cull_ready` (-31.4 ps) is closed. The ECO judges setup in the
+  top's view only; timing the spine-to-slice paths flat inside it is the next fix, not
+  yet tried. The hold buffer on that path (`u_slice_3/hold3628`) is one of the slice's
+  HB4xp67 delay cells of the don't-use item below.
+- The top's sign-off (run t15) has not yet given SIGNOFF PASS in one full run: the run
+  of the session ended FAIL on stale pending rows and on the slice report that did not
+  exist yet (see the run record); the full rerun after the slice's was started at the
+  end of the session and its verdict is not in this commit.
 - The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
   482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
   cell is counted into the view's input checks and counted again by the reader (up to
@@ -112,10 +128,6 @@ Open (also in `signoff/pending`, with figures and causes):
   mode's constraints (tried on copies: inputs then match exactly with derates off); the
   other two are beyond what write_timing_model writes. Flat timing is the reference
   across the levels.
-- The top's routed-database ECO is out of the chain (run t10). A sizing-only ECO with an
-  incremental route, tried on a copy of run t14, sized the three cells behind the setup
-  and slew misses (setup -2.0 ps on the old parasitics) but its detailed route broke
-  untouched nets and crashed (record of runs t12 to t14).
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
   changes no port in two-state simulation. A bench check that bound into the power
   control found it, but the sign-off rejects a bench that reaches inside the design, so
@@ -127,9 +139,9 @@ Open (also in `signoff/pending`, with figures and causes):
   slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and
   cost the top 33 route violations beside slice 0, so the list was taken out again. The
   slice's west strip should be kept free by a routing blockage before the list returns.
-- `make signoff` has not been run from an empty build since release 1.0; the Makefile
-  changes after it (own checks whatever the verdict, the top's views built for their
-  check, flat timing's bad input first) are untried from an empty build.
+- Run t15 is not a release: its sign-offs and own checks ran beside each other after
+  the finish stage, not inside one `make signoff`, and the checkout was not a fresh
+  clone.
 - Tried and taken out, with figures in the records: clamps placed at their slice pins,
   a hold margin of 20 ps, a second slew repair after the global route (run t11), a
   buffer on a detour inserted with insert_buffer (run t12 trial, EST-0104).

@@ -36,8 +36,8 @@ worst setup, ``slices_off`` SS             +13.4 ps                           t1
 worst hold                                 +7.5 ps at FF                      t15, sign-off
 flat timing, ``func`` SS (est.)            setup -23.9 ps (spine stage into   t15, ``make flat-timing``
                                            slice 3's inputs), hold +33.6 ps
-static IR drop                             VDD 1.30% (t15), VSS 1.47%,        t14 and t15, sign-off (limit 1.8% at
-                                           VDD_SRT 1.65% (t14)                the top)
+static IR drop                             VDD 1.30%, VSS 1.47%,              t15, sign-off (limit 1.8% at the top)
+                                           VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
 scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``

@@ -135,9 +135,15 @@ slack,electrical,routing`` then passed (``PASS slack 45 of 45``, ``PASS electric
 19``, ``PASS routing 6 of 6``), and so did ``--only levels``. The missing slice report
 also left the slices' power out of the top's power and IR figures: VDD_SRT showed 0%,
 VSS 1.00% and the power 12.85 mW. Those figures are not used, and the figures that this run wrote to
-``runs/signoff.csv`` were not kept. A full top sign-off after the slice's, with
-``--record``, was started at the end of the session; its verdict is not in this
-record.
+``runs/signoff.csv`` were not kept. A full top sign-off after the slice's, ``signoff
+run signoff/oit_top.toml -j 12 --record --out build/signoff/oit_top_full``, with the
+pending list as committed:
+
+::
+
+    SIGNOFF PASS oit_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``; the table below is from it.
 
 ===============  ===============================================  ============================
 Check            t15                                              t14
@@ -148,8 +154,8 @@ slew             met; worst 308.9 ps at SS (limit 320)            4 pins at SS, 
 routing          no violation                                     12 violations
 port skew        25.7 ps SS, 23.0 ps TT, 21.6 ps FF (limit 44.5)     25.7, 22.9, 21.6 ps
 clock-pin slew   28.5 ps at TT (limit 60)                         28.4 ps
-IR               VDD 1.30%; VDD_SRT (0%) and VSS (1.00%) not      VDD 1.30%, VDD_SRT 1.65%,
-                 valid: no slice power in this run                VSS 1.47%
+IR               VDD 1.30%, VDD_SRT 1.65%, VSS 1.47% (limit 1.8%) VDD 1.30%, VDD_SRT 1.65%,
+                                                                  VSS 1.47%
 drc, lvs         pass (258 rules), pass                           pass, pass
 SLVT share       27.9%                                            27.4%
 mutants          28 of 30, control 18 of 20 (survivors 4, 16,     the same
@@ -198,9 +204,9 @@ Run t14 had setup -31.4 ps at SS, slice 4 at +55.1 ps (SS) and +42.3 ps (FF), an
   spine's end buffers by the flat figure, is the next fix, not yet tried.
 - Hold is met in every mode (+9.5 ps at FF, run t14: +3.1 ps).
 
-``make ir-sum`` ran on the top report without the slices' power, and its 2.06% is not
-a valid figure; run t14's 2.50% stands until the full top sign-off gives the top's
-VDD_SRT drop again.
+``make ir-sum`` ran first on the top report without the slices' power (2.06%, not a
+valid figure). ``scripts/ir_sum.py build/signoff/oit_top_full/report.json
+build/signoff/oit_slice/report.json`` on the full sign-off: ``PASS ir_sum: (1.651% top + 0.351% slice) x 1.25 = 2.503%, limit 3.0%``.
 
 Files
 -----

@@ -67,14 +67,15 @@ define flow_stage
 build/hash/$(1)_$(2)_$(3): $(if $(4),build/stamp/$(1)_$(2)_$(4)) FORCE
 	@HASH_EXTRA="$$(OIT_SLOTS_FLOW) $(7)" scripts/hash_inputs.sh $$@ $(if $(4),build/hash/$(1)_$(2)_$(4)) $$(FLOW_FILES_$(1)) $(6)
 build/stamp/$(1)_$(2)_$(3): build/hash/$(1)_$(2)_$(3)
-	$(foreach target,$(5),flow/orfs.sh $(1) $(target) FLOW_VARIANT=$(2) OIT_SLOTS=$$(OIT_SLOTS_FLOW) $(7) &&) true
+	$(foreach target,$(5),env -u MAKEFLAGS -u MFLAGS flow/orfs.sh $(1) $(target) FLOW_VARIANT=$(2) OIT_SLOTS=$$(OIT_SLOTS_FLOW) $(7) &&) true
 	mkdir -p $$(@D) && cp $$< $$@
 .PHONY: $(1)-$(2)-$(3)
 $(1)-$(2)-$(3): build/stamp/$(1)_$(2)_$(3)
 endef
 
 # The placer, router and repair give thread-dependent results, so each level of the design
-# runs at a fixed thread count.
+# runs at a fixed thread count. The flow's own make runs without this make's flags, so that
+# a parallel sign-off (below) runs each flow stage as a serial one does.
 SLICE_THREADS := NUM_CORES=6
 TOP_THREADS := NUM_CORES=8
 THREADS_base := $(SLICE_THREADS)
@@ -124,7 +125,7 @@ $(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-
 # nets and those that the route stage left with violations are routed again in their
 # guides (top_eco.tcl). It writes the database that the finish stage reads.
 TOP_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl scripts/flat_timing.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
@@ -186,6 +187,11 @@ power-sources: oit_top-base-floorplan
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml
 
 signoff-top: top signoff-slice
+	$(MAKE) signoff-top-only
+
+# The top's sign-off without the slice's again, for a run that has the slice's report
+.PHONY: signoff-top-only
+signoff-top-only: top
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
 	signoff run signoff/oit_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_top
 
@@ -208,9 +214,17 @@ ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json
 
 # The own checks run whatever the sign-off's verdict: in run r01 a failing top sign-off
-# stopped them.
+# stopped them. The slice's sign-off runs beside the top's flow, and the top's beside the
+# simulations and release checks; flat timing and the IR sum read the two sign-offs' output,
+# and the top's sign-off reads the slice's report, so each waits for them. The exit status
+# is a failure if any part failed.
 signoff:
-	$(MAKE) -k signoff-top verify flat-timing ir-sum release
+	status=0; \
+	$(MAKE) slice || status=1; \
+	$(MAKE) -k -j2 signoff-slice oit_top-base-views_typ || status=1; \
+	$(MAKE) -k -j3 signoff-top-only verify release || status=1; \
+	$(MAKE) -k flat-timing ir-sum || status=1; \
+	exit $$status
 
 include mk/verify.mk
 include mk/release.mk

@@ -16,6 +16,8 @@
 # The resizer's setup repair on this database crashed (run t14 trial), and
 # a global route restored from the database reroutes every net in the
 # detailed router, so neither is used here.
+# The repository, for the project's flat timing script and constraints
+set ::repo [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Variables of earlier stages, read before they are cleared
@@ -376,6 +378,216 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# FLAT REPAIR
+# The top's view of a slice prices each input by one setup and one hold
+# value, taken at the sharp edge of the slice constraints' driving cell.
+# The top drives some slice inputs with slow edges over long nets, and the
+# slice's first cell behind such a pin (an input hold buffer) is then much
+# slower than the view says: in run t15 the spine stage's packet bit 81,
+# one BUFx2 driving the pins of four slices, had +93.3 ps into slice 3 in
+# the top's view and -23.9 ps in flat timing. So the paths are also judged
+# here as the project's flat timing judges them (scripts/flat_timing.tcl,
+# on the top's present netlist and extraction, each slice on its own
+# extraction), in the func mode: a path under the flat setup margin at
+# the slow corner gets its top cells on the faster threshold and the top
+# cell that drives it into a slice one size stronger, a round at a time;
+# a cell on a path under the flat hold floor at the fast corner is put
+# back and left alone from then on.
+set flat_setup_margin [expr {[env_var_exists_and_non_empty ECO_FLAT_SETUP_MARGIN] ? $::env(ECO_FLAT_SETUP_MARGIN) : 8}]
+set flat_hold_floor [expr {[env_var_exists_and_non_empty ECO_FLAT_HOLD_FLOOR] ? $::env(ECO_FLAT_HOLD_FLOOR) : 5}]
+set ::flat_frozen {}
+set ::flat_grown {}
+# The lines of each flat path under its limit, written from inside the
+# flat timing script (its EXTRA_SDC hook): the check, the slack in ps, the
+# top cell that drives the path into a slice ("-" if none), and the path's
+# top cells.
+set ::flat_dump $::env(OBJECTS_DIR)/eco_flat_dump.tcl
+set stream [open $::flat_dump w]
+puts $stream {# Written by top_eco.tcl: the flat paths under the ECO's limits, for its flat repair
+set out [open $::env(ECO_FLAT_OUT) w]
+set slices [lmap cell [get_cells -filter "ref_name == oit_slice" *] { get_full_name $cell }]
+proc eco_in_slice {name slices} {
+  foreach slice $slices {
+    if {[string first "$slice/" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach {kind limit} [list max $::env(ECO_FLAT_SETUP) min $::env(ECO_FLAT_HOLD)] {
+  foreach path [find_timing_paths -path_delay $kind -slack_max $limit -group_path_count 2000 -endpoint_path_count 1] {
+    set cells {}
+    set driver "-"
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[eco_in_slice $cell $slices]} {
+        if {$previous ne "" && $driver eq "-"} {
+          set driver $previous
+        }
+        set previous ""
+        continue
+      }
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+      set previous $cell
+    }
+    puts $out [list $kind [get_property $path slack] $driver $cells]
+  }
+}
+puts $out END
+close $out
+}
+close $stream
+
+proc flat_paths {spef tag} {
+  # Runs the flat timing script at the slow corner (setup) and the fast
+  # corner (hold), side by side, on the present netlist and the given
+  # extraction, and returns the dumped lines of both.
+  set dir $::env(OBJECTS_DIR)/eco_flat
+  file mkdir $dir/top/parasitics $dir/slice/parasitics
+  foreach flavour {SS FF} {
+    file delete $dir/top/parasitics/$flavour.spef $dir/slice/parasitics/$flavour.spef
+    file link -symbolic $dir/top/parasitics/$flavour.spef $spef
+    file link -symbolic $dir/slice/parasitics/$flavour.spef $::slice_views/6_final.spef
+  }
+  write_verilog $dir/oit_top.v -remove_cells [find_physical_only_masters]
+  set sta [expr {[info exists ::env(OPENSTA_EXE)] ? $::env(OPENSTA_EXE) : "sta"}]
+  set commands {}
+  foreach corner {slow fast} {
+    file delete $dir/$corner.out
+    lappend commands "env MODE=func CORNER=$corner TOP_NETLIST=$dir/oit_top.v SLICE_NETLIST=$::slice_views/6_final.v\
+      TOP_OUT=$dir/top SLICE_OUT=$dir/slice EXTRA_SDC=$::flat_dump ECO_FLAT_OUT=$dir/$corner.out\
+      ECO_FLAT_SETUP=[expr {$corner eq "slow" ? $::flat_setup_margin : -1e6}]\
+      ECO_FLAT_HOLD=[expr {$corner eq "fast" ? $::flat_hold_floor : -1e6}]\
+      $sta -no_init -exit $::repo/scripts/flat_timing.tcl > $::env(LOG_DIR)/5_4_eco_flat_${tag}_$corner.log 2>&1"
+  }
+  exec sh -c "cd $::repo && { [lindex $commands 0] & [lindex $commands 1] & wait; }"
+  set lines {}
+  foreach corner {slow fast} {
+    if {![file exists $dir/$corner.out]} {
+      error "ECO: flat timing at the $corner corner wrote no paths, see 5_4_eco_flat_${tag}_$corner.log"
+    }
+    set stream [open $dir/$corner.out]
+    set text [split [string trim [read $stream]] "\n"]
+    close $stream
+    if {[lindex $text end] ne "END"} {
+      error "ECO: flat timing at the $corner corner stopped before the end of its paths"
+    }
+    lappend lines {*}[lrange $text 0 end-1]
+    set log [open $::env(LOG_DIR)/5_4_eco_flat_${tag}_$corner.log]
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {^FLAT (func|clock)} $line]} {
+        utl::info FLW 952 "ECO flat $tag: $line"
+      }
+    }
+    close $log
+  }
+  return $lines
+}
+proc top_inst {name} {
+  # The database keeps a flattened name's brackets escaped.
+  set inst "NULL"
+  foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $form]
+    }
+  }
+  return [expr {$inst ne "NULL" && ![[$inst getMaster] isBlock] ? $inst : ""}]
+}
+proc flat_repair {spef tag rounds allow_grow} {
+  # The round after the last only checks, and puts back.
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set last [expr {$round > $rounds}]
+    set lines [flat_paths $spef ${tag}_$round]
+    set setup_paths 0
+    set hold_paths 0
+    set worst_setup 1e9
+    set worst_hold 1e9
+    # Hold first: a cell on a short path is put back and frozen.
+    set undone 0
+    foreach line $lines {
+      lassign $line kind slack driver cells
+      if {$kind ne "min"} {
+        continue
+      }
+      incr hold_paths
+      set worst_hold [expr {min($worst_hold, $slack)}]
+      foreach name $cells {
+        set inst [top_inst $name]
+        if {$inst eq ""} {
+          continue
+        }
+        set index [lsearch -index 0 $::swapped $inst]
+        if {$index >= 0} {
+          $inst swapMaster [lindex $::swapped $index 1]
+          set ::swapped [lreplace $::swapped $index $index]
+          incr undone
+        }
+        set index [lsearch -index 0 $::flat_grown $inst]
+        if {$index >= 0} {
+          $inst swapMaster [lindex $::flat_grown $index 1]
+          set ::flat_grown [lreplace $::flat_grown $index $index]
+          incr undone
+        }
+        if {$inst ni $::flat_frozen} {
+          lappend ::flat_frozen $inst
+        }
+      }
+    }
+    set swaps 0
+    set grown 0
+    set grown_now {}
+    foreach line $lines {
+      lassign $line kind slack driver cells
+      if {$kind ne "max"} {
+        continue
+      }
+      incr setup_paths
+      set worst_setup [expr {min($worst_setup, $slack)}]
+      if {$last} {
+        continue
+      }
+      foreach name $cells {
+        set inst [top_inst $name]
+        if {$inst eq ""} {
+          utl::warn FLW 954 "ECO flat: $name of a flat path is not a cell of the top's database"
+        } elseif {$inst ni $::flat_frozen} {
+          incr swaps [swap_threshold $inst]
+        }
+      }
+      # The driver into the slice grows one size a round; the first size
+      # is kept for a put-back.
+      set inst [expr {$driver eq "-" ? "" : [top_inst $driver]}]
+      if {$allow_grow && $inst ne "" && $inst ni $::flat_frozen && $inst ni $grown_now} {
+        set master [stronger_size $inst]
+        if {$master ne ""} {
+          if {[lsearch -index 0 $::flat_grown $inst] < 0} {
+            lappend ::flat_grown [list $inst [$inst getMaster]]
+          }
+          grow $inst $master
+          lappend grown_now $inst
+          incr grown
+        }
+      }
+    }
+    utl::info FLW 953 [format "ECO flat %s, round %d: %d setup paths under %.1f ps (worst %.1f ps), %d hold paths under %.1f ps (worst %.1f ps); %d cells swapped, %d grown, %d put back" \
+      $tag $round $setup_paths $::flat_setup_margin [expr {$setup_paths ? $worst_setup : 0}] $hold_paths $::flat_hold_floor \
+      [expr {$hold_paths ? $worst_hold : 0}] $swaps $grown $undone]
+    if {$swaps + $grown + $undone == 0} {
+      break
+    }
+  }
+}
+
+flat_repair $::env(RESULTS_DIR)/5_4_eco_before.spef routed 3 1
+report_eco "flat repaired"
+
 # SIZES AND SPLITS FOR SLEW
 # A slew that the faster threshold leaves over the limit comes from a long
 # route: in the crowded west margin the global router takes some nets
@@ -608,6 +820,8 @@ if {[llength $::touched_nets] > 0} {
   # threshold swaps change no wire.
   balance_slice_feeds $insertion $hold_floor "after the reroute"
   threshold_repair $setup_margin $hold_floor "after the reroute"
+  # Threshold swaps only, on the new wires
+  flat_repair $::env(RESULTS_DIR)/5_4_eco_routed.spef rerouted 2 0
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

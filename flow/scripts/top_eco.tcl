@@ -678,9 +678,39 @@ proc split_at_far_end {inst} {
   return 1
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# SLICE INPUTS
+# The slice's Liberty views give its input pins no slew limit, so neither
+# the flow's repair nor the top's sign-off limits the edge at a slice pin,
+# while the slice's first cell behind each input (an input or hold buffer)
+# has the library's 320 ps. In run t15 the top drove slice inputs with up
+# to 694.6 ps at SS: flat timing had 243 pins in the slices over the limit
+# at the slow corner and 145 at the fast one, each at the edge of the
+# slice pin before it (694.6 ps at the pin of slice 3's scan_in[3] in the
+# top's view, 694.9 ps at the hold buffer behind it in flat timing). So
+# each slice input whose edge in the top's view is over this stage's limit
+# (the library's less a margin for the slice's own wire and for flat
+# timing's extraction) counts as a slew violator here.
+set slice_input_slew [expr {[env_var_exists_and_non_empty ECO_SLICE_INPUT_SLEW] ? $::env(ECO_SLICE_INPUT_SLEW) : 280}]
+set ::slice_input_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == oit_slice" *] -filter "direction == input"] {
+  if {![string match */clk [get_full_name $pin]]} {
+    lappend ::slice_input_pins $pin
+  }
+}
+proc slice_input_violators {limit} {
+  set pins {}
+  foreach pin $::slice_input_pins {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+utl::info FLW 955 "ECO: [llength [slice_input_violators $slice_input_slew]] of [llength $::slice_input_pins] slice inputs over $slice_input_slew ps"
+
+for {set round 1} {$round <= 5} {incr round} {
   set drivers {}
-  foreach pin [slew_violators] {
+  foreach pin [concat [slew_violators] [slice_input_violators $slice_input_slew]] {
     set inst [driver_of $pin]
     if {$inst ne "" && $inst ni $drivers} {
       lappend drivers $inst
@@ -696,6 +726,13 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> cell flavour] && [dict exists $stronger $cell]} {
       set new [[ord::get_db] findMaster [dict get $stronger $cell]$flavour]
     }
+    if {$new eq "NULL" && ![regexp {^(BUF|INV)} $master]} {
+      # A gate that drives a long net: its next size, where the flow allows one
+      set new [stronger_size $inst]
+      if {$new eq ""} {
+        set new "NULL"
+      }
+    }
     if {$new ne "NULL"} {
       grow $inst $new
       incr changed
@@ -705,8 +742,9 @@ for {set round 1} {$round <= 3} {incr round} {
       utl::warn FLW 944 "ECO: [$inst getName] ($master) has no stronger size and no detour to split"
     }
   }
-  utl::info FLW 945 [format "ECO slew round %d: %d drivers, %d changed, slew %d" $round [llength $drivers] $changed \
-    [sta::max_slew_violation_count]]
+  utl::info FLW 945 [format "ECO slew round %d: %d drivers, %d changed, slew %d, slice inputs over %.0f ps %d" $round \
+    [llength $drivers] $changed [sta::max_slew_violation_count] $slice_input_slew \
+    [llength [slice_input_violators $slice_input_slew]]]
   if {$changed == 0} {
     break
   }
@@ -827,4 +865,10 @@ if {[llength $::touched_nets] > 0} {
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_for_timing $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
 report_eco after
+set worst_input 0.0
+foreach pin $::slice_input_pins {
+  set worst_input [expr {max($worst_input, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+utl::info FLW 956 [format "ECO after: %d slice inputs over %.0f ps, %d over 320 ps, worst %.1f ps" \
+  [llength [slice_input_violators $slice_input_slew]] $slice_input_slew [llength [slice_input_violators 320]] $worst_input]
 report_check_types -max_slew -violators

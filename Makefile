@@ -171,7 +171,8 @@ check-floorplan: oit_slice-ci-place
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, then the project's
-# own checks: flat timing of the whole block in every mode and corner, and the IR sum.
+# own checks: flat timing of the whole block in every mode and corner, flat slew and
+# capacitance at the slow and fast corners, and the IR sum.
 SIGNOFF_OUT := build/signoff
 FLAT_MODES := func slices_off shift
 FLAT_CORNERS := slow fast
@@ -206,8 +207,17 @@ flat-timing:
 	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
 	  EXTRA_SDC=tests/cases/flat_slow_cells.sdc sta -no_init -exit scripts/flat_timing.tcl > build/flat_bad_input.log 2>&1
 	grep -q '^FLAT FAIL func slow: setup' build/flat_bad_input.log
+	$(foreach corner,$(FLAT_CORNERS),\
+	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=$(corner) \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
+	  EXTRA_SDC=scripts/flat_electrical.tcl sta -no_init -exit scripts/flat_timing.tcl > build/flat/electrical_$(corner).log 2>&1 || true; \
+	  grep '^FLAT' build/flat/electrical_$(corner).log || true;)
+	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v BAD_SDC=tests/cases/flat_tight_slew.sdc \
+	  EXTRA_SDC=scripts/flat_electrical.tcl sta -no_init -exit scripts/flat_timing.tcl > build/flat_electrical_bad_input.log 2>&1
+	grep -q '^FLAT FAIL func slow: electrical' build/flat_electrical_bad_input.log
 	! grep -l 'FLAT FAIL' build/flat/*.log
-	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 6
+	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 8
 
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json

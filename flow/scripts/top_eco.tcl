@@ -405,7 +405,8 @@ set ::flat_dump $::env(OBJECTS_DIR)/eco_flat_dump.tcl
 set stream [open $::flat_dump w]
 puts $stream {# Written by top_eco.tcl: the flat paths under the ECO's limits, for its flat repair
 set out [open $::env(ECO_FLAT_OUT) w]
-set slices [lmap cell [get_cells -filter "ref_name == oit_slice" *] { get_full_name $cell }]
+# Names of its own, since the flat timing script goes on with its own variables after this
+set eco_slices [lmap cell [get_cells -filter "ref_name == oit_slice" *] { get_full_name $cell }]
 proc eco_in_slice {name slices} {
   foreach slice $slices {
     if {[string first "$slice/" $name] == 0} {
@@ -425,7 +426,7 @@ foreach {kind limit} [list max $::env(ECO_FLAT_SETUP) min $::env(ECO_FLAT_HOLD)]
         continue
       }
       set cell [get_full_name [get_cells -of_objects $pin]]
-      if {[eco_in_slice $cell $slices]} {
+      if {[eco_in_slice $cell $eco_slices]} {
         if {$previous ne "" && $driver eq "-"} {
           set driver $previous
         }

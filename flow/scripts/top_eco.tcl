@@ -652,6 +652,67 @@ proc split_at_far_end {inst} {
   if {$far eq "" || $far_distance < 40 * [$block getDbUnitsPerMicron]} {
     return 0
   }
+  return [split_at $inst $output $net $far]
+}
+proc split_at_middle {inst} {
+  # A long net that a driver of the largest size cannot drive within the
+  # limit gets a BUFx12f in the guide box nearest the middle between its
+  # driver and the centre of its loads, so that each half carries half the
+  # wire.
+  set block [ord::get_db_block]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [string match eco_slew_net_* [[$output getNet] getName]]} {
+    return 0
+  }
+  set net [$output getNet]
+  set box [$inst getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      set box [$iterm getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    return 0
+  }
+  set x1 [expr {$sx / $loads}]
+  set y1 [expr {$sy / $loads}]
+  if {abs($x1 - $x0) + abs($y1 - $y0) < 60 * [$block getDbUnitsPerMicron]} {
+    return 0
+  }
+  set mx [expr {($x0 + $x1) / 2}]
+  set my [expr {($y0 + $y1) / 2}]
+  set middle ""
+  set best -1
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$best < 0 || $distance < $best} {
+      set middle [list $x $y]
+      set best $distance
+    }
+  }
+  if {$middle eq ""} {
+    return 0
+  }
+  return [split_at $inst $output $net $middle]
+}
+proc split_at {inst output net far} {
+  set block [ord::get_db_block]
   set n [incr ::split_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] eco_slew_buffer_$n]
   set far_net [odb::dbNet_create $block eco_slew_net_$n]
@@ -711,9 +772,22 @@ utl::info FLW 955 "ECO: [llength [slice_input_violators $slice_input_slew]] of [
 
 for {set round 1} {$round <= 5} {incr round} {
   set drivers {}
-  foreach pin [concat [slew_violators] [slice_input_violators $slice_input_slew]] {
+  set slew_drivers {}
+  set slice_drivers {}
+  foreach pin [slew_violators] {
     set inst [driver_of $pin]
-    if {$inst ne "" && $inst ni $drivers} {
+    if {$inst ne "" && $inst ni $slew_drivers} {
+      lappend slew_drivers $inst
+    }
+  }
+  foreach pin [slice_input_violators $slice_input_slew] {
+    set inst [driver_of $pin]
+    if {$inst ne "" && $inst ni $slice_drivers} {
+      lappend slice_drivers $inst
+    }
+  }
+  foreach inst [concat $slew_drivers $slice_drivers] {
+    if {$inst ni $drivers} {
       lappend drivers $inst
     }
   }
@@ -737,6 +811,15 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$new ne "NULL"} {
       grow $inst $new
       incr changed
+    } elseif {$inst in $slice_drivers && $inst ni $slew_drivers} {
+      # A slice input's net: a detour's far end would leave the whole wire
+      # on one side (run t16 trial: a BUFx12f at a detour's end, 282.6 ps
+      # into slice 5), so the net is split in the middle.
+      if {[split_at_middle $inst]} {
+        incr changed
+      } else {
+        utl::warn FLW 944 "ECO: [$inst getName] ($master) has no stronger size and no long net to split"
+      }
     } elseif {[split_at_far_end $inst]} {
       incr changed
     } else {

@@ -931,6 +931,55 @@ if {[llength $::touched_nets] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iter
   set violations [detailed_route_num_drvs]
   utl::info FLW 947 "ECO: detailed routing ended with $violations violations"
+  # Violations that the router leaves are routed once or twice more: the
+  # nets in its report lose their wires and get each guide box grown by a
+  # gcell on every side, as the route stage's were above.
+  for {set pass 2} {$violations > 0 && $pass <= 3} {incr pass} {
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    if {![file exists $report]} {
+      error "ECO: the detailed router's violation report $report is missing"
+    }
+    set stream [open $report]
+    set again {}
+    foreach line [split [read $stream] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $again} {
+          lappend again $net
+        }
+      }
+    }
+    close $stream
+    if {[llength $again] == 0} {
+      utl::warn FLW 958 "ECO: $violations route violations name no signal net"
+      break
+    }
+    foreach net $again {
+      set boxes {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] [expr {max([$die xMin], [$box xMin] - $step)}] \
+          [expr {max([$die yMin], [$box yMin] - $step)}] [expr {min([$die xMax], [$box xMax] + $step)}] \
+          [expr {min([$die yMax], [$box yMax] + $step)}]]
+      }
+      foreach entry $boxes {
+        lassign $entry layer via x0 y0 x1 y1
+        if {$via eq "NULL"} {
+          set via $layer
+        }
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $route_end_iter
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 957 "ECO: detailed routing pass $pass, on [llength $again] nets, ended with $violations violations"
+  }
   filler_placement $fill_cells
   global_connect
   check_placement

@@ -752,7 +752,15 @@ proc split_at {inst output net far} {
 # each slice input whose edge in the top's view is over this stage's limit
 # (the library's less a margin for the slice's own wire and for flat
 # timing's extraction) counts as a slew violator here.
-set slice_input_slew [expr {[env_var_exists_and_non_empty ECO_SLICE_INPUT_SLEW] ? $::env(ECO_SLICE_INPUT_SLEW) : 280}]
+#
+# This repair is off unless ECO_SLICE_INPUT_SLEW gives the limit in ps. On
+# run t15's routed database (run t16) 280 ps took 299 sizes and 60 splits,
+# and the reroute of their 369 nets took 75 to 100 minutes and ended with
+# violations or longer paths; the edges are better limited before routing,
+# by a slew limit on the slice view's inputs that the flow's own repairs
+# obey. Off, the stage still reports the slice inputs over 280 ps.
+set slice_input_repair [env_var_exists_and_non_empty ECO_SLICE_INPUT_SLEW]
+set slice_input_slew [expr {$slice_input_repair ? $::env(ECO_SLICE_INPUT_SLEW) : 280}]
 set ::slice_input_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == oit_slice" *] -filter "direction == input"] {
   if {![string match */clk [get_full_name $pin]]} {
@@ -780,7 +788,7 @@ for {set round 1} {$round <= 5} {incr round} {
       lappend slew_drivers $inst
     }
   }
-  foreach pin [slice_input_violators $slice_input_slew] {
+  foreach pin [expr {$slice_input_repair ? [slice_input_violators $slice_input_slew] : {}}] {
     set inst [driver_of $pin]
     if {$inst ne "" && $inst ni $slice_drivers} {
       lappend slice_drivers $inst
@@ -801,7 +809,7 @@ for {set round 1} {$round <= 5} {incr round} {
     if {[regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> cell flavour] && [dict exists $stronger $cell]} {
       set new [[ord::get_db] findMaster [dict get $stronger $cell]$flavour]
     }
-    if {$new eq "NULL" && ![regexp {^(BUF|INV)} $master]} {
+    if {$new eq "NULL" && $inst in $slice_drivers && ![regexp {^(BUF|INV)} $master]} {
       # A gate that drives a long net: its next size, where the flow allows one
       set new [stronger_size $inst]
       if {$new eq ""} {

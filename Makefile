@@ -190,11 +190,12 @@ power-sources: oit_top-base-floorplan
 signoff-top: top signoff-slice
 	$(MAKE) signoff-top-only
 
-# The top's sign-off without the slice's again, for a run that has the slice's report
+# The top's sign-off without the slice's again, for a run that has the slice's report. It
+# writes its figures to runs/signoff.csv.
 .PHONY: signoff-top-only
 signoff-top-only: top
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
-	signoff run signoff/oit_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_top
+	signoff run signoff/oit_top.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/oit_top
 
 flat-timing:
 	mkdir -p build/flat

@@ -206,6 +206,18 @@ minimum clock-to-output is late, because it has no early delay. Flat timing of t
 whole block (``make flat-timing``) is therefore the reference for paths that cross a
 slice boundary.
 
+Neither level's Liberty view gives its input pins a slew or capacitance limit
+(``write_timing_model`` writes none), and each input check is one value, taken at the
+edge of the constraints' driving cell (a BUFx4_ASAP7_75t_R). A reader of a view
+therefore sees neither a slow edge at an input nor what it costs behind the pin. Inside
+the block this hid 243 pins over the library's 320 ps limit at the slices' inputs in run
+t15 (up to 694.9 ps at SS), and a path that the top's view gave +93.3 ps and flat timing
+-23.9 ps. The top's ECO now holds every slice input to 280 ps in the top's view, and
+``make flat-timing`` checks slew and capacitance of every pin of the flat block. At the
+top's own inputs the integrator should keep the edge to what a BUFx4_ASAP7_75t_R gives
+into the pin's load: the top's first cells behind its pins have the library's 320 ps
+limit, and the view does not say so.
+
 ``make release-views`` checks each level's abstract and Liberty against its final
 database: pin names, directions, shapes, layers and sides.
 

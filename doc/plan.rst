@@ -355,6 +355,25 @@ stage. It changes wires only where it must:
 - Where that is not enough, the slowest gate of a path is made one size stronger if its
   path gains and the worst slack does not fall, and a slew driver one size a round; a
   driver with no larger size gets a buffer at the far end of its net's detour.
+- The paths across the levels are also judged as the project's flat timing judges them
+  (``scripts/flat_timing.tcl`` on the stage's own netlist and extraction, each slice on
+  its own, in ``func``). The top's view of a slice prices each input by one setup and
+  one hold value, taken at a sharp edge; the slice's first cell behind a pin is a hold
+  buffer whose delay grows steeply with a slow edge (run t15: +93.3 ps in the top's view,
+  -23.9 ps flat, on one BUFx2 driving the pins of four slices). A path under 8 ps of
+  flat setup at SS gets its top cells on the faster threshold and its driver into the
+  slice one size stronger, a round at a time; a cell on a path under 5 ps of flat hold
+  at FF is put back and left alone.
+- The slices' views give their inputs no slew limit, so neither the flow's repair nor
+  the top's sign-off limits the edge at a slice pin, and the top drove some with up to
+  694.6 ps at SS (run t15). The stage reports the slice inputs over 280 ps. It can also
+  repair them (``ECO_SLICE_INPUT_SLEW``: a driver grows one size a round, or its net
+  gets a buffer midway between driver and loads), but that is off: on run t15's
+  database it sized 299 drivers and split 60 nets, and the reroute of 369 nets took 75
+  to 100 minutes (run t16). The edges belong limited before routing, by a slew limit on
+  the slice view's inputs that the top's flow obeys.
+- Route violations that the stage's detailed route leaves get up to two more passes on
+  their nets, with each guide box grown by a gcell.
 - Only the nets of the cells that changed size, and the nets that the route stage left
   with violations, lose their wires. The detailed router then routes the block in the
   global route's guides around every other wire; the cells that moved get guide boxes

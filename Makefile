@@ -197,25 +197,27 @@ signoff-top-only: top
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
 	signoff run signoff/oit_top.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/oit_top
 
+FLAT_ENV = TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice \
+  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v
+FLAT_STA = sta -no_init -exit scripts/flat_timing.tcl
+
+# The runs are independent: the six of timing side by side, then the two electrical runs
+# and the two bad inputs. Old logs go first, so that a run that writes none is missed.
 flat-timing:
-	mkdir -p build/flat
+	rm -rf build/flat build/flat_bad_input.log build/flat_electrical_bad_input.log && mkdir -p build/flat
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=$(mode) CORNER=$(corner) \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
-	  sta -no_init -exit scripts/flat_timing.tcl > build/flat/$(mode)_$(corner).log 2>&1 || true; \
-	  grep '^FLAT' build/flat/$(mode)_$(corner).log || true;))
-	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
-	  EXTRA_SDC=tests/cases/flat_slow_cells.sdc sta -no_init -exit scripts/flat_timing.tcl > build/flat_bad_input.log 2>&1
-	grep -q '^FLAT FAIL func slow: setup' build/flat_bad_input.log
+	  { $(FLAT_ENV) MODE=$(mode) CORNER=$(corner) $(FLAT_STA) > build/flat/$(mode)_$(corner).log 2>&1 || true; } &)) \
+	wait
 	$(foreach corner,$(FLAT_CORNERS),\
-	  TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=$(corner) \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v \
-	  EXTRA_SDC=scripts/flat_electrical.tcl sta -no_init -exit scripts/flat_timing.tcl > build/flat/electrical_$(corner).log 2>&1 || true; \
-	  grep '^FLAT' build/flat/electrical_$(corner).log || true;)
-	! TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice MODE=func CORNER=slow \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v BAD_SDC=tests/cases/flat_tight_slew.sdc \
-	  EXTRA_SDC=scripts/flat_electrical.tcl sta -no_init -exit scripts/flat_timing.tcl > build/flat_electrical_bad_input.log 2>&1
+	  { $(FLAT_ENV) MODE=func CORNER=$(corner) EXTRA_SDC=scripts/flat_electrical.tcl $(FLAT_STA) \
+	    > build/flat/electrical_$(corner).log 2>&1 || true; } &) \
+	{ $(FLAT_ENV) MODE=func CORNER=slow EXTRA_SDC=tests/cases/flat_slow_cells.sdc $(FLAT_STA) \
+	  > build/flat_bad_input.log 2>&1 || true; } & \
+	{ $(FLAT_ENV) MODE=func CORNER=slow BAD_SDC=tests/cases/flat_tight_slew.sdc EXTRA_SDC=scripts/flat_electrical.tcl \
+	  $(FLAT_STA) > build/flat_electrical_bad_input.log 2>&1 || true; } & \
+	wait
+	grep -h '^FLAT' build/flat/*.log || true
+	grep -q '^FLAT FAIL func slow: setup' build/flat_bad_input.log
 	grep -q '^FLAT FAIL func slow: electrical' build/flat_electrical_bad_input.log
 	! grep -l 'FLAT FAIL' build/flat/*.log
 	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 8

@@ -275,3 +275,14 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,513
      - 2,745
+   * - `t16 <t16_top_flat_eco.rst>`_
+     - top
+     - 5b71fc6, 7617718
+     - ECO trials on run t15's routed database (flat repair; slice input edges); stopped
+     - flat -23.9 to +10.4 before the reroute; -60.0 flat after trial a's reroute
+     - n/a
+     - +5.6 (trial a, top's view)
+     - 0
+     - 0 route violations (trial a), 6 (trial b, stopped)
+     - n/a
+     - n/a

@@ -43,6 +43,18 @@ as committed, then gave `SIGNOFF PASS oit_top: 29 passed; not applicable: frozen
 are signed off at their own level; flat timing across the levels still fails (below),
 so the block's closure is open, and run t15 is not a release.
 
+Run t16 (`runs/t16_top_flat_eco.rst`) ran the top's ECO again on run t15's routed
+database with two additions. The first is a flat repair: the ECO runs the project's
+flat timing script on its own netlist and extraction and repairs the paths across the
+levels that it finds short. Before the reroute it took flat setup at SS from -23.9 to
++10.4 ps (seven cells to SLVT, the BUFx2 that drives four slices' pins one size up). The
+second was a repair of the edges at the slice inputs, which the slice's views leave
+without a slew limit (243 pins in the slices over 320 ps at SS in flat timing). Its
+reroute of 369 nets took 75 to 100 minutes and ended with violations or longer paths, so
+it is off. A new flat electrical check in `make flat-timing` finds those edges. Run t17
+is `make signoff` from a fresh clone with an empty `build/`, with this ECO in the chain;
+its record follows it.
+
 ## Targets and results
 
 Top figures come from run t15 (commit 149b5d7) and its sign-off; slice figures from run
@@ -64,6 +76,7 @@ SRAM's typical-only Liberty are estimates.
 | SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t15 |
 | Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t15, s04 |
 | Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in all three at SS, TT and FF; flat timing open (above) | t15 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | 243 pins over at SS, 145 at FF, up to 694.9 ps (open) | t15, `make flat-timing` |
 | Slice clock pins against the top's registers | within 30 ps | slice 4 +21.4 ps at SS, +30.1 ps at FF; the others within +11.4 ps at SS and +9.3 ps at FF (flat) | t15 |
 
 ## Status
@@ -105,6 +118,15 @@ Closed:
   the report of the top's full sign-off.
 
 Open (also in `signoff/pending`, with figures and causes):
+- Flat electrical (new check, run t15's layout): 243 pins in the slices over the
+  library's 320 ps slew limit at SS and 145 at FF, up to 694.9 ps at slice 3's hold
+  buffer behind `scan_in[3]`. The slice's Liberty views give its inputs no slew limit
+  (`write_timing_model` writes none), so neither the top's flow nor either sign-off
+  limits the edge that the top gives a slice pin; in the top's view 628 of 1,323 slice
+  inputs have over 200 ps. The same gap hid the flat setup miss below (one BUFx2 driving
+  four slices' pins: +93.3 ps in the top's view, -23.9 ps flat). A repair in the top's
+  ECO (run t16) was too costly and is off. Next: a slew limit on the slice view's
+  inputs, which the top's flow then obeys from the floorplan on.
 - Flat timing (run t15): setup -23.9 ps at SS in `func` and `slices_off`, from the
   spine stage's packet register into slice 3's input register, where a BUFx2 at the
   end of the spine's wire gives a slow edge to the slice's HB4xp67 hold buffer behind
@@ -159,7 +181,9 @@ copied from the PDK or the flow into this repository.
     make handoff        # both levels' GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and the UPF
     make release        # isolation, stand-alone SDC and views checks on the final databases
     make signoff        # both levels, the sign-off command on each, and the own checks
-                        # (verify, flat timing, IR sum, release)
+                        # (verify, flat timing and flat electrical, IR sum, release); the
+                        # slice's sign-off runs beside the top's flow, the top's beside
+                        # verify and release
     make verify         # the project's own checks on the final databases
     make ci             # the landing checks, as .ci/run calls them
 

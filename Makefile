@@ -191,11 +191,13 @@ signoff-top: top signoff-slice
 	$(MAKE) signoff-top-only
 
 # The top's sign-off without the slice's again, for a run that has the slice's report. It
-# writes its figures to runs/signoff.csv.
+# writes its figures to runs/signoff.csv. Its checks take most of a run's last hour, and
+# beside it run only the single-threaded verify and release checks.
+SIGNOFF_TOP_CORES ?= 12
 .PHONY: signoff-top-only
 signoff-top-only: top
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
-	signoff run signoff/oit_top.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/oit_top
+	signoff run signoff/oit_top.toml -j $(SIGNOFF_TOP_CORES) --record --out $(SIGNOFF_OUT)/oit_top
 
 FLAT_ENV = TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice \
   TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v

@@ -26,17 +26,16 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            473.7 ps (SS), 299.6 ps (FF)       t15, flat timing (``func``)
+mean clock arrival at the top's            474.0 ps (SS), 299.7 ps (FF)       t17, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            +13.4 ps                           t15, sign-off
-worst setup, ``slices_off`` SS             +13.4 ps                           t15, sign-off
-worst hold                                 +7.5 ps at FF                      t15, sign-off
-flat timing, ``func`` SS (est.)            setup -23.9 ps (spine stage into   t15, ``make flat-timing``
-                                           slice 3's inputs), hold +33.6 ps
-static IR drop                             VDD 1.30%, VSS 1.47%,              t15, sign-off (limit 1.8% at the top)
+worst setup, ``func`` SS (est.)            +14.1 ps                           t17, sign-off
+worst setup, ``slices_off`` SS             +14.1 ps                           t17, sign-off
+worst hold                                 +7.5 ps at FF                      t17, sign-off
+flat timing, ``func`` SS (est.)            setup +10.4 ps, hold +33.6 ps      t17, ``make flat-timing``
+static IR drop                             VDD 1.30%, VSS 1.47%,              t17, sign-off (limit 1.8% at the top)
                                            VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
@@ -211,9 +210,10 @@ Neither level's Liberty view gives its input pins a slew or capacitance limit
 edge of the constraints' driving cell (a BUFx4_ASAP7_75t_R). A reader of a view
 therefore sees neither a slow edge at an input nor what it costs behind the pin. Inside
 the block this hid 243 pins over the library's 320 ps limit at the slices' inputs in run
-t15 (up to 694.9 ps at SS), and a path that the top's view gave +93.3 ps and flat timing
--23.9 ps. The top's ECO now holds every slice input to 280 ps in the top's view, and
-``make flat-timing`` checks slew and capacitance of every pin of the flat block. At the
+t15 (up to 694.9 ps at SS; 241 in run t17), and a path that the top's view gave +93.3 ps
+and flat timing -23.9 ps. The top's ECO now times the paths across the levels flat and
+repairs them (run t17: +10.4 ps), and ``make flat-timing`` checks slew and capacitance of
+every pin of the flat block; the edges themselves are still open. At the
 top's own inputs the integrator should keep the edge to what a BUFx4_ASAP7_75t_R gives
 into the pin's load: the top's first cells behind its pins have the library's 320 ps
 limit, and the view does not say so.

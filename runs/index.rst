@@ -286,3 +286,14 @@ its RTL and scripts.
      - 0 route violations (trial a), 6 (trial b, stopped)
      - n/a
      - n/a
+   * - `t17 <t17_clean_signoff.rst>`_
+     - both
+     - ec774ae to 4c0e0ab
+     - ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels; flat timing met
+     - +14.1 (flat +10.4)
+     - 0
+     - +7.5 (FF; flat +9.5)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,513
+     - 2,745

@@ -12,11 +12,11 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (run t15): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
+The routed block (run t17): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
 queue in the vertical channel east of the middle (green), the resolve queue along the
 east edge (blue).
 
-## Release 1.0 and run t15
+## Release 1.0 and runs t15 to t17
 
 Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `make
 signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
@@ -51,33 +51,42 @@ levels that it finds short. Before the reroute it took flat setup at SS from -23
 second was a repair of the edges at the slice inputs, which the slice's views leave
 without a slew limit (243 pins in the slices over 320 ps at SS in flat timing). Its
 reroute of 369 nets took 75 to 100 minutes and ended with violations or longer paths, so
-it is off. A new flat electrical check in `make flat-timing` finds those edges. Run t17
-is `make signoff` from a fresh clone with an empty `build/`, with this ECO in the chain;
-its record follows it.
+it is off. A new flat electrical check in `make flat-timing` finds those edges.
+
+Run t17 (`runs/t17_clean_signoff.rst`) is `make signoff` in a fresh clone with an empty
+`build/`, started at commit ec774ae and fast-forwarded to 4c0e0ab while it ran, each
+time before any stage that reads a changed file (the record lists the commits). It
+rebuilt both levels; the slice and the top up to routing repeat run t15 byte for byte.
+Both sign-offs gave SIGNOFF PASS (`oit_slice`: 28 passed; `oit_top`: 29 passed, figures
+recorded in `runs/signoff.csv`), flat timing passed in every mode and corner, and so did
+the IR sum and every verify and release check, except two listed items: the new flat
+electrical check (241 pins in the slices over 320 ps at SS) and the slice Liberty
+comparison. `make signoff` therefore still exits with an error, the block is not closed,
+and run t17 is not a release.
 
 ## Targets and results
 
-Top figures come from run t15 (commit 149b5d7) and its sign-off; slice figures from run
-s04, which runs r01 and t15 reproduced from empty builds. The bench figures come from the
+Top and flat figures come from run t17 (commits ec774ae to 4c0e0ab) and its sign-off;
+slice figures from run s04, which runs r01, t15 and t17 reproduced from empty builds. The bench figures come from the
 bench at commit 149b5d7, which is that of release 1.0. Figures that rest on the
 SRAM's typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: +13.4 ps setup at SS, hold +22.6 ps SS, +11.9 ps TT, +7.5 ps FF; flat: -23.9 ps setup at SS in func and slices_off (spine stage into slice 3's input register), hold +9.5 ps at FF | t15, s04 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: met (shift mode in the top's sign-off); shift through the slice's chains passes in simulation | t15, s04 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 25.7 ps SS, 23.0 ps TT, 21.6 ps FF; clock-pin slew 28.5 ps |  t15 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: +14.1 ps setup at SS, hold +22.6 ps SS, +11.9 ps TT, +7.5 ps FF; flat: +10.4 ps setup at SS, hold +9.5 ps at FF, in every mode | t17, s04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: met (shift mode in the top's sign-off); flat: met, hold +7.5 ps at FF; shift through the slice's chains passes in simulation | t17, s04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 26.0 ps at most; clock-pin slew 28.5 ps | t17 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
 | Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t15 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | t15 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t15 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t15, s04 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in all three at SS, TT and FF; flat timing open (above) | t15 |
-| Slew at the slices' first cells (flat) | the library's 320 ps | 243 pins over at SS, 145 at FF, up to 694.9 ps (open) | t15, `make flat-timing` |
-| Slice clock pins against the top's registers | within 30 ps | slice 4 +21.4 ps at SS, +30.1 ps at FF; the others within +11.4 ps at SS and +9.3 ps at FF (flat) | t15 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t17 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | t17 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t17 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t17, s04 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in all three at SS, TT and FF; flat timing met in all three at SS and FF | t17 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | 241 pins over at SS, 145 at FF, up to 694.9 ps (open) | t17, `make flat-timing` |
+| Slice clock pins against the top's registers | within 30 ps | slice 4 +21.2 ps at SS, +29.9 ps at FF (0.1 ps inside the limit); the others within +11.1 ps at SS and +9.2 ps at FF (flat) | t17 |
 
 ## Status
 
@@ -96,48 +105,49 @@ Closed:
 - The top's clock tree (run t14): one tree per strip between the slices, fed from a
   trunk that never crosses a slice. Port skew, clock-pin slew and hold now pass at
   every corner (run t11: port skew 119.7 ps, hold -53.6 ps at FF).
-- The top (run t15): setup, hold, slew and capacitance met in `func`, `slices_off` and
+- The top (run t17): setup, hold, slew and capacitance met in `func`, `slices_off` and
   `shift` at SS, TT and FF; no detailed-route violation; no global-route overflow; LVS
   clean; static IR under 1.8% on all three rails; mutants 28 of 30 and 18 of 20; DRC with no
-  class of error beyond a stock block's (258 rules); `signoff run` with SIGNOFF PASS,
-  figures recorded.
-- The top's routed-database ECO is a stage of the flow (run t15): slice clock feeds and
-  cells on short paths move to the faster threshold of the same outline, a few cells
+  class of error beyond a stock block's; `signoff run` with SIGNOFF PASS, figures
+  recorded (also in run t15).
+- The top's routed-database ECO is a stage of the flow (runs t15, t17): slice clock feeds
+  and cells on short paths move to the faster threshold of the same outline, a few cells
   grow one size, and only the touched nets and those with route violations are routed
-  again in their guides. On run t15 it took setup from -9.6 to +13.4 ps, slew misses
-  from 4 pins to none and route violations from 12 to none.
-- `make signoff` from an empty build (run t15, commit 149b5d7): every stage rebuilt, the
-  slice and top figures up to routing equal those of runs s04 and t14.
+  again in their guides. Since run t17 it also times the paths across the levels flat
+  and repairs those under 8 ps: on run t17 it took setup in the top's view from -9.6 to
+  +14.1 ps and flat setup from -23.9 to +10.4 ps, slew misses from 4 pins to none and
+  route violations from 12 to none.
+- Flat timing across the levels (run t17): setup and hold met in `func`, `slices_off`
+  and `shift` at SS and FF; every slice's registers within 30 ps of the top's (slice 4
+  at +29.9 ps at FF). Run t15 missed setup by 23.9 ps and slice 4's offset by 0.1 ps.
+- `make signoff` from a fresh clone with an empty build (run t17): every stage rebuilt,
+  the slice and the top up to routing equal to run t15 byte for byte, both sign-offs
+  SIGNOFF PASS, every own check passing except the two listed below. The slice's
+  sign-off runs beside the top's flow and the top's beside verify and release, so the
+  whole takes about six hours on this machine.
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (structural
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
-  the sign-off bump list, flat timing, IR sum, the stand-alone hand-off SDC of every
-  mode, and the LEF and Liberty of both levels against the layout. All of them ran on
-  run t15 (`make flat-timing` and `make -k verify release`) and passed, except flat
-  timing and the slice Liberty comparison, which are listed below; the IR sum ran on
-  the report of the top's full sign-off.
+  the sign-off bump list, flat timing, flat electrical (slew and capacitance of every
+  pin of the flat block), IR sum, the stand-alone hand-off SDC of every mode, and the LEF
+  and Liberty of both levels against the layout. All of them ran in run t17 and passed,
+  except flat electrical and the slice Liberty comparison, which are listed below.
 
 Open (also in `signoff/pending`, with figures and causes):
-- Flat electrical (new check, run t15's layout): 243 pins in the slices over the
-  library's 320 ps slew limit at SS and 145 at FF, up to 694.9 ps at slice 3's hold
-  buffer behind `scan_in[3]`. The slice's Liberty views give its inputs no slew limit
+- Flat electrical (new check, run t17): 241 pins in the slices over the library's
+  320 ps slew limit at SS and 145 at FF, up to 694.9 ps at slice 3's hold buffer behind
+  `scan_in[3]`. The slice's Liberty views give its inputs no slew limit
   (`write_timing_model` writes none), so neither the top's flow nor either sign-off
-  limits the edge that the top gives a slice pin; in the top's view 628 of 1,323 slice
-  inputs have over 200 ps. The same gap hid the flat setup miss below (one BUFx2 driving
-  four slices' pins: +93.3 ps in the top's view, -23.9 ps flat). A repair in the top's
-  ECO (run t16) was too costly and is off. Next: a slew limit on the slice view's
-  inputs, which the top's flow then obeys from the floorplan on.
-- Flat timing (run t15): setup -23.9 ps at SS in `func` and `slices_off`, from the
-  spine stage's packet register into slice 3's input register, where a BUFx2 at the
-  end of the spine's wire gives a slow edge to the slice's HB4xp67 hold buffer behind
-  its pin; the top's sign-off, which times the slice by its Liberty view, has at least
-  +13.4 ps on that path. Slice 4's registers sit +30.1 ps from the top's at FF, 0.1 ps
-  over the limit (+21.4 ps at SS; run t14: +55.1 ps at SS, +42.3 ps at FF), with all
-  six of its feed buffers already on SLVT. Hold is met in every mode (+9.5 ps at FF).
-  Run t14's flat miss on `cull_ready` (-31.4 ps) is closed. The ECO judges setup in the
-  top's view only; timing the spine-to-slice paths flat inside it is the next fix, not
-  yet tried. The hold buffer on that path (`u_slice_3/hold3628`) is one of the slice's
-  HB4xp67 delay cells of the don't-use item below.
+  limits the edge that the top gives a slice pin; in the top's view 376 of 1,280 slice
+  inputs have over 280 ps. The same gap hid run t15's flat setup miss (one BUFx2 driving
+  four slices' pins: +93.3 ps in the top's view, -23.9 ps flat), which the ECO's flat
+  repair now closes. A repair of the edges in the top's ECO (run t16) was too costly and
+  is off. Next: a slew limit on the slice view's inputs, which the top's flow then obeys
+  from the floorplan on; it changes the slice's views and so every stage of the top.
+- Slice 4's registers sit +29.9 ps from the top's at FF (run t17), 0.1 ps inside the
+  30 ps limit, with all six of its feed buffers on SLVT and the tree stage's earliest
+  tap (its feed runs about 330 um along the spine's crowded west end). Any change that
+  slows its feed or speeds the top's registers at FF would take it over again.
 - The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
   482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
   cell is counted into the view's input checks and counted again by the reader (up to
@@ -158,12 +168,14 @@ Open (also in `signoff/pending`, with figures and causes):
   slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and
   cost the top 33 route violations beside slice 0, so the list was taken out again. The
   slice's west strip should be kept free by a routing blockage before the list returns.
-- Run t15 is not a release: its sign-offs and own checks ran beside each other after
-  the finish stage, not inside one `make signoff`, and the checkout was not a fresh
-  clone.
+- The stage hashes of the slice's ECO and views and of the top's ECO include the
+  checkout's path (the scripts are passed by absolute path), so a checkout at another
+  path reruns those stages and the ones after them even when nothing changed (seen in
+  run t17, whose results were the same).
 - Tried and taken out, with figures in the records: clamps placed at their slice pins,
   a hold margin of 20 ps, a second slew repair after the global route (run t11), a
-  buffer on a detour inserted with insert_buffer (run t12 trial, EST-0104).
+  buffer on a detour inserted with insert_buffer (run t12 trial, EST-0104), the repair
+  of the slice inputs' edges in the top's ECO (run t16, off).
 
 ## Tools
 

@@ -38,8 +38,8 @@ The slice's final netlist is byte for byte that of run t15 (and of run s04), and
 the top's synthesized netlist and the extraction of its routed database: up to the top's
 ECO, run t17 repeats run t15. The slice's sign-off gave ``SIGNOFF PASS oit_slice: 28
 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``. Its lock check
-was not applicable because the clone's folder had no sibling lock folder; the lock was
-then compared from the clone for both levels (``--only lock``, its own ``--out``): 2 of 2
+was not applicable, since in the clone's folder the command found no locked limits to
+compare; once they were reachable from there, the lock was compared from the clone for both levels (``--only lock``, its own ``--out``): 2 of 2
 items passed at each.
 
 The top's ECO

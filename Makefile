@@ -105,10 +105,32 @@ $(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT
 $(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
 $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))
 
+# The views' signal inputs get a slew limit, which write_timing_model leaves out, so that
+# the top repairs and signs off the edge that it gives each slice pin. The slice's wire
+# from its pin to its first cell added up to 23 ps at the slow corner in run t17, so
+# 280 ps at the pin keeps that cell under the library's 320 ps. The views are rewritten
+# in place, and the step is a stage of its own after the last view, so that the stages
+# before it keep their hashes.
+VIEW_SLEW_PS := 280
+VIEW_SLEW_SCRIPT := flow/scripts/view_input_slew.py
+VIEW_CORNERS_base := slow fast typ
+VIEW_CORNERS_ci := slow fast
+define view_limit_stage
+build/hash/oit_slice_$(1)_views_limit: build/stamp/oit_slice_$(1)_$(2) FORCE
+	@HASH_EXTRA="$(VIEW_SLEW_PS)" scripts/hash_inputs.sh $$@ build/hash/oit_slice_$(1)_$(2) $(VIEW_SLEW_SCRIPT)
+build/stamp/oit_slice_$(1)_views_limit: build/hash/oit_slice_$(1)_views_limit
+	python3 $(VIEW_SLEW_SCRIPT) $(VIEW_SLEW_PS) $(foreach corner,$(VIEW_CORNERS_$(1)),$(SLICE_VIEWS_$(1))/oit_slice_$(corner).lib)
+	mkdir -p $$(@D) && cp $$< $$@
+.PHONY: oit_slice-$(1)-views_limit
+oit_slice-$(1)-views_limit: build/stamp/oit_slice_$(1)_views_limit
+endef
+$(eval $(call view_limit_stage,base,views_typ))
+$(eval $(call view_limit_stage,ci,views_fast))
+
 # top, on the slice views of the same variant
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_fast,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
-build/hash/oit_top_base_synth: build/stamp/oit_slice_base_views_typ
-build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_fast
+$(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_limit,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
+build/hash/oit_top_base_synth: build/stamp/oit_slice_base_views_limit
+build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_limit
 $(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
@@ -135,7 +157,7 @@ $(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRI
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
-slice: oit_slice-base-views_typ
+slice: oit_slice-base-views_limit
 top: oit_top-base-finish
 
 # HAND-OFF VIEWS

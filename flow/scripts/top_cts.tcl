@@ -509,14 +509,16 @@ foreach slice [$block getInsts] {
 
   # The tap is chosen from the predicted arrival, the feed is built and
   # timed, and if it misses by more than the tolerance it is removed and
-  # the tap chosen again with this feed's measured stage delay.
+  # the tap chosen again with this feed's measured stage delay. In run t17
+  # four attempts left slice 4 at +9.8 ps here and +29.9 ps in flat timing
+  # at FF, against the 30 ps limit; up to eight taps are now tried.
   set old_net [$pin getNet]
   $pin disconnect
   set stage_delay 45.0
   set last_master [lindex $last_masters 2]
   set tried {}
   set best ""
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
     set choice ""
     set choice_cost 0
     foreach tap $feed_taps {

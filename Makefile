@@ -50,6 +50,8 @@ clean:
 # differs, so a fresh checkout over an old build folder redoes nothing that is current.
 # The level's configuration and hooks are inputs of every stage; a script that only a late
 # stage runs is an input of that stage, and so of those after it.
+# The stage's own variables count with the checkout's path taken out of them, so that a
+# checkout at another path over the same build folder also redoes nothing that is current.
 # The variant "base" is the design; "ci" is the landing checks' own copy through placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
@@ -65,7 +67,7 @@ OIT_SLOTS_FLOW ?=
 # $(7) further ORFS variables
 define flow_stage
 build/hash/$(1)_$(2)_$(3): $(if $(4),build/stamp/$(1)_$(2)_$(4)) FORCE
-	@HASH_EXTRA="$$(OIT_SLOTS_FLOW) $(7)" scripts/hash_inputs.sh $$@ $(if $(4),build/hash/$(1)_$(2)_$(4)) $$(FLOW_FILES_$(1)) $(6)
+	@HASH_EXTRA="$$(OIT_SLOTS_FLOW) $(subst $(CURDIR)/,,$(7))" scripts/hash_inputs.sh $$@ $(if $(4),build/hash/$(1)_$(2)_$(4)) $$(FLOW_FILES_$(1)) $(6)
 build/stamp/$(1)_$(2)_$(3): build/hash/$(1)_$(2)_$(3)
 	$(foreach target,$(5),env -u MAKEFLAGS -u MFLAGS flow/orfs.sh $(1) $(target) FLOW_VARIANT=$(2) OIT_SLOTS=$$(OIT_SLOTS_FLOW) $(7) &&) true
 	mkdir -p $$(@D) && cp $$< $$@

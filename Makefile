@@ -107,27 +107,28 @@ $(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT
 $(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
 $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))
 
-# The views' signal inputs get a slew limit, which write_timing_model leaves out, so that
-# the top repairs and signs off the edge that it gives each slice pin. The slice's wire
-# from its pin to its first cell added up to 23 ps at the slow corner in run t17, so
-# 280 ps at the pin keeps that cell under the library's 320 ps. The views are rewritten
-# in place, and the step is a stage of its own after the last view, so that the stages
-# before it keep their hashes.
+# Each level's views give every signal input a slew limit, which write_timing_model leaves
+# out, so that the level above repairs and signs off the edge at each pin. In run t17 the
+# slice's wire from a pin to its first cell added up to 23 ps at the slow corner, and the
+# top's 10.5 ps, so 280 ps at a pin keeps the first cell under the library's 320 ps. The
+# views are rewritten in place by a stage of their own after the last view, so that the
+# stages before it keep their hashes.
 VIEW_SLEW_PS := 280
 VIEW_SLEW_SCRIPT := flow/scripts/view_input_slew.py
-VIEW_CORNERS_base := slow fast typ
-VIEW_CORNERS_ci := slow fast
+VIEW_SUPPLIES := VDD,VSS,VDD_SRT
+# $(1) level, $(2) variant, $(3) the stage that writes the last view, $(4) the views' folder,
+# $(5) their corners
 define view_limit_stage
-build/hash/oit_slice_$(1)_views_limit: build/stamp/oit_slice_$(1)_$(2) FORCE
-	@HASH_EXTRA="$(VIEW_SLEW_PS)" scripts/hash_inputs.sh $$@ build/hash/oit_slice_$(1)_$(2) $(VIEW_SLEW_SCRIPT)
-build/stamp/oit_slice_$(1)_views_limit: build/hash/oit_slice_$(1)_views_limit
-	python3 $(VIEW_SLEW_SCRIPT) $(VIEW_SLEW_PS) $(foreach corner,$(VIEW_CORNERS_$(1)),$(SLICE_VIEWS_$(1))/oit_slice_$(corner).lib)
+build/hash/$(1)_$(2)_views_limit: build/stamp/$(1)_$(2)_$(3) FORCE
+	@HASH_EXTRA="$(VIEW_SLEW_PS) $(VIEW_SUPPLIES)" scripts/hash_inputs.sh $$@ build/hash/$(1)_$(2)_$(3) $(VIEW_SLEW_SCRIPT)
+build/stamp/$(1)_$(2)_views_limit: build/hash/$(1)_$(2)_views_limit
+	python3 $(VIEW_SLEW_SCRIPT) $(VIEW_SLEW_PS) $(VIEW_SUPPLIES) $(foreach corner,$(5),$(4)/$(1)_$(corner).lib)
 	mkdir -p $$(@D) && cp $$< $$@
-.PHONY: oit_slice-$(1)-views_limit
-oit_slice-$(1)-views_limit: build/stamp/oit_slice_$(1)_views_limit
+.PHONY: $(1)-$(2)-views_limit
+$(1)-$(2)-views_limit: build/stamp/$(1)_$(2)_views_limit
 endef
-$(eval $(call view_limit_stage,base,views_typ))
-$(eval $(call view_limit_stage,ci,views_fast))
+$(eval $(call view_limit_stage,oit_slice,base,views_typ,$(SLICE_VIEWS_base),slow fast typ))
+$(eval $(call view_limit_stage,oit_slice,ci,views_fast,$(SLICE_VIEWS_ci),slow fast))
 
 # top, on the slice views of the same variant
 $(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_limit,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
@@ -156,6 +157,7 @@ TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEW
 $(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
 $(eval $(call flow_stage,oit_top,base,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
 $(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(eval $(call view_limit_stage,oit_top,base,views_typ,$(CURDIR)/build/oit_top/results/asap7/oit_top/base,slow fast typ))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
@@ -168,7 +170,7 @@ top: oit_top-base-finish
 HANDOFF := build/handoff
 TOP_RESULTS := build/oit_top/results/asap7/oit_top/base
 .PHONY: handoff
-handoff: slice oit_top-base-views_typ release-sdc
+handoff: slice oit_top-base-views_limit release-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
 	cp $(SLICE_VIEWS_base)/6_final.gds $(SLICE_VIEWS_base)/6_final.v $(SLICE_VIEWS_base)/6_final.spef \
 	  $(SLICE_VIEWS_base)/oit_slice.lef $(SLICE_VIEWS_base)/oit_slice_slow.lib $(SLICE_VIEWS_base)/oit_slice_typ.lib \
@@ -260,7 +262,7 @@ ir-sum:
 signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \
-	$(MAKE) -k -j2 signoff-slice oit_top-base-views_typ || status=1; \
+	$(MAKE) -k -j2 signoff-slice oit_top-base-views_limit || status=1; \
 	$(MAKE) -k -j3 signoff-top-only verify release || status=1; \
 	$(MAKE) -k flat-timing ir-sum || status=1; \
 	exit $$status

@@ -188,7 +188,8 @@ netlist          none                         ``6_final.v`` of each level
 SPEF             the flow's extraction        ``6_final.spef`` of each level
 LEF abstract     none                         the slice abstract keeps its M6 obstruction
 Liberty          slow, typical, fast          timing models written one corner per session,
-                                              from an SDC without a driver on ``clk``
+                                              from an SDC without a driver on ``clk``, with
+                                              a 280 ps slew limit on every signal input
 SDC              ``func``, ``slices_off``,    stand-alone, every value resolved, written by
                  ``shift`` (slice: ``func``,  ``make release-sdc`` from the final netlist
                  ``shift``)                   and parasitics at the slow corner
@@ -205,21 +206,21 @@ minimum clock-to-output is late, because it has no early delay. Flat timing of t
 whole block (``make flat-timing``) is therefore the reference for paths that cross a
 slice boundary.
 
-Neither level's Liberty view gives its input pins a slew or capacitance limit
-(``write_timing_model`` writes none), and each input check is one value, taken at the
-edge of the constraints' driving cell (a BUFx4_ASAP7_75t_R). A reader of a view
-therefore sees neither a slow edge at an input nor what it costs behind the pin. Inside
-the block this hid 243 pins over the library's 320 ps limit at the slices' inputs in run
-t15 (up to 694.9 ps at SS; 241 in run t17), and a path that the top's view gave +93.3 ps
-and flat timing -23.9 ps. The top's ECO now times the paths across the levels flat and
-repairs them (run t17: +10.4 ps), and ``make flat-timing`` checks slew and capacitance of
-every pin of the flat block; the edges themselves are still open. At the
-top's own inputs the integrator should keep the edge to what a BUFx4_ASAP7_75t_R gives
-into the pin's load: the top's first cells behind its pins have the library's 320 ps
-limit, and the view does not say so.
+Each level's Liberty view gives every signal input a slew limit of 280 ps
+(``max_transition``), which ``write_timing_model`` does not write and the flow adds
+after the last view. The level that places the block then repairs and signs off the
+edge at each pin. The wire from a pin to the first cell behind it added up to 23 ps at
+SS inside the slice and 10.5 ps inside the top (run t17), so a pin held to 280 ps keeps
+that cell under the library's 320 ps limit. Without the limit, run t17's top drove 376
+of the 1,280 slice inputs over 280 ps, up to 694.6 ps, and 241 cells behind them broke
+the 320 ps limit in flat timing. The views give no capacitance limit. Each input check
+is one value, taken at the edge of the constraints' driving cell (a
+BUFx4_ASAP7_75t_R), so a reader of a view does not see what a slower edge within the
+limit costs behind the pin; flat timing does.
 
 ``make release-views`` checks each level's abstract and Liberty against its final
-database: pin names, directions, shapes, layers and sides.
+database: pin names, directions, shapes, layers and sides, and the slew limit on every
+signal input of each Liberty view.
 
 Estimates
 ---------

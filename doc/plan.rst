@@ -364,14 +364,14 @@ stage. It changes wires only where it must:
   flat setup at SS gets its top cells on the faster threshold and its driver into the
   slice one size stronger, a round at a time; a cell on a path under 5 ps of flat hold
   at FF is put back and left alone.
-- The slices' views give their inputs no slew limit, so neither the flow's repair nor
-  the top's sign-off limits the edge at a slice pin, and the top drove some with up to
-  694.6 ps at SS (run t15). The stage reports the slice inputs over 280 ps. It can also
-  repair them (``ECO_SLICE_INPUT_SLEW``: a driver grows one size a round, or its net
-  gets a buffer midway between driver and loads), but that is off: on run t15's
-  database it sized 299 drivers and split 60 nets, and the reroute of 369 nets took 75
-  to 100 minutes (run t16). The edges belong limited before routing, by a slew limit on
-  the slice view's inputs that the top's flow obeys.
+- The slices' views give every signal input a slew limit of 280 ps (see Slice views
+  below), so the top's own repairs, from the floorplan on, and the ECO's slew repair
+  hold the edge at each slice pin like any other slew. Before the limit, the top drove
+  some with up to 694.6 ps at SS (run t15). The stage reports the slice inputs over
+  280 ps. A separate repair of those edges in the ECO alone (``ECO_SLICE_INPUT_SLEW``:
+  a driver grows one size a round, or its net gets a buffer midway between driver and
+  loads) is off: on run t15's database it sized 299 drivers and split 60 nets, and the
+  reroute of 369 nets took 75 to 100 minutes (run t16).
 - Route violations that the stage's detailed route leaves get up to two more passes on
   their nets, with each guide box grown by a gcell.
 - Only the nets of the cells that changed size, and the nets that the route stage left
@@ -413,6 +413,17 @@ all inputs                   30%     driven by the spine or margin register besi
                                      register at the east end of the spine, the OR chain
                                      and setup; the slice keeps 40% (356 ps)
 ===========================  ======  ===================================================
+
+Slice views
+~~~~~~~~~~~
+
+The slice's Liberty views are timing models written one corner per session
+(``write_timing_model``), which gives the inputs no slew limit. A stage after the last
+view gives every signal input ``max_transition : 280`` (``flow/scripts/view_input_slew.py``),
+and the top's views get the same. In run t17 the slice's wire from a pin to its first
+cell added up to 23 ps at SS (the top's 10.5 ps), so a pin held to 280 ps keeps that
+cell under the library's 320 ps. The top's repair then treats a slice pin like any
+other load with a slew limit, from the floorplan on, and so does its sign-off.
 
 Clocking
 --------

@@ -70,19 +70,20 @@ release-sdc:
 	  $(RELEASE_STA) scripts/handoff_sdc.tcl)
 
 # VIEWS
-# The abstract and the Liberty of each level against its final database. The bad inputs are a
-# slice abstract with one pin moved to another layer and a slice Liberty with one output
-# turned into an input.
+# The abstract and the Liberty of each level against its final database, and the slew limit on
+# every signal input of each Liberty view. The bad inputs are a slice abstract with one pin
+# moved to another layer, a slice Liberty with one output turned into an input, and one with
+# the slew limit of quad_valid taken out.
 # The top's views come from their own stage, which the top's flow does not run: in run r01
 # this check found no abstract of the top.
-release-views: oit_top-base-views_typ
+release-views: oit_top-base-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
-	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef \
+	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_SLICE)/oit_slice_$(corner).lib)" \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_slice.log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_slice.log; exit 1; }
 	grep '^VIEWS' $(RELEASE_DIR)/views/oit_slice.log
-	ODB=$(RELEASE_TOP)/6_final.odb LEF=$(RELEASE_TOP)/oit_top.lef \
+	ODB=$(RELEASE_TOP)/6_final.odb LEF=$(RELEASE_TOP)/oit_top.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_TOP)/oit_top_$(corner).lib)" \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_top.log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_top.log; exit 1; }
@@ -92,10 +93,15 @@ release-views: oit_top-base-views_typ
 	sed '/pin("cull_mask\[0\]")/,/direction/ s/direction : output/direction : input/' \
 	  $(RELEASE_SLICE)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_turned_pin.lib
 	@$(call release_must_fail,views_lef_fault,FAIL abstract: pin cull_mask\[0\] shapes,ODB=$(RELEASE_SLICE)/6_final.odb \
-	  LEF=$(RELEASE_FAULTS)/oit_slice_moved_pin.lef LIBERTY=$(RELEASE_SLICE)/oit_slice_slow.lib \
+	  LEF=$(RELEASE_FAULTS)/oit_slice_moved_pin.lef LIBERTY=$(RELEASE_SLICE)/oit_slice_slow.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
 	@$(call release_must_fail,views_liberty_fault,FAIL oit_slice_turned_pin.lib: pin cull_mask\[0\] is input,ODB=$(RELEASE_SLICE)/6_final.odb \
-	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_turned_pin.lib \
+	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_turned_pin.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
+	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
+	sed '/pin("quad_valid")/,/max_transition/ { /max_transition/d }' \
+	  $(RELEASE_SLICE)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_unlimited_pin.lib
+	@$(call release_must_fail,views_slew_fault,FAIL oit_slice_unlimited_pin.lib: input pin quad_valid has no slew limit,ODB=$(RELEASE_SLICE)/6_final.odb \
+	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_unlimited_pin.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
 
 # Clock-to-output, setup and hold of every slice port in the Liberty view against flat timing

@@ -1,8 +1,10 @@
 # Holds a level's LEF abstract and Liberty views to its final layout: the same pins with the
-# same directions, and in the abstract the same shapes, layers and sides.
+# same directions, and in the abstract the same shapes, layers and sides; in the Liberty,
+# a slew limit on every signal input.
 #   openroad -exit -no_init scripts/check_views.tcl
 # Environment: ODB (the level's final database), LEF (its abstract), LIBERTY (its views,
-# separated by spaces).
+# separated by spaces), INPUT_SLEW (the slew limit in ps that every signal input of a view
+# must carry, at or under).
 
 set failures 0
 proc fail {text} {
@@ -12,7 +14,7 @@ proc fail {text} {
   }
 }
 
-foreach name {ODB LEF LIBERTY} {
+foreach name {ODB LEF LIBERTY INPUT_SLEW} {
   if {![info exists ::env($name)]} {
     puts "VIEWS FAIL: $name is not set"
     exit 1
@@ -188,6 +190,8 @@ foreach liberty $::env(LIBERTY) {
     } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
       lappend lib_pins $pin
       set lib($pin) $direction
+    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+      set slew_limit($pin) $value
     } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> value]} {
       if {$pin eq ""} {
         set direction $value
@@ -201,6 +205,12 @@ foreach liberty $::env(LIBERTY) {
       fail "[file tail $liberty]: pin $name of the layout is missing"
     } elseif {$layout($name,use) eq "signal" && $lib($name) ne $layout($name,direction)} {
       fail "[file tail $liberty]: pin $name is $lib($name), the layout has $layout($name,direction)"
+    } elseif {$layout($name,use) eq "signal" && $lib($name) eq "input"} {
+      if {![info exists slew_limit($name)]} {
+        fail "[file tail $liberty]: input pin $name has no slew limit"
+      } elseif {$slew_limit($name) > $::env(INPUT_SLEW)} {
+        fail "[file tail $liberty]: input pin $name has a slew limit of $slew_limit($name) ps, over $::env(INPUT_SLEW) ps"
+      }
     }
   }
   foreach name $lib_pins {
@@ -208,8 +218,9 @@ foreach liberty $::env(LIBERTY) {
       fail "[file tail $liberty]: pin $name is not in the layout"
     }
   }
-  puts "VIEWS $design [file tail $liberty]: [llength $lib_pins] pins"
+  puts "VIEWS $design [file tail $liberty]: [llength $lib_pins] pins, [array size slew_limit] with a slew limit"
   array unset lib
+  array unset slew_limit
 }
 
 puts "VIEWS $design: [llength $layout_pins] pins in the layout, [llength $lef_pins] in the abstract"

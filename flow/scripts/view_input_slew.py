@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
 """Gives every signal input of a hardened block's Liberty view a slew limit.
 
-Usage: view_input_slew.py LIMIT_PS LIBERTY...
+Usage: view_input_slew.py LIMIT_PS SUPPLIES LIBERTY...
 
 write_timing_model gives a block's input pins no max_transition, so a level that
 places the block limits the edge at none of its pins, and a long net from the top
 reaches the block's first cells with any slew (run t17: 241 cells in the slices over
 the library's 320 ps at the slow corner, behind 376 slice inputs over 280 ps). With
 the limit in the view, the top's repair_design and sign-off hold the edge at each
-pin to it. Each file is rewritten in place: every input pin group that has a timing
-group (the supply pins have none) gets 'max_transition : LIMIT;' after its direction,
-in place of any that it had. The run fails on a file in other units than ps, on a
-file with no such pin, and on a pin group whose direction it cannot read.
+pin to it. Each file is rewritten in place: every input pin group but those of the
+supplies (SUPPLIES, separated by commas; the timing model lists them as inputs) gets
+'max_transition : LIMIT;' after its direction, in place of any that it had. The run
+fails on a file in other units than ps, on a file with no such pin, and on a pin
+group whose direction it cannot read.
 """
 import re
 import sys
@@ -48,7 +49,7 @@ def pin_groups(lines):
         index = end + 1
 
 
-def limit_file(path, limit):
+def limit_file(path, limit, supplies):
     with open(path) as stream:
         lines = stream.read().split('\n')
     if not any(TIME_UNIT.match(line) for line in lines):
@@ -63,7 +64,7 @@ def limit_file(path, limit):
         if not directions:
             fail(f"{path}: pin {name} has no direction")
         direction = DIRECTION.match(group[directions[0]]).group(1)
-        if direction == 'input' and any('timing()' in line for line in group):
+        if direction == 'input' and name not in supplies:
             group = [line for line in group if not MAX_TRANSITION.match(line)]
             indent = re.match(r'^(\s*)', group[directions[0]]).group(1)
             group.insert(directions[0] + 1, f"{indent}max_transition : {limit:.4f};")
@@ -79,13 +80,16 @@ def limit_file(path, limit):
 
 
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: view_input_slew.py LIMIT_PS LIBERTY...")
+    if len(sys.argv) < 4:
+        fail("usage: view_input_slew.py LIMIT_PS SUPPLIES LIBERTY...")
     limit = float(sys.argv[1])
     if not 0 < limit < 1000:
         fail(f"limit {limit} ps is out of range")
-    for path in sys.argv[2:]:
-        limit_file(path, limit)
+    supplies = set(name for name in sys.argv[2].split(',') if name)
+    if not supplies:
+        fail("no supply named")
+    for path in sys.argv[3:]:
+        limit_file(path, limit, supplies)
 
 
 if __name__ == '__main__':

@@ -100,10 +100,10 @@ proc mean_arrival {registers} {
 # the channel nearest it to a hub buffer on the spine; from the hub a chain
 # of the same repeaters runs to each root along the spine, and for the north
 # and south margins up or down a channel and along the margin, so that no
-# clock wire crosses a slice. The strip whose registers come last sets the
-# target; each other root gets BUFx4 delay buffers in front of it, one a
-# round and measured between rounds, until its registers' mean is within
-# 15 ps of the target.
+# clock wire crosses a slice. The target lies 20 ps after the strip whose
+# registers come last (below); each root gets BUFx4 delay buffers in front
+# of it, one a round and measured between rounds, until its registers' mean
+# is within 15 ps of the target.
 proc chain_along {block source points master prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set length 0.0
@@ -233,6 +233,14 @@ foreach root $roots {
 # The target is fixed by the first measurement, and a root gets another
 # delay buffer only while its gap exceeds 60% of the step that its last
 # buffer gave, so that no root overshoots by more than that.
+# The target lies 20 ps after the latest strip. The two slices at the west
+# end are fed from the trunk, whose taps lie ahead of the strips' delay
+# buffers, and no tap brought slice 4's feed to its wanted arrival (+9.8 ps
+# in run t17 and +11.9 ps in run t18 at this stage; +29.9 ps from the top's
+# registers in flat timing at FF in run t17, against the 30 ps limit). A
+# later target moves the top's registers, and so every slice's wanted
+# arrival, later by that much, while the trunk's taps stay where they are.
+set strip_target_extra 20.0
 estimate_parasitics -placement
 set means [dict create]
 set steps [dict create]
@@ -242,7 +250,7 @@ dict for {root registers} $strip_registers {
   utl::info FLW 925 [format "Clock strip %s: %d registers at %.1f ps fed from the hub" \
     [$root getName] [llength $registers] [dict get $means $root]]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $strip_target_extra}]
 set strip_delays 0
 for {set round 0} {$round < 60} {incr round} {
   set added 0
@@ -278,7 +286,7 @@ for {set round 0} {$round < 60} {incr round} {
   }
 }
 dict for {root arrival} $means {
-  utl::info FLW 923 [format "Clock strip %s: %d registers at %.1f ps, %+.1f ps from the latest strip" \
+  utl::info FLW 923 [format "Clock strip %s: %d registers at %.1f ps, %+.1f ps from the target" \
     [$root getName] [llength [dict get $strip_registers $root]] $arrival [expr {$arrival - $target}]]
 }
 utl::info FLW 924 "Clock strips: $strip_delays delay buffers in front of the roots"

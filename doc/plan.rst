@@ -440,9 +440,13 @@ blocks on M6. So the top's tree is built one strip at a time:
   north margin and down the channel nearest the port to a hub buffer on the spine. From
   the hub, a repeater chain runs to each strip root along the spine, and up or down a
   channel and along the margin for the north and south margins.
-- The strip whose registers come last sets the target. The other roots get BUFx4 delay
-  buffers in front of them until their registers' mean is within about 15 ps of it,
-  and leaves that are still early inside a strip get delay buffers of their own.
+- The target lies 20 ps after the strip whose registers come last. Every root gets
+  BUFx4 delay buffers in front of it until its registers' mean is within about 15 ps
+  of the target, and leaves that are still early inside a strip get delay buffers of
+  their own. The 20 ps are for the two slices at the west end, whose feeds start at the
+  trunk ahead of every strip's delays: with the target on the latest strip, no tap
+  brought slice 4's feed to its wanted arrival (11.9 ps late at the tree stage of run
+  t18, and +29.9 ps from the top's registers in flat timing at FF in run t17).
 
 Slices take the clock from the same trunk and chains. Each slice's ``clk`` pin is
 reached early by the slice's own insertion delay, so that registers on a cross-level

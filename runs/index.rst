@@ -297,3 +297,14 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,513
      - 2,745
+   * - `t18, t19 <t18_t19_cut.rst>`_
+     - both
+     - 8ae21eb, 30e06f3
+     - cut by a machine stop (t18 in the top's detailed route, t19 in the slice's ECO); logs lost
+     - +2.5 (t18, global route, top's view)
+     - n/a
+     - +12.0 (t18, global route)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -125,6 +125,9 @@ Closed:
   SIGNOFF PASS, every own check passing except the two listed below. The slice's
   sign-off runs beside the top's flow and the top's beside verify and release, so the
   whole takes about six hours on this machine.
+- Stage hashes leave the checkout's path out (commit 2678a4d): a checkout at another
+  path over the same build folder reruns no stage whose inputs are unchanged (run t17
+  had rerun the slice's ECO and views and the top's ECO for that reason alone).
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (structural
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
@@ -142,12 +145,18 @@ Open (also in `signoff/pending`, with figures and causes):
   inputs have over 280 ps. The same gap hid run t15's flat setup miss (one BUFx2 driving
   four slices' pins: +93.3 ps in the top's view, -23.9 ps flat), which the ECO's flat
   repair now closes. A repair of the edges in the top's ECO (run t16) was too costly and
-  is off. Next: a slew limit on the slice view's inputs, which the top's flow then obeys
-  from the floorplan on; it changes the slice's views and so every stage of the top.
+  is off. Since commit 8ae21eb the slice's views give every signal input a 280 ps slew
+  limit, which the top's flow obeys from the placement on (and since commit 0eda2ca
+  the top's own views carry the same limit); run t18 showed the top's repair working on
+  the slice pins, but it was cut before its ECO (`runs/t18_t19_cut.rst`), so no finished
+  run has yet shown the flat check passing.
 - Slice 4's registers sit +29.9 ps from the top's at FF (run t17), 0.1 ps inside the
   30 ps limit, with all six of its feed buffers on SLVT and the tree stage's earliest
   tap (its feed runs about 330 um along the spine's crowded west end). Any change that
-  slows its feed or speeds the top's registers at FF would take it over again.
+  slows its feed or speeds the top's registers at FF would take it over again. Eight
+  taps in place of four left the feed 11.9 ps late at the tree stage (run t18); since
+  commit 30e06f3 the top's strips aim 20 ps after the latest strip, which should bring
+  slice 4 to about +20 ps at FF. No finished run has shown it yet.
 - The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
   482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
   cell is counted into the view's input checks and counted again by the reader (up to
@@ -168,10 +177,6 @@ Open (also in `signoff/pending`, with figures and causes):
   slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and
   cost the top 33 route violations beside slice 0, so the list was taken out again. The
   slice's west strip should be kept free by a routing blockage before the list returns.
-- The stage hashes of the slice's ECO and views and of the top's ECO include the
-  checkout's path (the scripts are passed by absolute path), so a checkout at another
-  path reruns those stages and the ones after them even when nothing changed (seen in
-  run t17, whose results were the same).
 - Tried and taken out, with figures in the records: clamps placed at their slice pins,
   a hold margin of 20 ps, a second slew repair after the global route (run t11), a
   buffer on a detour inserted with insert_buffer (run t12 trial, EST-0104), the repair

@@ -357,14 +357,20 @@ for {set round 1} {$round <= 3} {incr round} {
     # A size is kept only if it helps its path and leaves the worst slack no worse.
     foreach entry [lsort -real -decreasing -index 0 $gates] {
       set inst [lindex $entry 1]
+      # A gate on several paths may have been grown to its largest size by an
+      # earlier path of this round (run t20 stopped here on a swap to no cell).
+      set stronger [stronger_size $inst]
+      if {$stronger eq ""} {
+        continue
+      }
       set before [path_slack $endpoint]
       set worst_before [sta::worst_slack_cmd max]
       set old [$inst getMaster]
-      $inst swapMaster [stronger_size $inst]
+      $inst swapMaster $stronger
       incr tried
       if {[path_slack $endpoint] > $before + 0.5 && [sta::worst_slack_cmd max] >= $worst_before - 1e-14} {
         $inst swapMaster $old
-        grow $inst [stronger_size $inst]
+        grow $inst $stronger
         incr grown
         break
       }

@@ -97,14 +97,16 @@ if {$top_mode eq "flow"} {
   set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
 }
 
-# SCAN PORTS IN THE FLOW
-# scan_en, scan_in and scan_out change or are sampled only while the 10 ns
-# shift clock runs, and the functional modes hold scan_en at 0. The flow
-# still times them at 889 ps, so they get the shift period (11 cycles for
-# setup, the hold check stays at the launch edge).
+# SCAN ENABLE IN THE FLOW
+# scan_en changes only while the 10 ns shift clock runs, and the functional
+# modes hold it at 0 by case analysis, so the flow gives it the shift period
+# (11 cycles for setup, the hold check stays at the launch edge). scan_in and
+# scan_out keep their functional budgets at 889 ps: the functional modes do
+# not hold them, and the slice's view checks its scan inputs against clk
+# whatever scan_en is, so sign-off times them in func and slices_off. With
+# the shift period on them here the flow never repaired them, and in run t20
+# scan_in[0] into slice 0 missed setup at SS by 2.2 ps in both modes.
 if {$top_mode eq "flow"} {
-  set_multicycle_path -setup 11 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -hold 10 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
 }

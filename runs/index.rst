@@ -308,3 +308,14 @@ its RTL and scripts.
      - n/a
      - n/a
      - n/a
+   * - `t20 <t20_clean_signoff.rst>`_
+     - both
+     - 6f02ed5, 1105829 (ECO on)
+     - ``make signoff`` from a fresh clone on a new machine: slice SIGNOFF PASS; top SIGNOFF FAIL on one setup path (scan_in[0] into slice 0); flat timing and flat electrical met
+     - -2.2 (sign-off; flat +13.5)
+     - -2.2
+     - +6.2 (FF; flat +9.5)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,733
+     - 2,801

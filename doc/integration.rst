@@ -9,9 +9,9 @@ specification, and the pipeline, floorplan and power plan in the specification. 
 notes give what the chip team needs beyond that: pin placement, budgets, supplies,
 the power sequence, scan and the views.
 
-The block is not signed off. The top's figures below come from run t15 (commit
-149b5d7), the slice's from run s04, which runs r01 and t15 reproduced;
-a figure that those runs did not measure names its own run. The open items are listed
+The block is not signed off. The top's figures below come from run t20 (commits 6f02ed5
+and 1105829), whose top sign-off missed setup on one path, or from the run named with
+them; the slice's from run s04, whose figures runs r01, t15, t17 and t20 repeated. The open items are listed
 in the run records.
 
 Figures
@@ -26,16 +26,17 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            474.0 ps (SS), 299.7 ps (FF)       t17, flat timing (``func``)
+mean clock arrival at the top's            493.2 ps (SS), 308.4 ps (FF)       t20, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            +14.1 ps                           t17, sign-off
-worst setup, ``slices_off`` SS             +14.1 ps                           t17, sign-off
-worst hold                                 +7.5 ps at FF                      t17, sign-off
-flat timing, ``func`` SS (est.)            setup +10.4 ps, hold +33.6 ps      t17, ``make flat-timing``
-static IR drop                             VDD 1.30%, VSS 1.47%,              t17, sign-off (limit 1.8% at the top)
+worst setup, ``func`` SS (est.)            -2.2 ps (``scan_in[0]`` into       t20, sign-off (open; +14.1 ps in t17)
+                                           slice 0)
+worst setup, ``slices_off`` SS             -2.2 ps (the same path)            t20, sign-off (open)
+worst hold                                 +6.2 ps at FF                      t20, sign-off
+flat timing, ``func`` SS (est.)            setup +13.5 ps, hold +33.6 ps      t20, ``make flat-timing``
+static IR drop                             VDD 1.36%, VSS 1.47%,              t20, sign-off (limit 1.8% at the top)
                                            VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
@@ -213,7 +214,9 @@ edge at each pin. The wire from a pin to the first cell behind it added up to 23
 SS inside the slice and 10.5 ps inside the top (run t17), so a pin held to 280 ps keeps
 that cell under the library's 320 ps limit. Without the limit, run t17's top drove 376
 of the 1,280 slice inputs over 280 ps, up to 694.6 ps, and 241 cells behind them broke
-the 320 ps limit in flat timing. The views give no capacitance limit. Each input check
+the 320 ps limit in flat timing. With the limit (run t20), every slice input was at most
+240.3 ps in the top's view and no pin broke the library's limits in flat timing. The
+views give no capacitance limit. Each input check
 is one value, taken at the edge of the constraints' driving cell (a
 BUFx4_ASAP7_75t_R), so a reader of a view does not see what a slower edge within the
 limit costs behind the pin; flat timing does.

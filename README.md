@@ -12,11 +12,11 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (run t17): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
+The routed block (run t20): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
 queue in the vertical channel east of the middle (green), the resolve queue along the
 east edge (blue).
 
-## Release 1.0 and runs t15 to t17
+## Release 1.0 and runs t15 to t20
 
 Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `make
 signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
@@ -64,29 +64,49 @@ electrical check (241 pins in the slices over 320 ps at SS) and the slice Libert
 comparison. `make signoff` therefore still exits with an error, the block is not closed,
 and run t17 is not a release.
 
+Run t20 (`runs/t20_clean_signoff.rst`) is `make signoff` in a fresh clone with an empty
+`build/` on a new machine, started at commit 6f02ed5; the clone was fast-forwarded once,
+to commit 1105829, after the top's ECO had stopped on a script fault (a gate grown to its
+largest size was offered again), and `make signoff` was started again in the same build,
+so that only the ECO and what follows it ran on the new commit. It is the first finished
+run with the slice views' 280 ps input slew limit and the clock strips' 20 ps later
+target. The slice's sign-off gave SIGNOFF PASS (29 passed). Flat timing passed in every
+mode and corner (setup +13.5 ps at SS, hold +9.5 ps at FF in `func`), and so did the flat
+electrical check (no pin over the limit, from 241 in run t17), the IR sum (2.503%) and
+every verify and release check except the slice Liberty comparison. Slice 4 now sits
++19.8 ps from the top's registers at FF (+29.9 ps in run t17). The top's sign-off ended
+SIGNOFF FAIL on one item: setup at SS in `func` and `slices_off`, -2.2 ps on one path,
+`scan_in[0]` into slice 0. The flow gave the scan ports the shift period, while sign-off
+times `scan_in` against the slice view's check at 889 ps; commit 612262f gives them their
+functional budget in the flow, and is not yet run. The block is not closed, and run t20
+is not a release. Runs t18 and t19 before it were cut by a machine stop
+(`runs/t18_t19_cut.rst`).
+
 ## Targets and results
 
-Top and flat figures come from run t17 (commits ec774ae to 4c0e0ab) and its sign-off;
-slice figures from run s04, which runs r01, t15 and t17 reproduced from empty builds. The bench figures come from the
-bench at commit 149b5d7, which is that of release 1.0. Figures that rest on the
-SRAM's typical-only Liberty are estimates.
+Top and flat figures come from run t20 (commits 6f02ed5 and 1105829) and its sign-off,
+which failed on one setup path (below); the figures in `runs/signoff.csv` are run t17's
+(commits ec774ae to 4c0e0ab), from the last passing top sign-off. Slice figures come from
+run s04, whose figures runs r01, t15, t17 and t20 repeated from empty builds. The bench figures
+come from the bench at commit 149b5d7, which is that of release 1.0. Figures that rest on
+the SRAM's typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: +14.1 ps setup at SS, hold +22.6 ps SS, +11.9 ps TT, +7.5 ps FF; flat: +10.4 ps setup at SS, hold +9.5 ps at FF, in every mode | t17, s04 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: met (shift mode in the top's sign-off); flat: met, hold +7.5 ps at FF; shift through the slice's chains passes in simulation | t17, s04 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 26.0 ps at most; clock-pin slew 28.5 ps | t17 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -2.2 ps setup at SS (one path, `scan_in[0]` into slice 0, open), +104.5 ps at TT, +147.6 ps at FF; hold +19.8 ps SS, +10.8 ps TT, +6.2 ps FF; flat: +13.5 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | t20, s04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: +5.46 ns setup at SS, hold +6.2 ps at FF in shift mode; flat: met, hold +6.2 ps at FF; shift through the slice's chains passes in simulation | t20, s04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 23.2 ps at most; clock-pin slew 36.4 ps | t20 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
-| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t17 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | t17 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t17 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.30%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t17, s04 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in all three at SS, TT and FF; flat timing met in all three at SS and FF | t17 |
-| Slew at the slices' first cells (flat) | the library's 320 ps | 241 pins over at SS, 145 at FF, up to 694.9 ps (open) | t17, `make flat-timing` |
-| Slice clock pins against the top's registers | within 30 ps | slice 4 +21.2 ps at SS, +29.9 ps at FF (0.1 ps inside the limit); the others within +11.1 ps at SS and +9.2 ps at FF (flat) | t17 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04, t20 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t20 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | t20 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t20 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.36%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t20, s04 |
+| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in shift at every corner and in func and slices_off at TT and FF, short by 2.2 ps at SS (open); flat timing met in all three at SS and FF | t20 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 240.3 ps in the top's view (limit 280 ps) | t20, `make flat-timing` |
+| Slice clock pins against the top's registers | within 30 ps | +3.7 to +17.0 ps at SS, +8.1 to +25.3 ps at FF (slice 0 the largest; slice 4 +5.7 and +19.8 ps) (flat) | t20 |
 
 ## Status
 
@@ -101,7 +121,8 @@ Closed:
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
   LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04, again
-  from an empty build in run t15).
+  from an empty build in runs t15, t17 and t20). Since commit 8ae21eb its views give
+  every signal input a 280 ps slew limit.
 - The top's clock tree (run t14): one tree per strip between the slices, fed from a
   trunk that never crosses a slice. Port skew, clock-pin slew and hold now pass at
   every corner (run t11: port skew 119.7 ps, hold -53.6 ps at FF).
@@ -109,22 +130,35 @@ Closed:
   `shift` at SS, TT and FF; no detailed-route violation; no global-route overflow; LVS
   clean; static IR under 1.8% on all three rails; mutants 28 of 30 and 18 of 20; DRC with no
   class of error beyond a stock block's; `signoff run` with SIGNOFF PASS, figures
-  recorded (also in run t15).
+  recorded (also in run t15). Run t20 repeats all of this except one setup path (open,
+  below).
 - The top's routed-database ECO is a stage of the flow (runs t15, t17): slice clock feeds
   and cells on short paths move to the faster threshold of the same outline, a few cells
   grow one size, and only the touched nets and those with route violations are routed
   again in their guides. Since run t17 it also times the paths across the levels flat
   and repairs those under 8 ps: on run t17 it took setup in the top's view from -9.6 to
   +14.1 ps and flat setup from -23.9 to +10.4 ps, slew misses from 4 pins to none and
-  route violations from 12 to none.
-- Flat timing across the levels (run t17): setup and hold met in `func`, `slices_off`
-  and `shift` at SS and FF; every slice's registers within 30 ps of the top's (slice 4
-  at +29.9 ps at FF). Run t15 missed setup by 23.9 ps and slice 4's offset by 0.1 ps.
+  route violations from 12 to none; on run t20, top setup from -43.0 to +13.6 ps in its
+  own view and flat setup to +13.5 ps. Run t20 also found a fault in its setup sizing,
+  fixed in commit 1105829.
+- Flat timing across the levels (runs t17, t20): setup and hold met in `func`,
+  `slices_off` and `shift` at SS and FF; every slice's registers within 30 ps of the
+  top's. Run t15 missed setup by 23.9 ps and slice 4's offset by 0.1 ps; run t17 had
+  slice 4 at +29.9 ps at FF, and run t20, with the top's strips aiming 20 ps after the
+  latest strip (commit 30e06f3), at +19.8 ps (the largest offset is now slice 0's,
+  +25.3 ps at FF).
+- Flat electrical (runs t17, t20): no pin of the flat block over the library's slew or
+  capacitance limits at SS or FF in run t20, from 241 pins over 320 ps at SS in run
+  t17. The cause was that the slice's views gave its inputs no slew limit, so neither
+  level's flow limited the edge at a slice pin; since commit 8ae21eb (and 0eda2ca for
+  the top's own views) every signal input of a view carries 280 ps, which the top's flow
+  obeys from the placement on (every slice input at most 240.3 ps in run t20).
 - `make signoff` from a fresh clone with an empty build (run t17): every stage rebuilt,
   the slice and the top up to routing equal to run t15 byte for byte, both sign-offs
   SIGNOFF PASS, every own check passing except the two listed below. The slice's
   sign-off runs beside the top's flow and the top's beside verify and release, so the
-  whole takes about six hours on this machine.
+  whole takes about six hours on the machine of run t17 and four and a half on that of
+  run t20, which repeated it from an empty build with the results above.
 - Stage hashes leave the checkout's path out (commit 2678a4d): a checkout at another
   path over the same build folder reruns no stage whose inputs are unchanged (run t17
   had rerun the slice's ECO and views and the top's ECO for that reason alone).
@@ -133,30 +167,24 @@ Closed:
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
   the sign-off bump list, flat timing, flat electrical (slew and capacitance of every
   pin of the flat block), IR sum, the stand-alone hand-off SDC of every mode, and the LEF
-  and Liberty of both levels against the layout. All of them ran in run t17 and passed,
-  except flat electrical and the slice Liberty comparison, which are listed below.
+  and Liberty of both levels against the layout, with a slew limit on every signal input
+  of each view. All of them ran in run t20 and passed, except the slice Liberty
+  comparison, which is listed below.
 
 Open (also in `signoff/pending`, with figures and causes):
-- Flat electrical (new check, run t17): 241 pins in the slices over the library's
-  320 ps slew limit at SS and 145 at FF, up to 694.9 ps at slice 3's hold buffer behind
-  `scan_in[3]`. The slice's Liberty views give its inputs no slew limit
-  (`write_timing_model` writes none), so neither the top's flow nor either sign-off
-  limits the edge that the top gives a slice pin; in the top's view 376 of 1,280 slice
-  inputs have over 280 ps. The same gap hid run t15's flat setup miss (one BUFx2 driving
-  four slices' pins: +93.3 ps in the top's view, -23.9 ps flat), which the ECO's flat
-  repair now closes. A repair of the edges in the top's ECO (run t16) was too costly and
-  is off. Since commit 8ae21eb the slice's views give every signal input a 280 ps slew
-  limit, which the top's flow obeys from the placement on (and since commit 0eda2ca
-  the top's own views carry the same limit); run t18 showed the top's repair working on
-  the slice pins, but it was cut before its ECO (`runs/t18_t19_cut.rst`), so no finished
-  run has yet shown the flat check passing.
-- Slice 4's registers sit +29.9 ps from the top's at FF (run t17), 0.1 ps inside the
-  30 ps limit, with all six of its feed buffers on SLVT and the tree stage's earliest
-  tap (its feed runs about 330 um along the spine's crowded west end). Any change that
-  slows its feed or speeds the top's registers at FF would take it over again. Eight
-  taps in place of four left the feed 11.9 ps late at the tree stage (run t18); since
-  commit 30e06f3 the top's strips aim 20 ps after the latest strip, which should bring
-  slice 4 to about +20 ps at FF. No finished run has shown it yet.
+- The top's sign-off (run t20) misses setup at SS in `func` and `slices_off` by 2.2 ps
+  on one path, `scan_in[0]` into slice 0. The top's flow constraints gave `scan_in` and
+  `scan_out` the shift period, while the slice's view checks its `scan_in` pins against
+  `clk` whatever `scan_en` is, so sign-off times the path at 889 ps and neither the
+  flow's repair nor the ECO saw it. Commit 612262f keeps the functional budget on
+  `scan_in` and `scan_out` in the flow (only `scan_en` keeps the shift period); it
+  changes every top stage and has not been run. Flat timing passes the path, since
+  inside the slice it reaches only scan inputs, which flat timing leaves out of the
+  functional modes.
+- Slice 0's registers sit +25.3 ps from the top's at FF (run t20), inside the 30 ps limit
+  with 4.7 ps to spare; slice 4 came from +29.9 to +19.8 ps with the strips' later
+  target. A change that slows the west feeds or speeds the top's registers at FF would
+  eat into that margin.
 - The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
   482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
   cell is counted into the view's input checks and counted again by the reader (up to

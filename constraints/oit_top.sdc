@@ -97,16 +97,22 @@ if {$top_mode eq "flow"} {
   set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
 }
 
-# SCAN ENABLE IN THE FLOW
+# SCAN PORTS IN THE FLOW
 # scan_en changes only while the 10 ns shift clock runs, and the functional
 # modes hold it at 0 by case analysis, so the flow gives it the shift period
-# (11 cycles for setup, the hold check stays at the launch edge). scan_in and
-# scan_out keep their functional budgets at 889 ps: the functional modes do
-# not hold them, and the slice's view checks its scan inputs against clk
-# whatever scan_en is, so sign-off times them in func and slices_off. With
-# the shift period on them here the flow never repaired them, and in run t20
-# scan_in[0] into slice 0 missed setup at SS by 2.2 ps in both modes.
+# (11 cycles for setup, the hold check stays at the launch edge). scan_in
+# keeps its functional budget at 889 ps: the functional modes do not hold
+# it, and the slice's view checks its scan inputs against clk whatever
+# scan_en is, so sign-off times it in func and slices_off. With the shift
+# period on it here the flow never repaired it, and in run t20 scan_in[0]
+# into slice 0 missed setup at SS by 2.2 ps in both modes. scan_out keeps
+# the shift period here: at 889 ps the tree stage's repair met scan_out[15]
+# at -118.4 ps and stopped on the kept slice output net in front of its
+# clamp (ODB-0372, trial after run t20), while sign-off passes those outputs
+# at 889 ps (run t20); why the two differ was not traced.
 if {$top_mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
 }

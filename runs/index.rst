@@ -319,3 +319,14 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,733
      - 2,801
+   * - `t21 <t21_scan_budget.rst>`_
+     - top
+     - 612262f (a), the commit after 189ced1 (b)
+     - trials of the scan ports' flow budget, synthesis to the tree stage; (a) stopped with ODB-0372, (b) ended clean
+     - (b) +0.081 (tree stage, flow's view)
+     - n/a
+     - +12.0 (b, tree stage, flow's margin)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

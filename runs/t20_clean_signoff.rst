@@ -163,10 +163,12 @@ constraints, and what was not traced:
   was not traced. Its slack moves with slice 0's clock against the top's reference
   register, which both the strips' new 20 ps target and the ECO's feed swaps move.
 
-Fix (commit 612262f): only ``scan_en`` keeps the shift period in the flow; ``scan_in``
-and ``scan_out`` keep their functional budgets there as sign-off times them. It changes
-the top's constraints and so every top stage, and was not run in this session; the miss
-stays open in the pending list (``oit_top:slack``) until a run shows it closed.
+Fix: ``scan_in`` keeps its functional budget in the flow, as sign-off times it. A first
+form (commit 612262f), which gave ``scan_out`` its functional budget too, stopped the
+top's tree stage (run t21, trial a); the second keeps the shift period on ``scan_en``
+and ``scan_out``. It changes the top's constraints and so every top stage, and was run
+only to the tree stage (run t21, trial b); the miss stays open in the pending list
+(``oit_top:slack``) until a run shows it closed.
 
 Layout picture: ``runs/oit_top_route.png``. IR maps: ``runs/t20_ir_VDD.png``,
 ``runs/t20_ir_VDD_SRT.png``, ``runs/t20_ir_VSS.png``.

@@ -77,8 +77,9 @@ every verify and release check except the slice Liberty comparison. Slice 4 now 
 +19.8 ps from the top's registers at FF (+29.9 ps in run t17). The top's sign-off ended
 SIGNOFF FAIL on one item: setup at SS in `func` and `slices_off`, -2.2 ps on one path,
 `scan_in[0]` into slice 0. The flow gave the scan ports the shift period, while sign-off
-times `scan_in` against the slice view's check at 889 ps; commit 612262f gives them their
-functional budget in the flow, and is not yet run. The block is not closed, and run t20
+times `scan_in` against the slice view's check at 889 ps. The fix gives `scan_in` its
+functional budget in the flow; it was tried only from the top's synthesis to the tree
+stage (run t21, `runs/t21_scan_budget.rst`), not to sign-off. The block is not closed, and run t20
 is not a release. Runs t18 and t19 before it were cut by a machine stop
 (`runs/t18_t19_cut.rst`).
 
@@ -176,9 +177,10 @@ Open (also in `signoff/pending`, with figures and causes):
   on one path, `scan_in[0]` into slice 0. The top's flow constraints gave `scan_in` and
   `scan_out` the shift period, while the slice's view checks its `scan_in` pins against
   `clk` whatever `scan_en` is, so sign-off times the path at 889 ps and neither the
-  flow's repair nor the ECO saw it. Commit 612262f keeps the functional budget on
-  `scan_in` and `scan_out` in the flow (only `scan_en` keeps the shift period); it
-  changes every top stage and has not been run. Flat timing passes the path, since
+  flow's repair nor the ECO saw it. The flow's constraints now keep the functional
+  budget on `scan_in` (`scan_en` and `scan_out` keep the shift period: with `scan_out`
+  at 889 ps the tree stage's repair stopped on a kept slice output net, run t21 trial
+  a). The change reruns every top stage and was run only to the tree stage (run t21). Flat timing passes the path, since
   inside the slice it reaches only scan inputs, which flat timing leaves out of the
   functional modes.
 - Slice 0's registers sit +25.3 ps from the top's at FF (run t20), inside the 30 ps limit

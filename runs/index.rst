@@ -321,7 +321,7 @@ its RTL and scripts.
      - 2,801
    * - `t21 <t21_scan_budget.rst>`_
      - top
-     - 612262f (a), the commit after 189ced1 (b)
+     - 612262f (a), 2852472 (b)
      - trials of the scan ports' flow budget, synthesis to the tree stage; (a) stopped with ODB-0372, (b) ended clean
      - (b) +0.081 (tree stage, flow's view)
      - n/a

@@ -22,7 +22,7 @@ off), so the flow cannot repair a
 setup +30.6 ps, on another port). Why the flow reads -118.4 ps where sign-off passes was
 not traced.
 
-Trial b (the commit after 189ced1): only ``scan_in`` takes its functional budget;
+Trial b (commit 2852472): only ``scan_in`` takes its functional budget;
 ``scan_en`` and ``scan_out`` keep the shift period in the flow. Placement's
 repair inserted 404 buffers in 237 nets; slice 4's feed came 0.7 ps early at the tree
 stage. The tree stage's timing repair, now with ``scan_in`` at 889 ps, started at

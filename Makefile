@@ -56,8 +56,9 @@ clean:
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
 TOP_LATE_SCRIPTS := flow/scripts/top_grt_slew.tcl flow/scripts/top_eco.tcl flow/scripts/top_abstract.tcl
-FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk $(wildcard flow/scripts/slice_*.tcl) \
-  $(wildcard constraints/oit_slice*.sdc)
+SLICE_LATE_SCRIPTS := flow/scripts/slice_abstract.tcl
+FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk \
+  $(filter-out $(SLICE_LATE_SCRIPTS),$(wildcard flow/scripts/slice_*.tcl)) $(wildcard constraints/oit_slice*.sdc)
 FLOW_FILES_oit_top = flow/orfs.sh flow/oit_top/config.mk \
   $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) flow/scripts/top_slice_lef.py \
   $(wildcard constraints/oit_top*.sdc) $(wildcard upf/*.upf)
@@ -100,7 +101,7 @@ $(eval $(call flow_stage,oit_slice,base,finish,eco,clean_finish do-finish do-gds
 # Liberty views one corner per session, so that each keeps its own clock-to-output, from the
 # constraints' abstract mode, which leaves clk without a driving cell
 VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl
-$(eval $(call flow_stage,oit_slice,base,views,finish,run,,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow $(SLICE_THREADS)))
+$(eval $(call flow_stage,oit_slice,base,views,finish,run,flow/scripts/slice_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow $(SLICE_THREADS)))
 $(eval $(call flow_stage,oit_slice,base,views_fast,views,run,,$(VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast $(SLICE_THREADS)))
 $(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ $(SLICE_THREADS)))
 # Before routing, the landing checks take views of the placed slice
@@ -154,7 +155,7 @@ $(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl scr
 $(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
-$(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+$(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
 $(eval $(call flow_stage,oit_top,base,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
 $(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
 $(eval $(call view_limit_stage,oit_top,base,views_typ,$(CURDIR)/build/oit_top/results/asap7/oit_top/base,slow fast typ))

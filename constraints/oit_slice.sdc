@@ -22,13 +22,12 @@ if {$slice_mode eq "func"} {
 }
 
 # DRIVE AND LOAD
-# The abstract is written with clk undriven, because write_timing_model
-# would count that driver into every arc of the view.
-set driven_inputs [all_inputs]
-if {$slice_mode eq "abstract"} {
-  set driven_inputs [all_inputs -no_clocks]
+# The abstract is written with every input undriven, because
+# write_timing_model counts a driving cell into every arc of the view and
+# the reader adds its own.
+if {$slice_mode ne "abstract"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # DESIGN RULES

@@ -1,6 +1,7 @@
 # Compares the slice's Liberty view with flat timing of the slice's own netlist and parasitics.
 # Both sessions time every port against the ideal clock edge at clk, with zero port delays and
-# no uncertainty, so a port's slack is the period less its clock-to-output or its setup.
+# no uncertainty, so a port's slack is the period less its clock-to-output or its setup, and
+# drive every data input with the flow mode's BUFx4, so that the view is read at a real edge.
 #   sta -no_init -exit scripts/check_slice_arcs.tcl
 # Environment: SESSION (flat, then view), CORNER (slow or fast), NETLIST, SPEF (flat), LIBERTY
 # (view), FIGURES (written by flat, compared by view), TOLERANCE_PS, OCV (off drops the
@@ -80,6 +81,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
+# The abstract mode leaves every input undriven; both sessions drive the data inputs as the
+# flow mode does, so that the view is read at a real edge and its driver counted once.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 if {[info exists ::env(OCV)] && $::env(OCV) eq "off"} {
   unset_timing_derate

@@ -45,6 +45,21 @@ step top_function signoff run signoff/oit_top.toml --only lock,design,bench,cove
 step slice_function signoff run signoff/oit_slice.toml --only lock,design,bench --out build/ci/signoff_slice_function
 step slots make slots
 
+# VIEW ARCS
+# flow/scripts/view_arcs.py on a two-pin view written by hand: the rewritten view must read
+# in OpenSTA with the late and early clock-to-output and the checks at the edge's slew; the
+# script must refuse figures without one check, and the reader must fail on the view unrewritten.
+VIEW_ARCS=build/ci/view_arcs
+step view_arcs bash -c "mkdir -p $VIEW_ARCS && cp tests/cases/view_arcs/block.lib $VIEW_ARCS/block.lib && \
+    python3 flow/scripts/view_arcs.py $VIEW_ARCS/block.lib tests/cases/view_arcs/block.arcs && \
+    LIBERTY=$VIEW_ARCS/block.lib sta -no_init -exit tests/view_arcs_read.tcl"
+step_fails view_arcs_missing "VIEW ARCS FAIL" bash -c "mkdir -p $VIEW_ARCS && \
+    cp tests/cases/view_arcs/block.lib $VIEW_ARCS/missing.lib && \
+    python3 flow/scripts/view_arcs.py $VIEW_ARCS/missing.lib tests/cases/view_arcs/missing_check.arcs"
+step_fails view_arcs_unrewritten "VIEW ARCS READ FAIL" bash -c "mkdir -p $VIEW_ARCS && \
+    cp tests/cases/view_arcs/block.lib $VIEW_ARCS/plain.lib && \
+    LIBERTY=$VIEW_ARCS/plain.lib sta -no_init -exit tests/view_arcs_read.tcl"
+
 # SLICE THROUGH PLACEMENT
 step slice_place make slice-place
 step slice_floorplan_check env ODB=$SLICE_RESULTS/3_place.odb CONFIG=flow/oit_slice/config.mk \

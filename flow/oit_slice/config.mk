@@ -78,6 +78,14 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC = $(SDC_FILE)
 
+# VIEWS
+# Each view's input checks are measured again with the derates at these
+# input slews (ps) and written as tables by view_arcs.py, which also adds
+# an early clock-to-output arc (slice_abstract.tcl). The last slew is the
+# views' limit on every input.
+export VIEW_ARC_SLEWS = 5 20 40 80 160 280
+export VIEW_ARCS_SCRIPT = $(FLOW_SCRIPTS)/view_arcs.py
+
 # ECO
 # After routing, timing is read on extracted parasitics and repaired by a
 # scripted ECO (eco.tcl). The hold margin covers the difference between

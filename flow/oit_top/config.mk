@@ -110,6 +110,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 
+# VIEWS
+# As the slice's: input checks measured again with the derates at these
+# slews (ps) and written as tables, and an early clock-to-output arc on
+# every output (view_arcs.tcl, view_arcs.py).
+export VIEW_ARC_SLEWS = 5 20 40 80 160 280
+export VIEW_ARCS_SCRIPT = $(FLOW_SCRIPTS)/view_arcs.py
+
 # GLOBAL ROUTE
 # Timing and slew are repaired after the tree and again on the global
 # route's parasitics, with the router following the changes, and last on

@@ -10,9 +10,10 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $spef
 
 # CONSTRAINTS
-# The abstract mode is the functional mode with clk undriven. The
-# parasitics are read again because the loads set by the constraints come
-# after the first reading.
+# The abstract mode is the functional mode with every input undriven,
+# since write_timing_model counts a driving cell into the view's arcs and
+# the reader adds its own. The parasitics are read again because the loads
+# set by the constraints come after the first reading.
 set top_mode abstract
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -20,6 +21,10 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -scene $corner -library_name oit_top_$corner -cell_name oit_top \
-  $::env(RESULTS_DIR)/oit_top_$corner.lib
+set liberty $::env(RESULTS_DIR)/oit_top_$corner.lib
+write_timing_model -scene $corner -library_name oit_top_$corner -cell_name oit_top $liberty
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/oit_top.lef
+
+# INPUT CHECKS AND EARLY CLOCK-TO-OUTPUT
+source [file join [file dirname $::env(VIEW_ARCS_SCRIPT)] view_arcs.tcl]
+write_view_arcs $liberty $::env(RESULTS_DIR)/oit_top_$corner.arcs $corner

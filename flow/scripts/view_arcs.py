@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Rewrites a hardened block's Liberty view with input checks over the input slew and an
+early clock-to-output arc on every output.
+
+Usage: view_arcs.py LIBERTY ARCS
+
+write_timing_model gives each input's setup and hold as one value, taken at an ideal
+edge and without the constraints' derates, and each output one clock-to-output table,
+from the late analysis. Against flat timing of the slice with the sign-off's derates
+(make release-slice-arcs, slow corner, the slice of run t20), the view's setup slacks
+read up to 26.3 ps and its hold slacks up to 33.7 ps optimistic at the inputs, and its
+output minimums up to 14.4 ps late, 482 of 644 port checks over 5 ps; and the setup of
+quad_data[86] rose by 51 ps from a 5 ps to a 280 ps edge, which one value cannot show
+(run s05). view_arcs.tcl, sourced by slice_abstract.tcl and top_abstract.tcl, measures
+in the view's own session each input's setup and hold with the derates at several input
+slews, and each output's early arrival at each load of the view's table without
+derates, and writes them to ARCS, one line each:
+
+    in  PORT SLEW_PS rise|fall setup|hold VALUE_PS
+    out PORT LOAD_FF rise|fall early VALUE_PS
+
+This script rewrites LIBERTY in place:
+- each scalar rise_constraint and fall_constraint of a setup_rising or hold_rising group
+  becomes a table over constrained_pin_transition at those slews;
+- each output's rising_edge group gets a copy after it whose cell_rise and cell_fall
+  hold the early arrivals. The copy carries the condition 'when : "clk";', only so that
+  a reader keeps it: of two unconditioned arcs between one pin pair, OpenSTA kept the
+  first and read no early value (run s05). A reader disables a conditional arc only
+  where case analysis makes its condition false, which no mode does to clk, so it keeps
+  both arcs and takes the later in the late analysis and the earlier in the early one
+  (tests/view_arcs_read.tcl).
+
+The run fails on a file in other units than ps, on slews that differ between ports, on
+loads that differ from a table's index, on a check group that is not scalar, on a check
+or output without figures, on figures for a pin that has no such group, on an unparsed
+line, and when nothing is rewritten.
+"""
+import re
+import sys
+
+TEMPLATE = 'view_check_template'
+EARLY_CONDITION = 'clk'
+TIME_UNIT = re.compile(r'^\s*time_unit\s*:\s*"1ps"\s*;\s*$', re.M)
+PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
+TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
+TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
+CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\(([^)]*)\)\s*\{\s*$')
+DELAY = re.compile(r'^(\s*)cell_(rise|fall)\(([^)]*)\)\s*\{\s*$')
+INDEX = re.compile(r'index_1\("([^"]*)"\)')
+VALUES = re.compile(r'values\("([^"]*)"\)')
+
+
+def fail(text):
+    print(f"VIEW ARCS FAIL: {text}")
+    sys.exit(1)
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{where}: not a number: {text}")
+
+
+def read_arcs(path):
+    checks, early = {}, {}
+    with open(path) as stream:
+        for count, line in enumerate(stream, 1):
+            if not line.strip() or line.startswith('#'):
+                continue
+            fields = line.split()
+            where = f"{path}:{count}"
+            if len(fields) == 6 and fields[0] == 'in' and fields[3] in ('rise', 'fall') \
+                    and fields[4] in ('setup', 'hold'):
+                checks.setdefault((fields[1], fields[4], fields[3]), {})[number(fields[2], where)] = \
+                    number(fields[5], where)
+            elif len(fields) == 6 and fields[0] == 'out' and fields[3] in ('rise', 'fall') \
+                    and fields[4] == 'early':
+                early.setdefault((fields[1], fields[3]), {})[number(fields[2], where)] = number(fields[5], where)
+            else:
+                fail(f"{where}: unparsed line: {line.strip()}")
+    if not checks or not early:
+        fail(f"{path}: no input checks or no early arrivals")
+    slews = sorted(next(iter(checks.values())))
+    for key, values in checks.items():
+        if sorted(values) != slews:
+            fail(f"{path}: {key[0]} {key[2]} {key[1]} has slews {sorted(values)}, others {slews}")
+    return checks, early, slews
+
+
+def block_end(lines, start):
+    depth = 0
+    for end in range(start, len(lines)):
+        depth += lines[end].count('{') - lines[end].count('}')
+        if depth == 0:
+            return end
+    fail(f"group at line {start + 1} has no closing brace")
+
+
+def early_copy(group, pin, early, liberty):
+    """The rising_edge group's lines with the early arrivals in its delay tables."""
+    out = []
+    index = 0
+    while index < len(group):
+        line = group[index]
+        match = DELAY.match(line)
+        if match:
+            edge = match.group(2)
+            end = block_end(group, index)
+            table = '\n'.join(group[index:end + 1])
+            loads = INDEX.search(table)
+            if not loads or (pin, edge) not in early:
+                fail(f"{liberty}: pin {pin} cell_{edge} has no load index or no early figures")
+            figures = early[(pin, edge)]
+            points = [float(value) for value in loads.group(1).split(',')]
+            missing = [point for point in points if not any(abs(point - load) < 1e-4 for load in figures)]
+            if missing:
+                fail(f"{liberty}: pin {pin} cell_{edge}: no early figure at {missing[0]} fF")
+            values = ','.join(
+                f"{next(value for load, value in figures.items() if abs(point - load) < 1e-4):.5f}"
+                for point in points)
+            table = VALUES.sub(lambda _: f'values("{values}")', table, count=1)
+            out += table.split('\n')
+            index = end + 1
+            continue
+        out.append(line)
+        match = TIMING_TYPE.match(line)
+        if match:
+            out.append(re.sub(r'timing_type.*', f'when : "{EARLY_CONDITION}";', line))
+        index += 1
+    return out
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: view_arcs.py LIBERTY ARCS")
+    liberty, arcs = sys.argv[1:]
+    checks, early, slews = read_arcs(arcs)
+    with open(liberty) as stream:
+        text = stream.read()
+    if not TIME_UNIT.search(text):
+        fail(f"{liberty}: time unit is not 1ps")
+    if TEMPLATE in text or f'when : "{EARLY_CONDITION}"' in text:
+        fail(f"{liberty}: already rewritten")
+    index = ', '.join(f"{slew:.5f}" for slew in slews)
+    lines = text.split('\n')
+    out = []
+    used_checks, used_early = set(), set()
+    pin = None
+    kind = None
+    count = 0
+    while count < len(lines):
+        line = lines[count]
+        match = PIN.match(line)
+        if match:
+            pin = match.group(2)
+        if TIMING.match(line):
+            end = block_end(lines, count)
+            group = lines[count:end + 1]
+            types = [TIMING_TYPE.match(entry).group(1) for entry in group if TIMING_TYPE.match(entry)]
+            kind = types[0] if len(types) == 1 else None
+            if kind == 'rising_edge':
+                out += group
+                out += early_copy(group, pin, early, liberty)
+                used_early.update({(pin, 'rise'), (pin, 'fall')})
+                count = end + 1
+                continue
+        match = CONSTRAINT.match(line)
+        if match:
+            indent, edge, template = match.groups()
+            end = block_end(lines, count)
+            if kind not in ('setup_rising', 'hold_rising') or pin is None:
+                fail(f"{liberty}:{count + 1}: constraint outside a setup_rising or hold_rising group")
+            check = kind.split('_')[0]
+            if template != 'scalar':
+                fail(f"{liberty}: pin {pin} {edge} {check} is not scalar ({template})")
+            key = (pin, check, edge)
+            if key not in checks:
+                fail(f"{liberty}: pin {pin} {edge} {check} has no figures in {arcs}")
+            used_checks.add(key)
+            values = ','.join(f"{checks[key][slew]:.5f}" for slew in slews)
+            out += [f'{indent}{edge}_constraint({TEMPLATE}) {{',
+                    f'{indent}  index_1("{index}");',
+                    f'{indent}  values("{values}");',
+                    f'{indent}}}']
+            count = end + 1
+            continue
+        out.append(line)
+        count += 1
+    unused = sorted(set(checks) - used_checks) + sorted(set(early) - used_early)
+    if unused:
+        fail(f"{liberty}: {len(unused)} figures in {arcs} have no group, first {unused[0]}")
+    if not used_checks or not used_early:
+        fail(f"{liberty}: no check or no output rewritten")
+    text = '\n'.join(out)
+    template = (f'  lu_table_template({TEMPLATE}) {{\n'
+                f'    variable_1 : constrained_pin_transition;\n'
+                f'    index_1("{index}");\n'
+                f'  }}\n')
+    anchor = text.find('  lu_table_template(')
+    if anchor < 0:
+        fail(f"{liberty}: no lu_table_template to place the new one beside")
+    text = text[:anchor] + template + text[anchor:]
+    with open(liberty, 'w') as stream:
+        stream.write(text)
+    print(f"VIEW ARCS {liberty}: {len(used_checks)} input checks as tables over {len(slews)} slews "
+          f"({slews[0]:g} to {slews[-1]:g} ps), {len(used_early) // 2} outputs with an early arc")
+
+
+if __name__ == '__main__':
+    main()

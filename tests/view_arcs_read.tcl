@@ -1,0 +1,47 @@
+# Reads a view rewritten by flow/scripts/view_arcs.py from tests/cases/view_arcs and checks
+# that OpenSTA takes the late clock-to-output in the late analysis, the early arc in the
+# early one, and the input checks at the edge's slew.
+#   LIBERTY=... sta -no_init -exit tests/view_arcs_read.tcl
+proc fail {text} {
+  puts "VIEW ARCS READ FAIL: $text"
+  exit 1
+}
+read_liberty $::env(LIBERTY)
+set netlist [file rootname $::env(LIBERTY)].v
+set channel [open $netlist w]
+puts $channel "module wrapper (clk, d, q);\n  input clk, d;\n  output q;\n  block u_block (.clk(clk), .d(d), .q(q));\nendmodule"
+close $channel
+read_verilog $netlist
+link_design wrapper
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q]
+# with the block pin's own 0.1 fF, the table's 5.76 fF point
+set_load 5.66 [get_ports q]
+set_input_transition 280 [get_ports d]
+# expected: late rise 338, early rise 323; setup at 280 ps: rise -10, fall -20; hold 80, 90
+set checks {
+  {-rise_to q max 338.0} {-rise_to q min 323.0} {-fall_to q max 331.0} {-fall_to q min 316.0}
+}
+foreach check $checks {
+  lassign $check edge pin side expected
+  set path [lindex [find_timing_paths $edge [get_ports $pin] -path_delay $side] 0]
+  # with the output delay at zero, the late slack is the period less the arrival and the
+  # early slack is the arrival
+  set slack [get_property $path slack]
+  set arrival [expr {$side eq "max" ? 1000.0 - $slack : $slack}]
+  if {abs($arrival - $expected) > 0.01} {
+    fail "$edge $pin $side arrival $arrival, expected $expected"
+  }
+  puts "VIEW ARCS READ $edge $pin $side: $arrival"
+}
+foreach {edge side expected} {rise max -10.0 fall max -20.0 rise min 80.0 fall min 90.0} {
+  set path [lindex [find_timing_paths -${edge}_from [get_ports d] -path_delay $side] 0]
+  set slack [get_property $path slack]
+  set value [expr {$side eq "max" ? 1000.0 - $slack : -$slack}]
+  if {abs($value - $expected) > 0.01} {
+    fail "d $edge $side check $value, expected $expected"
+  }
+  puts "VIEW ARCS READ d $edge $side check: $value"
+}
+puts "VIEW ARCS READ PASS"

@@ -330,3 +330,14 @@ its RTL and scripts.
      - n/a
      - n/a
      - n/a
+   * - `s05 <s05_slice_view_arcs.rst>`_
+     - slice
+     - 6f02ed5 (layout), ddb3929 (views)
+     - probe on run t20's routed slice: view writer with derated checks over the input slew and an early clock-to-output arc; slice Liberty against flat timing 0 of 644 checks over 5 ps (from 482); the top's sign-off timing on t20's layout with the new views
+     - n/a (top on new views: -30.2 at scan_in[0], the pending path)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

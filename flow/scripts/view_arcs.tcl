@@ -17,10 +17,11 @@ proc write_view_arcs {liberty arcs corner} {
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
   unset_clock_uncertainty -setup -hold [all_clocks]
+  # Inputs first, with the outputs unconstrained, so that a path from an input
+  # straight to an output (the top's rst_n to quad_ready) is no check.
+  unset_output_delay $outputs
   unset_input_delay $inputs
   set_input_delay 0 -clock clk $inputs
-  unset_output_delay $outputs
-  set_output_delay 0 -clock clk $outputs
   set period [get_property [get_clocks clk] period]
   set channel [open $arcs w]
   puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE early PS"
@@ -48,6 +49,10 @@ proc write_view_arcs {liberty arcs corner} {
     close $channel
     error "no load index in template_1 of $liberty"
   }
+  # Then the outputs, with the inputs unconstrained, so that only paths from
+  # registers count.
+  unset_input_delay $inputs
+  set_output_delay 0 -clock clk $outputs
   unset_timing_derate
   foreach load [split [string map {" " ""} $template] ,] {
     set_load $load $outputs

@@ -68,7 +68,12 @@ measures each input's setup and hold with the derates at 5, 20, 40, 80, 160 and 
 delay against an ideal edge at ``clk`` and no uncertainty), and each output's early
 arrival without derates at each load of the view's table, then rewrites the view. The
 slice's three corners took about two minutes each at 6 threads, the top's slow corner
-three minutes at 4 threads (on run t20's top). The release check now drives the inputs
+three minutes at 4 threads (on run t20's top). On the top, the first version of the writer took a path
+from an input straight to an output as that input's setup (``rst_n`` to ``quad_ready``:
++96.9 ps at a 5 ps edge, where the register path gives -19.3 ps); since commit
+0645475 the writer measures the inputs with the outputs unconstrained and the outputs with
+the inputs unconstrained, which left the slice's figures unchanged to the digit. The
+release check now drives the inputs
 with the BUFx4 itself in both sessions, since the abstract mode no longer does. On a view
 with ``cull_mask[0]`` 50 ps late the check still fails as it must (51.9 ps). A bench of
 the rewriter, on a two-pin view written by hand, runs in the landing checks: the

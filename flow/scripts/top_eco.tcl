@@ -595,6 +595,69 @@ proc flat_repair {spef tag rounds allow_grow} {
 flat_repair $::env(RESULTS_DIR)/5_4_eco_before.spef routed 3 1
 report_eco "flat repaired"
 
+# HOLD BY A SLOWER THRESHOLD
+# The flow repairs hold on the global route's estimates, with a margin, and
+# the detailed route can still leave a path short (run t23: a scan hop from
+# a register on the south strip to one on the spine3 strip, -1.2 ps at FF
+# in this stage's view). A cell on a path under the hold floor goes to the
+# next slower threshold of the same cell (SLVT to LVT, LVT to RVT), whose
+# outline and pins are the same, so no wire changes: from the endpoint
+# back, one cell at a time, until the path reaches the floor. Registers,
+# clock cells and latches keep their threshold. A swap that takes setup
+# under the margin, or under what it was where that is less, is undone.
+proc slower_threshold {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> cell vt]} {
+    return ""
+  }
+  if {[regexp {^(DHL|DLL|ICG|DFF|SDF|ASYNC)} $cell] || [regexp {^clk|_clk_|clkbuf|_clock_feed_} [$inst getName]]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${cell}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+  return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+proc hold_slack {endpoint} {
+  set paths [find_timing_paths -to $endpoint -path_delay min]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+proc hold_repair {hold_floor setup_margin when} {
+  set setup_floor [expr {min($setup_margin, [sta::worst_slack_cmd max] * 1e12)}]
+  # The paths are read first: a change of a cell frees the timer's paths.
+  set work {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 200 -endpoint_path_count 1] {
+    lappend work [list [get_property $path endpoint] [lreverse [path_cells $path]]]
+  }
+  set slowed 0
+  set undone 0
+  foreach entry $work {
+    lassign $entry endpoint insts
+    foreach inst $insts {
+      if {[hold_slack $endpoint] >= $hold_floor} {
+        break
+      }
+      set slower [slower_threshold $inst]
+      while {$slower ne ""} {
+        set old [$inst getMaster]
+        $inst swapMaster $slower
+        if {[sta::worst_slack_cmd max] * 1e12 < $setup_floor} {
+          $inst swapMaster $old
+          incr undone
+          break
+        }
+        incr slowed
+        if {[hold_slack $endpoint] >= $hold_floor} {
+          break
+        }
+        set slower [slower_threshold $inst]
+      }
+    }
+  }
+  utl::info FLW 957 [format "ECO %s: %d hold paths under %.1f ps, %d threshold steps slower, %d undone for setup; setup %.1f ps, hold %.1f ps" \
+    $when [llength $work] $hold_floor $slowed $undone [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+hold_repair $hold_floor $setup_margin "on the routed database"
+
 # SIZES AND SPLITS FOR SLEW
 # A slew that the faster threshold leaves over the limit comes from a long
 # route: in the crowded west margin the global router takes some nets

@@ -9,10 +9,11 @@ specification, and the pipeline, floorplan and power plan in the specification. 
 notes give what the chip team needs beyond that: pin placement, budgets, supplies,
 the power sequence, scan and the views.
 
-The block is not signed off. The top's figures below come from run t20 (commits 6f02ed5
-and 1105829), whose top sign-off missed setup on one path, or from the run named with
-them; the slice's from run s04, whose figures runs r01, t15, t17 and t20 repeated. The open items are listed
-in the run records.
+The block is signed off at both levels by run t23 (commits ddb3929 to b915858): SIGNOFF
+PASS for ``oit_slice`` and ``oit_top``, and every check of the project's own passing. The
+top's figures below come from run t23 or from the run named with them; the slice's
+from run s04, whose layout runs r01, t15, t17, t20, t22 and t23 repeated. The open items
+are listed in the README and the run records.
 
 Figures
 -------
@@ -26,17 +27,18 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            493.2 ps (SS), 308.4 ps (FF)       t20, flat timing (``func``)
+mean clock arrival at the top's            493.9 ps (SS), 309.3 ps (FF)       t23, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            -2.2 ps (``scan_in[0]`` into       t20, sign-off (open; +14.1 ps in t17)
-                                           slice 0)
-worst setup, ``slices_off`` SS             -2.2 ps (the same path)            t20, sign-off (open)
-worst hold                                 +6.2 ps at FF                      t20, sign-off
-flat timing, ``func`` SS (est.)            setup +13.5 ps, hold +33.6 ps      t20, ``make flat-timing``
-static IR drop                             VDD 1.36%, VSS 1.47%,              t20, sign-off (limit 1.8% at the top)
+worst setup, ``func`` SS (est.)            +15.2 ps (``scan_in[16]`` into     t23, sign-off
+                                           slice 4)
+worst setup, ``slices_off`` SS             +15.2 ps (the same path)           t23, sign-off
+worst hold                                 +2.0 ps at FF (a scan hop in the   t23, sign-off
+                                           resolve arbiter)
+flat timing, ``func`` SS (est.)            setup +20.0 ps, hold +32.2 ps      t23, ``make flat-timing``
+static IR drop                             VDD 1.40%, VSS 1.47%,              t23, sign-off (limit 1.8% at the top)
                                            VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
@@ -44,14 +46,9 @@ scan chain lengths, slice                  907, 908, 907, 908 flops           s0
 scan chain lengths, top                    732, 732, 732, 733 flops           r01, ``scan_chains.txt``
 bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t10, ``signoff/oit_top.toml``
 slice outputs buffered before their clamp  0 (t08: 99)                        t10, ``make release-isolation-db``
-slice Liberty against flat timing, SS:     within 2.2 ps                      s04, ``make release-slice-arcs``
-clock-to-output
-slice Liberty against flat timing, SS:     up to 26.3 ps optimistic           s04, ``make release-slice-arcs``
-input setup                                (17.5 ps on ``quad_data``)
-slice Liberty against flat timing, SS:     up to 33.7 ps optimistic           s04, ``make release-slice-arcs``
-input hold
-slice Liberty against flat timing, SS:     up to 14.4 ps late                 s04, ``make release-slice-arcs``
-minimum clock-to-output
+slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, t23, ``make release-slice-arcs``
+                                           (0 of 644 over 5 ps)
+slice Liberty against flat timing, FF      every port check within 3.6 ps     s05, by hand
 =========================================  =================================  ===============================================
 
 Pins and sides
@@ -189,23 +186,39 @@ netlist          none                         ``6_final.v`` of each level
 SPEF             the flow's extraction        ``6_final.spef`` of each level
 LEF abstract     none                         the slice abstract keeps its M6 obstruction
 Liberty          slow, typical, fast          timing models written one corner per session,
-                                              from an SDC without a driver on ``clk``, with
-                                              a 280 ps slew limit on every signal input
+                                              from an SDC without drivers, rewritten with
+                                              input checks over the input slew and an early
+                                              clock-to-output arc, with a 280 ps slew limit
+                                              on every signal input
 SDC              ``func``, ``slices_off``,    stand-alone, every value resolved, written by
                  ``shift`` (slice: ``func``,  ``make release-sdc`` from the final netlist
                  ``shift``)                   and parasitics at the slow corner
 UPF              none                         ``upf/oit_top.upf``
 ===============  ===========================  =================================================
 
-The Liberty views are timing models with one delay per arc. They carry no separate
-minimum delay and no on-chip variation, and list VDD and VSS as plain pins. We compared
-the slice's slow view with flat timing of the slice netlist and parasitics, port by
-port, with the sign-off's 5% derates in both (``make release-slice-arcs``). The
-Figures table gives the differences. Clock-to-output agrees, but the view's setup and
-hold at the inputs are optimistic, because its check arcs take no derate, and its
-minimum clock-to-output is late, because it has no early delay. Flat timing of the
-whole block (``make flat-timing``) is therefore the reference for paths that cross a
-slice boundary.
+The Liberty views are timing models, written by ``write_timing_model`` and then
+rewritten by the flow (``flow/scripts/view_arcs.tcl`` and ``view_arcs.py``, since commit
+ddb3929). Each input's setup and hold is a table over the input's transition at 5, 20,
+40, 80, 160 and 280 ps, measured on the level's own netlist and parasitics with the
+sign-off's 5% derates (10% on the SRAM), against an ideal edge at ``clk``. Each output
+has two clock-to-output arcs: the late one that ``write_timing_model`` writes, and an
+early one, measured without derates, under the condition ``when : "clk"``. The condition
+is there only so that a reader keeps the second arc: OpenSTA dropped a second,
+unconditioned arc between the same pins, and with the condition it takes the later arc
+in the late analysis and the earlier in the early one. No mode holds ``clk`` constant, so
+the condition never disables the arc. A reader that treats conditional arcs otherwise
+should be checked against this. Delays carry no derate, since the reader applies its own.
+The views list VDD and VSS as plain pins.
+
+We compared the slice's view with flat timing of the slice netlist and parasitics, port
+by port, with the sign-off's derates in both and every input driven by a BUFx4
+(``make release-slice-arcs``); the Figures table gives the result. The top's views are
+written the same way, but no check compares them with flat timing. Against the views
+before commit ddb3929, the top's input checks at a 20 ps edge are 26 to 88 ps longer in
+setup and up to 59 ps longer in hold (``rst_n`` the largest in both), mostly the 5%
+derates on the top's long clock paths, which the old views left out (run s05, on run
+t20's top). Flat timing of the whole block (``make flat-timing``) stays the reference
+for paths that cross a slice boundary.
 
 Each level's Liberty view gives every signal input a slew limit of 280 ps
 (``max_transition``), which ``write_timing_model`` does not write and the flow adds
@@ -216,10 +229,7 @@ that cell under the library's 320 ps limit. Without the limit, run t17's top dro
 of the 1,280 slice inputs over 280 ps, up to 694.6 ps, and 241 cells behind them broke
 the 320 ps limit in flat timing. With the limit (run t20), every slice input was at most
 240.3 ps in the top's view and no pin broke the library's limits in flat timing. The
-views give no capacitance limit. Each input check
-is one value, taken at the edge of the constraints' driving cell (a
-BUFx4_ASAP7_75t_R), so a reader of a view does not see what a slower edge within the
-limit costs behind the pin; flat timing does.
+views give no capacitance limit.
 
 ``make release-views`` checks each level's abstract and Liberty against its final
 database: pin names, directions, shapes, layers and sides, and the slew limit on every
@@ -231,8 +241,8 @@ Estimates
 The SRAM (``fakeram7_64x256``) has a typical-only Liberty, which the constraints derate
 by 10% either way at every corner. Every timing figure on a path through an SRAM, the
 slice power, and the IR-drop figures that rest on that power are estimates. The
-Liberty views of both levels are timing models and are estimates against flat timing
-in the way given above.
+Liberty views of both levels are timing models, measured at six input slews and
+interpolated between them by the reader.
 
 Power intent
 ------------

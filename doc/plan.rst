@@ -363,7 +363,13 @@ stage. It changes wires only where it must:
   -23.9 ps flat, on one BUFx2 driving the pins of four slices). A path under 8 ps of
   flat setup at SS gets its top cells on the faster threshold and its driver into the
   slice one size stronger, a round at a time; a cell on a path under 5 ps of flat hold
-  at FF is put back and left alone.
+  at FF is put back and left alone. Since commit ddb3929 the slice's views price each
+  input at six input slews, with the derates (Slice views, below).
+- A path under 3 ps of hold in the top's view gets its combinational cells on the next
+  slower threshold of the same cell, from the endpoint back, until it reaches 3 ps; a
+  swap that takes setup under the 12 ps margin is undone (commit b915858; run t23's
+  detailed route left a scan hop at -1.2 ps at FF after the global route had read
+  +12.0 ps).
 - The slices' views give every signal input a slew limit of 280 ps (see Slice views
   below), so the top's own repairs, from the floorplan on, and the ECO's slew repair
   hold the edge at each slice pin like any other slew. Before the limit, the top drove
@@ -418,7 +424,16 @@ Slice views
 ~~~~~~~~~~~
 
 The slice's Liberty views are timing models written one corner per session
-(``write_timing_model``), which gives the inputs no slew limit. A stage after the last
+(``write_timing_model``), from the constraints' abstract mode, which drives no input,
+since ``write_timing_model`` counts a driving cell into the view and the reader adds its
+own. ``write_timing_model`` writes each input check as one value at an ideal edge
+without the derates, and one clock-to-output table from the late analysis; in the
+same session the flow measures each input's setup and hold again with the derates at
+5, 20, 40, 80, 160 and 280 ps edges, and each output's early arrival at each load of the
+table, and rewrites the view with the checks as tables over the input slew and a
+second, early clock-to-output arc (``flow/scripts/view_arcs.tcl``, ``view_arcs.py``;
+run s05). The top's views are written the same way. ``write_timing_model`` gives the
+inputs no slew limit either. A stage after the last
 view gives every signal input ``max_transition : 280`` (``flow/scripts/view_input_slew.py``),
 and the top's views get the same. In run t17 the slice's wire from a pin to its first
 cell added up to 23 ps at SS (the top's 10.5 ps), so a pin held to 280 ps keeps that

@@ -341,3 +341,25 @@ its RTL and scripts.
      - n/a
      - n/a
      - n/a
+   * - `t22 <t22_t23_clean_signoff.rst>`_
+     - both
+     - b39d058
+     - ``make signoff`` from a fresh clone, old views: slice SIGNOFF PASS; top sign-off failed only on its stale pending row, then SIGNOFF PASS on the same database with the row removed; flat timing and flat electrical met; slice Liberty comparison failed (old views)
+     - +13.5 (sign-off; flat +9.7)
+     - 0
+     - +5.8 (FF; flat +9.5)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,746
+     - 2,803
+   * - `t23 <t22_t23_clean_signoff.rst>`_
+     - both
+     - ddb3929 to b915858
+     - ``make signoff`` from a fresh clone, new views, ECO hold step: SIGNOFF PASS at both levels, every own check passing, exit status 0; figures recorded
+     - +15.2 (sign-off; flat +20.0)
+     - 0
+     - +2.0 (FF; flat +9.5)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,772
+     - 2,780

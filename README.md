@@ -12,102 +12,85 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (run t20): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
+The routed block (run t23): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
 queue in the vertical channel east of the middle (green), the resolve queue along the
 east edge (blue).
 
-## Release 1.0 and runs t15 to t20
+## Release 1.0 and runs t15 to t23
 
 Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `make
 signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
-the slice, 8 for the top). The slice is signed off (SIGNOFF PASS). The top and so the
-block were not signed off: its sign-off ended SIGNOFF FAIL, with setup, hold, port skew,
-slew and routing misses listed in its record.
+the slice, 8 for the top). The slice was signed off (SIGNOFF PASS); the top was not.
 
-Run t15 (`runs/t15_top_eco.rst`) is `make signoff` at commit 149b5d7, in a checkout with
-an empty `build/`, at the same thread counts. It is the first run with the top's
-routed-database ECO in the chain (Specification, Floorplan). Up to detailed routing it
-repeats run t14 figure for figure; the ECO then took setup from -9.6 to +13.4 ps and the
-slew misses from 4 pins to none, and its reroute of 17 nets left no route violation.
-After the top's finish stage the sign-offs and the own checks were run side by side in
-the same build, not one after another inside `make signoff`, to save time (as in run
-r01). The slice's sign-off gave SIGNOFF PASS. The top's, started before the slice's
-had written its report, ended SIGNOFF FAIL on five counts that are not misses of the
-layout: four pending rows that nothing failed under any more (slack, electrical,
-routing, record), which were then removed, and the check of the slice level, which
-found no slice report yet; `--only slack,electrical,routing` and `--only levels` on the same
-database then passed. The same ordering left the slice's power out of that run, so
-its VDD_SRT and VSS drops (0% and 1.00%) and the IR sum built on them are not valid
-figures. A full top sign-off after the slice's, with `--record` and the pending list
-as committed, then gave `SIGNOFF PASS oit_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, and its figures are in `runs/signoff.csv`. Both levels
-are signed off at their own level; flat timing across the levels still fails (below),
-so the block's closure is open, and run t15 is not a release.
+Runs t15 to t20 closed the top class by class (their records are in `runs/`): the
+routed-database ECO became a stage of the top's flow (t15), it also times the paths
+across the levels flat and repairs those under 8 ps (t16, t17), and every view gives
+its signal inputs a 280 ps slew limit, which took flat electrical from 241 pins over
+the library's limit to none (t20). Run t17 was the first `make signoff` from a fresh
+clone with SIGNOFF PASS at both levels; it and run t20 left the flat electrical check
+(t17), one setup path into slice 0 (t20, `scan_in[0]`, -2.2 ps) and the slice Liberty
+comparison open. Runs t18 and t19 were cut by a machine stop (`runs/t18_t19_cut.rst`),
+and run t21 (`runs/t21_scan_budget.rst`) tried the fix for run t20's miss to the tree
+stage.
 
-Run t16 (`runs/t16_top_flat_eco.rst`) ran the top's ECO again on run t15's routed
-database with two additions. The first is a flat repair: the ECO runs the project's
-flat timing script on its own netlist and extraction and repairs the paths across the
-levels that it finds short. Before the reroute it took flat setup at SS from -23.9 to
-+10.4 ps (seven cells to SLVT, the BUFx2 that drives four slices' pins one size up). The
-second was a repair of the edges at the slice inputs, which the slice's views leave
-without a slew limit (243 pins in the slices over 320 ps at SS in flat timing). Its
-reroute of 369 nets took 75 to 100 minutes and ended with violations or longer paths, so
-it is off. A new flat electrical check in `make flat-timing` finds those edges.
+Run s05 (`runs/s05_slice_view_arcs.rst`) found why the slice's Liberty view differed from
+flat timing of the slice (482 of 644 port checks over 5 ps, 33.7 ps at most, in every run
+since s04): the abstract mode's driving cell was counted twice, `write_timing_model`
+leaves the derates out of the checks, one check value cannot show the input edge (the
+setup of one input rose by 51 ps from a 5 ps to a 280 ps edge), and each output had one
+clock-to-output table, from the late analysis. Since commit ddb3929 the flow rewrites
+both levels' views with input checks measured with the derates at six input slews and an
+early clock-to-output arc on every output (`flow/scripts/view_arcs.tcl`,
+`view_arcs.py`); on run t20's slice the comparison then gave 0 of 644 checks over 5 ps,
+4.4 ps at most.
 
-Run t17 (`runs/t17_clean_signoff.rst`) is `make signoff` in a fresh clone with an empty
-`build/`, started at commit ec774ae and fast-forwarded to 4c0e0ab while it ran, each
-time before any stage that reads a changed file (the record lists the commits). It
-rebuilt both levels; the slice and the top up to routing repeat run t15 byte for byte.
-Both sign-offs gave SIGNOFF PASS (`oit_slice`: 28 passed; `oit_top`: 29 passed, figures
-recorded in `runs/signoff.csv`), flat timing passed in every mode and corner, and so did
-the IR sum and every verify and release check, except two listed items: the new flat
-electrical check (241 pins in the slices over 320 ps at SS) and the slice Liberty
-comparison. `make signoff` therefore still exits with an error, the block is not closed,
-and run t17 is not a release.
+Runs t22 and t23 (`runs/t22_t23_clean_signoff.rst`) are `make signoff`, each from a
+fresh clone with an empty `build/`, side by side on one machine.
 
-Run t20 (`runs/t20_clean_signoff.rst`) is `make signoff` in a fresh clone with an empty
-`build/` on a new machine, started at commit 6f02ed5; the clone was fast-forwarded once,
-to commit 1105829, after the top's ECO had stopped on a script fault (a gate grown to its
-largest size was offered again), and `make signoff` was started again in the same build,
-so that only the ECO and what follows it ran on the new commit. It is the first finished
-run with the slice views' 280 ps input slew limit and the clock strips' 20 ps later
-target. The slice's sign-off gave SIGNOFF PASS (29 passed). Flat timing passed in every
-mode and corner (setup +13.5 ps at SS, hold +9.5 ps at FF in `func`), and so did the flat
-electrical check (no pin over the limit, from 241 in run t17), the IR sum (2.503%) and
-every verify and release check except the slice Liberty comparison. Slice 4 now sits
-+19.8 ps from the top's registers at FF (+29.9 ps in run t17). The top's sign-off ended
-SIGNOFF FAIL on one item: setup at SS in `func` and `slices_off`, -2.2 ps on one path,
-`scan_in[0]` into slice 0. The flow gave the scan ports the shift period, while sign-off
-times `scan_in` against the slice view's check at 889 ps. The fix gives `scan_in` its
-functional budget in the flow; it was tried only from the top's synthesis to the tree
-stage (run t21, `runs/t21_scan_budget.rst`), not to sign-off. The block is not closed, and run t20
-is not a release. Runs t18 and t19 before it were cut by a machine stop
-(`runs/t18_t19_cut.rst`).
+- Run t22, at commit b39d058 (the old views), met run t20's setup path: every slack
+  item of the top's sign-off passed, and its one failure was the pending row for that
+  path, under which nothing failed any more. With the row removed (commit 2e8caa1) the
+  top's sign-off on the same database gave `SIGNOFF PASS oit_top: 29 passed`; the slice
+  gave `SIGNOFF PASS oit_slice: 29 passed`. Flat timing, flat electrical, the IR sum and
+  every verify and release check passed except the slice Liberty comparison (old views,
+  482 of 644 over 5 ps).
+- Run t23, started at commit ddb3929 with the new views and fast-forwarded to commit
+  b915858 before the stages that read the changed files, gave `SIGNOFF PASS oit_slice:
+  29 passed` and `SIGNOFF PASS oit_top: 29 passed` (figures recorded in
+  `runs/signoff.csv`), and every own check passed, the slice Liberty comparison
+  included (0 of 644 port checks over 5 ps); `make signoff` ended with exit status 0.
+  Its first start was stopped in the top's ECO, whose log read hold -1.2 ps at FF on
+  one scan hop, which that ECO had no step to repair; commit b915858 added one (a cell on the path goes to a
+  slower threshold of the same outline), and the second start reran the ECO and every
+  stage after it over the same build. The block is closed at the specification's
+  targets by run t23.
 
 ## Targets and results
 
-Top and flat figures come from run t20 (commits 6f02ed5 and 1105829) and its sign-off,
-which failed on one setup path (below); the figures in `runs/signoff.csv` are run t17's
-(commits ec774ae to 4c0e0ab), from the last passing top sign-off. Slice figures come from
-run s04, whose figures runs r01, t15, t17 and t20 repeated from empty builds. The bench figures
-come from the bench at commit 149b5d7, which is that of release 1.0. Figures that rest on
-the SRAM's typical-only Liberty are estimates.
+Top and flat figures come from run t23 (commits ddb3929 to b915858, `runs/t22_t23_clean_signoff.rst`)
+and its sign-off, whose figures are in `runs/signoff.csv`. Slice figures come from run
+s04, whose layout runs r01, t15, t17, t20, t22 and t23 repeated from empty builds (the
+final netlist equal byte for byte). The bench figures come from the bench at commit
+149b5d7, which is that of release 1.0; run t23's sign-off ran the bench again with the
+same figures. Figures that rest on the SRAM's typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF (signed off); top: -2.2 ps setup at SS (one path, `scan_in[0]` into slice 0, open), +104.5 ps at TT, +147.6 ps at FF; hold +19.8 ps SS, +10.8 ps TT, +6.2 ps FF; flat: +13.5 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | t20, s04 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: +5.46 ns setup at SS, hold +6.2 ps at FF in shift mode; flat: met, hold +6.2 ps at FF; shift through the slice's chains passes in simulation | t20, s04 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 23.2 ps at most; clock-pin slew 36.4 ps | t20 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF; top: +15.2 ps setup at SS, +109.5 ps at TT, +154.3 ps at FF; hold +12.8 ps SS, +7.2 ps TT, +2.0 ps FF; flat: +20.0 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | t23, s04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: +5.48 ns setup at SS, hold +2.0 ps at FF in shift mode; flat: met, hold +2.0 ps at FF; shift through the slice's chains passes in simulation | t23, s04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 24.8 ps at most; clock-pin slew 31.9 ps | t23 |
 | Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
 | Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
 | Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
-| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04, t20 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t20 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | t20 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.9% | t20 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.36%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t20, s04 |
-| Timing in func, slices_off, shift | closed | slice closed in func and shift; top closed in shift at every corner and in func and slices_off at TT and FF, short by 2.2 ps at SS (open); flat timing met in all three at SS and FF | t20 |
-| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 240.3 ps in the top's view (limit 280 ps) | t20, `make flat-timing` |
-| Slice clock pins against the top's registers | within 30 ps | +3.7 to +17.0 ps at SS, +8.1 to +25.3 ps at FF (slice 0 the largest; slice 4 +5.7 and +19.8 ps) (flat) | t20 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04, t23 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t23 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | t23 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | t23 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.40%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t23, s04 |
+| Timing in func, slices_off, shift | closed | closed at both levels and flat, at SS, TT and FF (flat at SS and FF) | t23 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 227.0 ps in the top's view (limit 280 ps) | t23, `make flat-timing` |
+| Slice clock pins against the top's registers | within 30 ps | +8.4 to +19.6 ps at SS, +10.5 to +19.2 ps at FF (flat) | t23 |
+| Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | t23, `make release-slice-arcs` |
 
 ## Status
 
@@ -115,93 +98,68 @@ RTL freeze: commit 8d06ca4. Later RTL changes need a reason from a report, a rev
 failing test; each one since then is listed in the specification with its reason, and
 the design review's rows C1 to C9 give the faults found in them.
 
-Closed:
+Closed (run t23 unless named):
 - Specification, interface specification, design review (`doc/`) and integration notes.
 - Full RTL of both levels; reference model; self-checking top bench with twelve runs,
   among them cull and resolve port stalls of 1, 2 and 30 cycles, around every reset,
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
+- `make signoff` from a fresh clone with an empty build: both levels SIGNOFF PASS (29
+  passed each), the top's figures recorded, flat timing, flat electrical, the IR sum and
+  every verify and release check passing, exit status 0. The run was started twice in
+  the same build (the second start reran the top's ECO and the stages after it on commit
+  b915858); the whole took about 4.5 hours beside run t22 on this machine.
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
-  LEF and Liberty at three corners, and `signoff run` with SIGNOFF PASS (run s04, again
-  from an empty build in runs t15, t17 and t20). Since commit 8ae21eb its views give
-  every signal input a 280 ps slew limit.
-- The top's clock tree (run t14): one tree per strip between the slices, fed from a
-  trunk that never crosses a slice. Port skew, clock-pin slew and hold now pass at
-  every corner (run t11: port skew 119.7 ps, hold -53.6 ps at FF).
-- The top (run t17): setup, hold, slew and capacitance met in `func`, `slices_off` and
-  `shift` at SS, TT and FF; no detailed-route violation; no global-route overflow; LVS
-  clean; static IR under 1.8% on all three rails; mutants 28 of 30 and 18 of 20; DRC with no
-  class of error beyond a stock block's; `signoff run` with SIGNOFF PASS, figures
-  recorded (also in run t15). Run t20 repeats all of this except one setup path (open,
-  below).
-- The top's routed-database ECO is a stage of the flow (runs t15, t17): slice clock feeds
-  and cells on short paths move to the faster threshold of the same outline, a few cells
-  grow one size, and only the touched nets and those with route violations are routed
-  again in their guides. Since run t17 it also times the paths across the levels flat
-  and repairs those under 8 ps: on run t17 it took setup in the top's view from -9.6 to
-  +14.1 ps and flat setup from -23.9 to +10.4 ps, slew misses from 4 pins to none and
-  route violations from 12 to none; on run t20, top setup from -43.0 to +13.6 ps in its
-  own view and flat setup to +13.5 ps. Run t20 also found a fault in its setup sizing,
-  fixed in commit 1105829.
-- Flat timing across the levels (runs t17, t20): setup and hold met in `func`,
-  `slices_off` and `shift` at SS and FF; every slice's registers within 30 ps of the
-  top's. Run t15 missed setup by 23.9 ps and slice 4's offset by 0.1 ps; run t17 had
-  slice 4 at +29.9 ps at FF, and run t20, with the top's strips aiming 20 ps after the
-  latest strip (commit 30e06f3), at +19.8 ps (the largest offset is now slice 0's,
-  +25.3 ps at FF).
-- Flat electrical (runs t17, t20): no pin of the flat block over the library's slew or
-  capacitance limits at SS or FF in run t20, from 241 pins over 320 ps at SS in run
-  t17. The cause was that the slice's views gave its inputs no slew limit, so neither
-  level's flow limited the edge at a slice pin; since commit 8ae21eb (and 0eda2ca for
-  the top's own views) every signal input of a view carries 280 ps, which the top's flow
-  obeys from the placement on (every slice input at most 240.3 ps in run t20).
-- `make signoff` from a fresh clone with an empty build (run t17): every stage rebuilt,
-  the slice and the top up to routing equal to run t15 byte for byte, both sign-offs
-  SIGNOFF PASS, every own check passing except the two listed below. The slice's
-  sign-off runs beside the top's flow and the top's beside verify and release, so the
-  whole takes about six hours on the machine of run t17 and four and a half on that of
-  run t20, which repeated it from an empty build with the results above.
-- Stage hashes leave the checkout's path out (commit 2678a4d): a checkout at another
-  path over the same build folder reruns no stage whose inputs are unchanged (run t17
-  had rerun the slice's ECO and views and the top's ECO for that reason alone).
+  LEF and Liberty at three corners, SIGNOFF PASS (run s04, again from empty builds in
+  runs t15, t17, t20, t22 and t23).
+- The top: setup, hold, slew and capacitance met in `func`, `slices_off` and `shift` at
+  SS, TT and FF; port skew 24.8 ps and clock-pin slew 31.9 ps; no detailed-route
+  violation; LVS clean; DRC with no class of error beyond a stock block's; static IR
+  under 1.8% on all three rails; mutants 28 of 30 and 18 of 20.
+- The top's routed-database ECO is a stage of the flow: slice clock feeds and cells on
+  short paths move to the faster threshold of the same outline, a few cells grow one
+  size, paths across the levels are timed flat and repaired, and since commit b915858
+  a cell on a path short of hold moves to a slower threshold of the same outline; only
+  touched nets and those with route violations are routed again, in their guides. On
+  run t23 it took setup from -13.8 to +15.7 ps and hold from -1.2 to +2.0 ps in its own
+  view.
+- Flat timing across the levels: setup and hold met in every mode at SS and FF; every
+  slice's registers within 19.6 ps of the top's (limit 30 ps).
+- Flat electrical: no pin of the flat block over the library's slew or capacitance
+  limits at SS or FF (241 pins over 320 ps in run t17), since every signal input of a
+  view carries a 280 ps slew limit (commits 8ae21eb, 0eda2ca).
+- The views (run s05, commit ddb3929): input checks measured with the derates at six
+  input slews and an early clock-to-output arc on every output, at both levels; the
+  slice's against flat timing of the slice within 4.4 ps at SS (run t23) and 3.6 ps at
+  FF (run s05), from 482 of 644 checks over 5 ps.
+- Stage hashes follow file contents and leave the checkout's path out (commit 2678a4d);
+  a change to a late script reruns only the stages that read it.
 - Own checks, each seen to fail on a bad input: floorplan targets, isolation (structural
   check on the final database, four-state simulation of both final netlists through a
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
-  the sign-off bump list, flat timing, flat electrical (slew and capacitance of every
-  pin of the flat block), IR sum, the stand-alone hand-off SDC of every mode, and the LEF
-  and Liberty of both levels against the layout, with a slew limit on every signal input
-  of each view. All of them ran in run t20 and passed, except the slice Liberty
-  comparison, which is listed below.
+  the sign-off bump list, flat timing, flat electrical, IR sum, the stand-alone hand-off
+  SDC of every mode, the LEF and Liberty of both levels against the layout, the slice
+  Liberty against flat timing, and the view rewriter's bench in the landing checks. All
+  ran in run t23 and passed.
 
-Open (also in `signoff/pending`, with figures and causes):
-- The top's sign-off (run t20) misses setup at SS in `func` and `slices_off` by 2.2 ps
-  on one path, `scan_in[0]` into slice 0. The top's flow constraints gave `scan_in` and
-  `scan_out` the shift period, while the slice's view checks its `scan_in` pins against
-  `clk` whatever `scan_en` is, so sign-off times the path at 889 ps and neither the
-  flow's repair nor the ECO saw it. The flow's constraints now keep the functional
-  budget on `scan_in` (`scan_en` and `scan_out` keep the shift period: with `scan_out`
-  at 889 ps the tree stage's repair stopped on a kept slice output net, run t21 trial
-  a). The change reruns every top stage and was run only to the tree stage (run t21). Flat timing passes the path, since
-  inside the slice it reaches only scan inputs, which flat timing leaves out of the
-  functional modes.
-- Slice 0's registers sit +25.3 ps from the top's at FF (run t20), inside the 30 ps limit
-  with 4.7 ps to spare; slice 4 came from +29.9 to +19.8 ps with the strips' later
-  target. A change that slows the west feeds or speeds the top's registers at FF would
-  eat into that margin.
-- The slice's Liberty view differs from flat timing of the slice by up to 33.6 ps at
-  482 of 644 port checks. Three causes were found: the abstract mode's BUFx4 driving
-  cell is counted into the view's input checks and counted again by the reader (up to
-  21 ps where a pin carries 11 fF), write_timing_model leaves derates out of setup and
-  hold values (about 15 ps), and the view has one clock-to-output table, from the late
-  analysis (12 to 14 ps on output minimums). The first can be removed in the abstract
-  mode's constraints (tried on copies: inputs then match exactly with derates off); the
-  other two are beyond what write_timing_model writes. Flat timing is the reference
-  across the levels.
+Open:
+- Hold at FF is +2.0 ps on one scan hop inside the top
+  (`u_resolve_arbiter/south_beat_q[42]` to `south_beat_q[45]`'s scan input), under the
+  ECO's own 3 ps floor; its one combinational cell is already on the slowest threshold,
+  so more would need a buffer and the reroute of that net.
+- The slices' clock offsets move by several ps between runs that differ only in the
+  top's route: slice 4 came +26.7 ps from the top's registers at FF in run t22 (3.3 ps
+  inside the 30 ps limit), +18.0 ps in run t23.
+- The top's views carry the derates on its long clock paths since commit ddb3929: their
+  input checks are 26 to 88 ps longer in setup and up to 59 ps longer in hold than the
+  views before (run s05). No check compares the top's views with flat timing of the top.
+  The views' early clock-to-output arcs carry the condition `when : "clk"` so that a
+  reader keeps them; a reader other than OpenSTA should be checked against this.
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
-  changes no port in two-state simulation. A bench check that bound into the power
-  control found it, but the sign-off rejects a bench that reaches inside the design, so
-  it was withdrawn. The same probe found that the bench misses per-slice clamp enables
-  stuck at 0 (not in the draw), since the scoreboard accepts either mask for quads in
-  flight when a clamp rises.
+  changes no port in two-state simulation. A bench check that bound into the power control found it, but the
+  sign-off rejects a bench that reaches inside the design, so it was withdrawn. The
+  same probe found that the bench misses per-slice clamp enables stuck at 0 (not in the
+  draw), since the scoreboard accepts either mask for quads in flight when a clamp
+  rises. Mutant 16 and the control draw's 99 and 100 survive as argued in run f01.
 - The slice's routed-database ECO sets no don't-use list, so the slice holds three
   HB4xp67 delay cells that the flow bars elsewhere. Setting the list (run t13) moved the
   slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and

@@ -210,9 +210,9 @@ the condition never disables the arc. A reader that treats conditional arcs othe
 should be checked against this. Delays carry no derate, since the reader applies its own.
 The views list VDD and VSS as plain pins.
 
-We compared the slice's view with flat timing of the slice netlist and parasitics, port
-by port, with the sign-off's derates in both and every input driven by a BUFx4
-(``make release-slice-arcs``); the Figures table gives the result. The top's views are
+``make release-slice-arcs`` compares the slice's view with flat timing of the slice
+netlist and parasitics, port by port, with the sign-off's derates in both and every
+input driven by a BUFx4; the Figures table gives the result. The top's views are
 written the same way, but no check compares them with flat timing. Against the views
 before commit ddb3929, the top's input checks at a 20 ps edge are 26 to 88 ps longer in
 setup and up to 59 ps longer in hold (``rst_n`` the largest in both), mostly the 5%

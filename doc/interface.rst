@@ -113,6 +113,7 @@ Bits        Header beat
 ==========  ===================================================================
 127         header flag, 1
 126         last flag, 0
+31:24       tile sequence number, see `Tile sequence number`_
 23:12       tile y
 11:0        tile x
 other       0
@@ -133,6 +134,37 @@ where the address is ``8 * quad_y + quad_x``. Depths are not sent. An empty pixe
 count of 0. Tiles come out in the order in which they ended (see `Tiles`_). Beats of one
 tile are never interleaved with another tile's. ``resolve_valid`` may be low between
 beats and between tiles (about six cycles between tiles in this version).
+
+Tile sequence number
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 31:24 of a header beat count the header beats that the port has transferred since
+``rst_n``, modulo 256: the first header after ``rst_n`` carries 0, the next 1, and the
+header after one that carries 255 carries 0 again. Every header counts, that of a lost
+tile (completed with empty pixel beats) included, so a blend unit that keeps its own
+count of received headers sees a tile that is missing or repeated. Pixel beats are not
+numbered: their bits 31:24 are slot 1's mask as before.
+
+==============================================  ===================================================
+Event                                           Number
+==============================================  ===================================================
+``rst_n`` sampled low                           cleared with the resolve queue by the top's reset
+                                                register (see `Resets`_): a header transferred at
+                                                the first two edges that sample ``rst_n`` low
+                                                still carries its number from before; the first
+                                                header written after the reset carries 0
+``rst_n`` low with a header waiting on          the waiting header is cleared with the queue; the
+``resolve_ready`` low                           count starts again at 0 and the cleared header is
+                                                not counted
+``srt_rst_n`` low                               unchanged; the tiles that the slice reset ends are
+                                                completed and their headers counted as usual
+``srt_clamp`` high, bypass, ``slices_off``      unchanged; a tile lost to the clamp is completed
+                                                and its header counted
+255 to 0                                        the number wraps; nothing else happens
+``scan_en`` high (shift)                        the counter is on a top chain, so shifting loads
+                                                it with the chain's bits like every other state
+                                                register; ``rst_n`` after a shift starts it at 0
+==============================================  ===================================================
 
 Power control
 -------------
@@ -266,4 +298,5 @@ no chain, and neither are the top's reset register and the clamp request registe
 from which they load, so shifting never moves a clamp. With ``scan_en`` low the scan ports have no effect and every
 ``scan_out`` is 0, since each chain ends in an AND with ``scan_en``. ``scan_en`` must be
 low while packets are offered, and a slice's chains read 0 at ``scan_out`` while it is
-clamped.
+clamped. Shifting leaves the block's state, the tile sequence number included, as the
+chains load it: apply ``rst_n`` after a shift before packets are offered.

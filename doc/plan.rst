@@ -55,6 +55,11 @@ or a failing test. Since the freeze:
   before. Reason: in run t10 the nine clamp enable registers, which sampled the pin
   across the die, sat up to 96 ps after the clock tree's mean, beyond the port skew
   limit of 44.5 ps.
+- Release 1.2: the resolve port's header beat carries an 8-bit tile sequence number in
+  bits 31:24, which were 0 (Interface specification, section Tile sequence number).
+  The counter is a module of its own, ``oit_tile_sequence``, inside the resolve arbiter
+  (see `Tile sequence counter`_). Reason: the blend unit cannot otherwise see a tile
+  that is missing or repeated. The change is made as an ECO on release 1.1's routed top.
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -246,6 +251,31 @@ counts the 256 pixel beats as they arrive, and frees the entry after the last on
 A tile marked lost (clamp or slice reset while it was in the table) is completed by the
 top: it stops granting, waits for grants in flight to return, and then writes its
 header if unsent and empty pixel beats up to the last flag.
+
+Tile sequence counter
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile sequence number (Interface specification, section Tile sequence number) is
+counted where the header is written, not where it leaves. ``u_resolve_arbiter`` writes
+the header entry into the resolve queue four edges after the token that starts the tile
+(``token_header_q[3]``, which is also the entry's header flag). The counter
+``u_resolve_arbiter/u_tile_sequence/number_q`` (8 bits) puts its value into bits 31:24
+of that entry, which the queue already carries to ``resolve_data[31:24]`` (they are
+slot 1's mask in a pixel beat), and counts up at the same edge. Every other entry passes
+unchanged. The queue is first in, first out, so a header's number is the count of
+headers written before it, and all of those leave the port before it does. The counter
+is cleared by the top's reset register, the same register that clears the queue, so a
+header cleared from the queue by ``rst_n`` is never counted and the first header
+written after it carries 0. The slice reset, the clamp and ``slices_off`` do not reach
+the counter: a lost tile's header is written by the same path and counted. The queue
+does not grow.
+
+At synthesis of the top (Yosys, the flow's own script) the module maps to 45 cells: the
+8 registers, a 7-gate incrementer carry chain with the reset folded into each
+register's input, and a 2-input select for each of the 8 bits on the queue's write
+data. The registers are scan flops on a top chain like every other state register of
+the top. The cells sit beside the arbiter's queue-write gates in the east margin, in
+the always-on domain.
 
 Resets
 ------

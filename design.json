@@ -19,6 +19,7 @@
     "rtl/oit_cull_return.sv",
     "rtl/oit_resolve_return.sv",
     "rtl/oit_or_stage.sv",
+    "rtl/oit_tile_sequence.sv",
     "rtl/oit_resolve_arbiter.sv",
     "rtl/oit_power_ctrl.sv",
     "rtl/oit_top.sv"

@@ -61,6 +61,8 @@ package oit_pkg;
   localparam int R_HEADER     = 127;
   localparam int R_LAST       = 126;
   localparam int R_COUNT_LSB  = 120;
+  localparam int R_SEQ_LSB    = 24;          // header beat: tile sequence number
+  localparam int SEQ_W        = 8;
   localparam int R_TILE_Y_LSB = 12;
   localparam int R_TILE_X_LSB = 0;
   localparam int PIXEL_BEATS  = 256;

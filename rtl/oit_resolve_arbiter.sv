@@ -54,6 +54,8 @@ module oit_resolve_arbiter
   logic [BEAT_W:0]       header_beat;
   logic [BEAT_W:0]       slice_beat_entry;
   logic [BEAT_W:0]       empty_beat;
+  logic [BEAT_W:0]       push_entry;
+  logic [SEQ_W-1:0]      sequence_bits;
 
   // TURNS
   // Every token takes a queue credit and writes the queue exactly LINE cycles later. It writes
@@ -120,6 +122,8 @@ module oit_resolve_arbiter
   end
 
   // QUEUE WRITE
+  // The header's tile sequence number is set by the sequence counter, which passes the bits
+  // of every other entry.
   always_comb begin
     header_beat                         = '0;
     header_beat[BEAT_W]                 = 1'b1;
@@ -131,8 +135,20 @@ module oit_resolve_arbiter
   assign slice_beat_entry = {1'b0, north_beat_q | south_beat_q};
   assign empty_beat       = {1'b0, token_last_q[LINE-1], {(BEAT_W - 1){1'b0}}};
 
-  assign push      = token_q[LINE-1];
-  assign push_data = token_header_q[LINE-1] ? header_beat : (arrived ? slice_beat_entry : empty_beat);
+  assign push       = token_q[LINE-1];
+  assign push_entry = token_header_q[LINE-1] ? header_beat : (arrived ? slice_beat_entry : empty_beat);
+
+  oit_tile_sequence #(
+    .WIDTH (SEQ_W)
+  ) u_tile_sequence (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .header     (token_header_q[LINE-1]),
+    .beat_bits  (push_entry[R_SEQ_LSB +: SEQ_W]),
+    .entry_bits (sequence_bits)
+  );
+
+  assign push_data = {push_entry[BEAT_W:R_SEQ_LSB+SEQ_W], sequence_bits, push_entry[R_SEQ_LSB-1:0]};
 
   assign turn        = turn_q;
   assign free_select = turn_q & {NUM_SLICES{done}};

@@ -23,6 +23,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   oit_cull_return.sv \
   oit_resolve_return.sv \
   oit_or_stage.sv \
+  oit_tile_sequence.sv \
   oit_resolve_arbiter.sv \
   oit_top.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/oit_top.sdc

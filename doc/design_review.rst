@@ -21,6 +21,26 @@ same way. Rows C7 to C9 are the faults found, all in the text, and rows N4 to N6
 cases that hold. The scratch bench ran the changed RTL and the RTL before the change
 side by side under the same stimulus, on Verilator, and a four-state case on Icarus.
 
+The tile sequence number of release 1.2 (Interface specification, section Tile
+sequence number, and Specification, section Tile sequence counter) was read in full,
+with the RTL of the counter and the resolve arbiter and the resolve queue, power control
+and top around them. Rows C10 to C15 are the faults found and rows N7 to N11 the cases
+that hold. A scratch bench on Verilator ran the changed RTL and the RTL before the change
+side by side under the same stimulus, with a model of the blend unit that counts the
+headers it takes and compares each number with its count. It ran 258 tiles through the
+wrap, ``rst_n`` for two and three edges at 48 points of a resolve, ``rst_n`` for two
+edges at each edge from two before to twelve after the edge that registers a header's
+start token (``resolve_ready`` high and low), ``rst_n`` with a header or a last pixel
+beat waiting at the port under every pattern of ``resolve_ready`` at the two low edges,
+the clamp and ``srt_rst_n`` each at 53 points of a resolve and at the same 15 edges
+around a start, 20 tiles offered under the clamp, and one tile resolved twice. Also run
+were ``make sim`` (the 12 runs of the top bench) on the changed RTL and on the RTL
+before it, the RTL item of ``make verify-reset`` (four-state, Icarus), and a stand-alone
+Yosys mapping of ``oit_tile_sequence`` onto the ASAP7 RVT cells. The RTL has no scan
+chains, so shift was read in the scan flop swap and one state that a shift can leave was
+forced in the scratch bench. Not run: the flow's synthesis of the top, any layout or
+timing, the scan shift simulation (it needs a routed top) and any ECO.
+
 Findings
 --------
 
@@ -393,3 +413,152 @@ Findings
      - no fault
      - none needed
      - ``power``, ``reset_top``, the scan shift simulation, top timing of the next run
+   * - C10
+     - A lost tile keeps the count. Tiles 1 and 2 ended, the clamp first sampled high
+       while tile 1 is at pixel beat 81 (its header, 123, already transferred) and tile
+       2's header is unsent. A quad of tile (9,9) is then bypassed and its TILE_END
+       dropped under the clamp, and tile 3 ends after the power-up. Headers 123, 124 and
+       125 come for tiles 1, 2 and 3. Tile 1 is completed with empty beats, every beat of
+       tile 2 has a count of 0 although its quad covered pixel 0, as for a tile without
+       fragments, and tile (9,9) never comes. The blend unit's own count agreed with
+       every number, at all 53 points of the clamp and of ``srt_rst_n``, and a tile
+       resolved twice after its first copy ended took 0 and 1. The number is the count
+       that the blend unit keeps itself, so it can differ only after ``rst_n`` or where a
+       header is lost or repeated on the way to the blend unit. The Specification gives
+       as the reason for the change that the blend unit cannot otherwise see a tile that
+       is missing or repeated, and the Interface specification (Tile sequence number)
+       says that the count shows one. Neither holds for the losses that the
+       specification itself defines.
+     - serious
+     - Decide what the blend unit must see. If it is the link alone, both
+       specifications should say so and drop the claim. If it is a lost tile, add a lost
+       flag to the tile's last pixel beat (bit 125, now 0), set when the top wrote any of
+       the tile's pixel beats as an empty beat, which covers a tile lost before and
+       after its header. A tile whose packets were all bypassed has no header in either
+       case, and the Interface specification should say that only the all-pass masks of
+       the cull port show it.
+     - ``+test=sequence`` with the clamp and ``srt_rst_n`` before a header's start, in
+       its line, at its transfer and mid-tile, checking the numbers and the lost flag
+       if it is added
+   * - C11
+     - The RTL change fails every run of the top bench. ``make sim`` on the changed
+       RTL passes 0 of 12 runs, and all 162 errors are "header beat ... has bits outside
+       its fields", the scoreboard's check that a header is 0 outside tile x and y. On
+       the RTL before the change the same bench passes 12 of 12. The landing checks run
+       the bench, so they fail from this change on.
+     - serious
+     - The scoreboard takes bits 31:24 of a header and compares them with its own count
+       of headers since ``rst_n``. It lands with the RTL change, since a bench that
+       accepts any value there cannot check the number.
+     - ``make sim`` (every run), ``+test=sequence``
+   * - C12
+     - The Specification says that the change is made as an ECO on release 1.1's routed
+       top. No release 1.1 is named anywhere (the README names release 1.0, commit
+       55a9f4c), and the RTL change edits the frozen RTL in place (``oit_pkg``,
+       ``oit_resolve_arbiter``, the new ``oit_tile_sequence``) and adds the new file to
+       the top's flow and design file lists. ``make signoff`` from this commit therefore
+       rebuilds the top from the new RTL through the whole flow. There is no ECO script,
+       no RTL patch applied to a copy and no ECO sign-off configuration with a frozen
+       table, and make no longer rebuilds the released top's database from this checkout.
+       The requirements for an ECO ask for the reverse.
+     - serious
+     - Either keep the RTL and the top's flow files as released and put the change in a
+       patch under ``eco/`` that make applies to a copy, with an ECO script on the
+       released top's routed database and a sign-off configuration of its own (the same
+       limits, a frozen table and its own targets), or, if release 1.2 is a full
+       rebuild, drop the ECO sentence and name the release that it starts from.
+     - ``make signoff`` from a fresh clone, the ECO included
+   * - C13
+     - The Interface specification (Tile sequence number) leaves the blend unit's side of
+       ``rst_n`` open. With the start token of tile 2's header registered at edge ``s``,
+       ``resolve_ready`` high and ``rst_n`` sampled low at ``s+4`` and ``s+5``, the header
+       (number 2) is written at ``s+4``, transferred at ``s+5`` and followed by no pixel
+       beat, and the next header carries 0. With tile 3's last pixel beat waiting on
+       ``resolve_ready`` low and tile 4's header (number 3) in the queue's store behind
+       it, ``rst_n`` for two edges ends tile 3 after 255 pixel beats without a last flag.
+       The row for a waiting header says that it is cleared, which holds only with
+       ``resolve_ready`` low at both low edges. With it high at either, the header is
+       transferred there with its old number. The text does not say that a tile can end
+       at any beat, nor when the blend unit restarts its count, which needs ``rst_n`` or
+       a reset asserted with it at the blend unit.
+     - minor
+     - No RTL change. State that ``rst_n`` can end a tile after any beat, its header
+       included, without a last flag, that a waiting header is transferred with its old
+       number if ``resolve_ready`` is high at either low edge, and that the blend unit
+       restarts its count at 0 for the first header transferred after the last edge that
+       samples ``rst_n`` low.
+     - ``+test=sequence`` (``rst_n`` for two edges at each edge from a header's start
+       token to its transfer, ``resolve_ready`` high and low at each low edge, a last
+       pixel beat waiting)
+   * - C14
+     - After a shift, the resolve queue's output register and its valid flag hold chain
+       bits, and transfers at the first two edges that sample ``rst_n`` low complete
+       normally. With the output entry forced in the scratch bench to a header of tile
+       (77,0) with bits 31:24 at 90 and ``resolve_ready`` high, the blend unit took that
+       header at the first low edge, for a tile that never existed, and a header
+       numbered 0 came after the reset. The Interface specification (Scan and Tile
+       sequence number) asks only for ``rst_n`` before packets are offered.
+     - minor
+     - No RTL change. State that after a shift a transfer on the resolve or cull port
+       at either of the first two edges that sample ``rst_n`` low can carry chain bits,
+       so the blend unit and the dispatcher hold their ready low, or are in reset, until
+       both edges have passed.
+     - the scan shift simulation of the next routed top, extended by a reset with
+       ``resolve_ready`` high
+   * - C15
+     - The Specification (Tile sequence counter) gives 45 cells as 8 registers, a
+       7-gate carry chain and 8 selects, which is 23. A stand-alone Yosys and ABC mapping
+       of the module onto the ASAP7 RVT cells (not the flow's script) gave 48 cells, 8
+       flops and 40 gates, with the increment, the reset and the select merged.
+     - note
+     - Give the count from the top's synthesis log of the run that builds the change,
+       with its cells as synthesized, or the count alone.
+     - the top's synthesis record of that run
+   * - N7
+     - Wrap. 258 tiles of one quad each with ``resolve_ready`` high. The headers carried
+       0 to 255 and then 0 and 1, the counter held 2 afterward, and every tile had 256
+       pixel beats with the last flag on the 256th.
+     - no fault
+     - none needed
+     - ``+test=sequence`` (more than 256 tiles)
+   * - N8
+     - ``rst_n``. In every case a header written at or before the first low edge and
+       transferred at that edge or the next carried its number from before, a header
+       still in the arbiter's line at the first low edge never appeared, nothing of an
+       earlier tile came after the second low edge, and the counter read 0 after it. A
+       quad offered from the release was taken at ``b+3`` (``b`` the first edge that
+       samples ``rst_n`` high) after resets of two and three edges, in 96 cases, and its
+       tile's header carried 0 and the next tile's 1.
+     - no fault
+     - none needed
+     - ``+test=sequence``, ``reset_top``, ``reset_min``
+   * - N9
+     - Clamp, ``srt_rst_n`` and ``slices_off``. With the clamp (followed by the power-up)
+       or ``srt_rst_n`` alone before a header's start, in its line, after its transfer and
+       mid-tile, every ended tile had exactly one header, lost or not, and the numbers
+       ran on without a gap or a repeat. With 20 tiles offered under the clamp, the state
+       that ``slices_off`` times, no header came and the counter kept its value, and the
+       first tile after the power-up took the next number. The tile offered from the
+       release of ``srt_rst_n`` did the same.
+     - no fault
+     - none needed
+     - ``+test=sequence``, ``reset_slice``, ``power``
+   * - N10
+     - Everything else at the port. Across the scratch runs, 271,295 transfers, 1,152 of
+       them headers, came at the same edges and with the same bits as from the RTL before
+       the change, apart from bits 31:24 of the headers. A pixel with two fragments sent
+       slot 1's mask in bits 31:24 (``F0``). The four-state reset simulation on the RTL
+       passed with no output unknown.
+     - no fault
+     - none needed
+     - ``+test=sequence``, ``make verify-reset``
+   * - N11
+     - Shift, read only. The top's scan flop swap takes every flop but the clamp
+       enables, the reset register and the clamp request register, so the eight counter
+       flops go on a top chain and load chain bits in shift, as the Interface
+       specification says. The reset register stays off the chains and the counter's
+       reset is in its D input, so ``rst_n`` for two edges after a shift clears it with
+       the queue, as in N8. Not simulated, since the RTL has no chains.
+     - no fault
+     - none needed
+     - the scan shift simulation of the next routed top

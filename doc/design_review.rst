@@ -436,7 +436,10 @@ Findings
        the tile's pixel beats as an empty beat, which covers a tile lost before and
        after its header. A tile whose packets were all bypassed has no header in either
        case, and the Interface specification should say that only the all-pass masks of
-       the cull port show it.
+       the cull port show it. Done: both specifications now say that the number shows a
+       header lost or repeated on the way and a one-sided reset, not a tile that the block
+       completed empty, and that a bypassed tile shows only in its masks. The lost flag is
+       not added in release 1.2 and is listed as open.
      - ``+test=sequence`` with the clamp and ``srt_rst_n`` before a header's start, in
        its line, at its transfer and mid-tile, checking the numbers and the lost flag
        if it is added
@@ -449,7 +452,8 @@ Findings
      - serious
      - The scoreboard takes bits 31:24 of a header and compares them with its own count
        of headers since ``rst_n``. It lands with the RTL change, since a bench that
-       accepts any value there cannot check the number.
+       accepts any value there cannot check the number. Done: the model numbers every
+       header and the bench checks it on every run, with the run ``sequence``.
      - ``make sim`` (every run), ``+test=sequence``
    * - C12
      - The Specification says that the change is made as an ECO on release 1.1's routed
@@ -467,6 +471,10 @@ Findings
        released top's routed database and a sign-off configuration of its own (the same
        limits, a frozen table and its own targets), or, if release 1.2 is a full
        rebuild, drop the ECO sentence and name the release that it starts from.
+       Done as an ECO, with the RTL kept once: release 1.1 is built from the
+       repository's history at its commit, its routed top is the start of a scripted
+       ECO stage that applies a patch under ``eco/`` derived from synthesis of the new
+       RTL, and the top's sign-off has a frozen table against release 1.1's routed top.
      - ``make signoff`` from a fresh clone, the ECO included
    * - C13
      - The Interface specification (Tile sequence number) leaves the blend unit's side of
@@ -486,7 +494,7 @@ Findings
        included, without a last flag, that a waiting header is transferred with its old
        number if ``resolve_ready`` is high at either low edge, and that the blend unit
        restarts its count at 0 for the first header transferred after the last edge that
-       samples ``rst_n`` low.
+       samples ``rst_n`` low. Done in the Interface specification (Tile sequence number).
      - ``+test=sequence`` (``rst_n`` for two edges at each edge from a header's start
        token to its transfer, ``resolve_ready`` high and low at each low edge, a last
        pixel beat waiting)
@@ -502,7 +510,7 @@ Findings
      - No RTL change. State that after a shift a transfer on the resolve or cull port
        at either of the first two edges that sample ``rst_n`` low can carry chain bits,
        so the blend unit and the dispatcher hold their ready low, or are in reset, until
-       both edges have passed.
+       both edges have passed. Done in the Interface specification (Scan).
      - the scan shift simulation of the next routed top, extended by a reset with
        ``resolve_ready`` high
    * - C15
@@ -512,7 +520,8 @@ Findings
        flops and 40 gates, with the increment, the reset and the select merged.
      - note
      - Give the count from the top's synthesis log of the run that builds the change,
-       with its cells as synthesized, or the count alone.
+       with its cells as synthesized, or the count alone. Done: 53 cells (8 registers,
+       45 gates), as the patch lists them.
      - the top's synthesis record of that run
    * - N7
      - Wrap. 258 tiles of one quad each with ``resolve_ready`` high. The headers carried

@@ -141,9 +141,19 @@ Tile sequence number
 Bits 31:24 of a header beat count the header beats that the port has transferred since
 ``rst_n``, modulo 256: the first header after ``rst_n`` carries 0, the next 1, and the
 header after one that carries 255 carries 0 again. Every header counts, that of a lost
-tile (completed with empty pixel beats) included, so a blend unit that keeps its own
-count of received headers sees a tile that is missing or repeated. Pixel beats are not
-numbered: their bits 31:24 are slot 1's mask as before.
+tile (completed with empty pixel beats) included. A blend unit that keeps its own count
+of the headers it takes, restarted at 0 for the first header transferred after the last
+edge that samples ``rst_n`` low, sees a header that went missing or came twice between
+the block and its count, or a reset of one side only. The number does not show a tile
+that the block itself lost: such a tile arrives with its number and empty pixel beats
+(see `Where requests meet`_), and a tile whose packets were all bypassed under the clamp
+has no header at all; only its all-pass masks on the cull port show it. Pixel beats are
+not numbered: their bits 31:24 are slot 1's mask as before.
+
+``rst_n`` can end a tile after any beat, its header included, without a last flag. A
+header or pixel beat waiting at the port is still transferred, with its old number, if
+``resolve_ready`` is high at either of the first two edges that sample ``rst_n`` low
+(see `Resets`_); otherwise it is cleared with the queue and not counted.
 
 ==============================================  ===================================================
 Event                                           Number
@@ -153,9 +163,10 @@ Event                                           Number
                                                 the first two edges that sample ``rst_n`` low
                                                 still carries its number from before; the first
                                                 header written after the reset carries 0
-``rst_n`` low with a header waiting on          the waiting header is cleared with the queue; the
-``resolve_ready`` low                           count starts again at 0 and the cleared header is
-                                                not counted
+``rst_n`` low with a header waiting on          the waiting header is cleared with the queue if
+``resolve_ready`` low                           ``resolve_ready`` is low at both of the first two
+                                                low edges, and is then not counted; the count
+                                                starts again at 0
 ``srt_rst_n`` low                               unchanged; the tiles that the slice reset ends are
                                                 completed and their headers counted as usual
 ``srt_clamp`` high, bypass, ``slices_off``      unchanged; a tile lost to the clamp is completed
@@ -299,4 +310,8 @@ from which they load, so shifting never moves a clamp. With ``scan_en`` low the 
 ``scan_out`` is 0, since each chain ends in an AND with ``scan_en``. ``scan_en`` must be
 low while packets are offered, and a slice's chains read 0 at ``scan_out`` while it is
 clamped. Shifting leaves the block's state, the tile sequence number included, as the
-chains load it: apply ``rst_n`` after a shift before packets are offered.
+chains load it: apply ``rst_n`` after a shift before packets are offered. The output
+queues' registers are on the chains too, and transfers at the first two edges that
+sample ``rst_n`` low complete normally, so after a shift ``cull_ready`` and
+``resolve_ready`` must stay low (or the receivers be in reset) until both edges have
+passed.

@@ -58,8 +58,10 @@ or a failing test. Since the freeze:
 - Release 1.2: the resolve port's header beat carries an 8-bit tile sequence number in
   bits 31:24, which were 0 (Interface specification, section Tile sequence number).
   The counter is a module of its own, ``oit_tile_sequence``, inside the resolve arbiter
-  (see `Tile sequence counter`_). Reason: the blend unit cannot otherwise see a tile
-  that is missing or repeated. The change is made as an ECO on release 1.1's routed top.
+  (see `Tile sequence counter`_). Reason: the blend unit cannot otherwise see a header
+  beat that went missing or came twice on its way, or a reset of one side only; a tile
+  that the block itself completes empty still carries its number (Design review, row
+  C10). The change is made as a functional ECO on release 1.1's routed top.
 
 The ports, packet formats and the outcome wherever requests meet are in the Interface
 specification. This document gives the rules behind them, the pipeline, the floorplan,
@@ -270,10 +272,10 @@ written after it carries 0. The slice reset, the clamp and ``slices_off`` do not
 the counter: a lost tile's header is written by the same path and counted. The queue
 does not grow.
 
-At synthesis of the top (Yosys, the flow's own script) the module maps to 45 cells: the
-8 registers, a 7-gate incrementer carry chain with the reset folded into each
-register's input, and a 2-input select for each of the 8 bits on the queue's write
-data. The registers are scan flops on a top chain like every other state register of
+At the top's synthesis (Yosys, the flow's own script; the functional ECO's patch lists
+its cells) the module maps to 53 cells: the 8 registers and 45 gates, in which the
+increment, the reset folded into each register's input and a select for each of the 8
+bits on the queue's write data are merged. The registers are scan flops on a top chain like every other state register of
 the top. The cells sit beside the arbiter's queue-write gates in the east margin, in
 the always-on domain.
 

@@ -101,9 +101,16 @@ package oit_model_pkg;
   endfunction
 
   // RESOLVE BEATS
-  function automatic logic [RESOLVE_W-1:0] header_beat(logic [TILE_W-1:0] x, logic [TILE_W-1:0] y);
+  // The tile sequence number's place in a header beat, typed in from the Interface
+  // specification rather than taken from the RTL package, so that a wrong field there shows.
+  localparam int SEQUENCE_LSB = 24;
+  localparam int SEQUENCE_W   = 8;
+
+  function automatic logic [RESOLVE_W-1:0] header_beat(logic [TILE_W-1:0] x, logic [TILE_W-1:0] y,
+                                                       logic [SEQUENCE_W-1:0] number);
     logic [RESOLVE_W-1:0] beat = '0;
     beat[R_HEADER] = 1'b1;
+    beat[SEQUENCE_LSB +: SEQUENCE_W] = number;
     beat[R_TILE_Y_LSB +: TILE_W] = y;
     beat[R_TILE_X_LSB +: TILE_W] = x;
     return beat;
@@ -246,6 +253,7 @@ package oit_model_pkg;
     tile_entry expected [$];        // ended, in resolve order
     tile_entry tainted [int];       // tiles that the top may hold open after a slice reset
     int        next_group;
+    int        headers;             // header beats transferred since rst_n
 
     function new();
       clear();
@@ -257,6 +265,15 @@ package oit_model_pkg;
       expected.delete();
       tainted.delete();
       next_group = 0;
+      headers = 0;
+    endfunction
+
+    // Tile sequence number of the header beat transferred now. It counts every header since
+    // rst_n, lost tiles included, modulo 256. The slice reset and the clamp leave it alone.
+    function logic [SEQUENCE_W-1:0] header_number();
+      logic [SEQUENCE_W-1:0] number = SEQUENCE_W'(headers);
+      headers++;
+      return number;
     endfunction
 
     function int find_open(logic [TILE_W-1:0] x, logic [TILE_W-1:0] y);

@@ -93,6 +93,17 @@ package oit_tb_pkg;
     int             resolve_rate_edges = 0;
     int             resolve_rate_beats = 0;
 
+    // TILE SEQUENCE NUMBER
+    bit             check_sequence = 0;        // every case below must have occurred
+    int             numbers_checked = 0;
+    int             number_wraps = 0;          // headers numbered 0 after one numbered 255
+    int             number_restarts = 0;       // first headers after an rst_n that followed other headers
+    bit             restart_pending = 0;
+    int             headers_first_low = 0;     // taken at the first edge that samples rst_n low
+    int             headers_second_low = 0;    // taken at the second
+    int             headers_cleared = 0;       // still offered at the second low edge, so cleared
+    int             lost_headers = 0;          // headers of tiles completed with empty beats
+
     // Pin histories, bit 0 sampled at this edge. They start at 1 so that the checks of the
     // reset itself begin only with the first low sample.
     logic [7:0] rst_history = '1;
@@ -242,10 +253,29 @@ package oit_tb_pkg;
     function void take_header(logic [RESOLVE_W-1:0] beat);
       logic [TILE_W-1:0] x = beat[R_TILE_X_LSB +: TILE_W];
       logic [TILE_W-1:0] y = beat[R_TILE_Y_LSB +: TILE_W];
+      logic [SEQUENCE_W-1:0] number = beat[SEQUENCE_LSB +: SEQUENCE_W];
+      int since_reset = model.headers;
+      logic [SEQUENCE_W-1:0] expected_number = model.header_number();
       if (in_tile)
         fail($sformatf("header beat after %0d pixel beats of a tile", beat_count));
-      if (beat != header_beat(x, y))
+      if (beat != header_beat(x, y, number))
         fail($sformatf("header beat %h has bits outside its fields", beat));
+
+      // Headers taken at the first two edges that sample rst_n low carry their number from
+      // before, and the count since rst_n restarts after them.
+      numbers_checked++;
+      if (number != expected_number)
+        fail($sformatf("header of tile (%0d,%0d) carries tile sequence number %0d, expected %0d (%0d headers since rst_n)",
+                       x, y, number, expected_number, since_reset));
+      if (since_reset > 0 && expected_number == 0)
+        number_wraps++;
+      if (restart_pending && since_reset == 0)
+        number_restarts++;
+      restart_pending = 0;
+      if (!rst_history[0] && rst_history[1])
+        headers_first_low++;
+      if (!rst_history[0] && !rst_history[1])
+        headers_second_low++;
       model.find_candidates(x, y, candidates);
       in_tile = 0;
       if (candidates.size() == 0) begin
@@ -298,8 +328,10 @@ package oit_tb_pkg;
           end
         if (!chosen.lost && chosen.end_seq >= 0)
           retire_inflight(chosen.end_seq);
-        if (chosen.lost)
+        if (chosen.lost) begin
           lost_tiles++;
+          lost_headers++;
+        end
         if (chosen.diverged)
           emptied_tiles++;
         model.retire(chosen);
@@ -311,6 +343,8 @@ package oit_tb_pkg;
 
     // EVENTS
     function void clear_scoreboard();
+      if (model.headers > 0)
+        restart_pending = 1;
       model.clear();
       inflight.delete();
       cull_expected.delete();
@@ -547,6 +581,8 @@ package oit_tb_pkg;
         end else if (resolve_valid && !in_tile && model.expected.size() == 0) begin
           fail($sformatf("resolve beat %h offered with no tile ended", resolve_data));
         end
+        if (rst_history[1:0] == 2'b00 && resolve_valid && !resolve_ready && resolve_data[R_HEADER])
+          headers_cleared++;
       end
 
       // first cycle of quad_ready after a reset
@@ -702,6 +738,12 @@ package oit_tb_pkg;
       if (first_accesses + missed_first_accesses > 0)
         $display("first cycle of quad_ready after a reset: %0d with a packet offered, %0d without",
                  first_accesses, missed_first_accesses);
+      $display("tile sequence: %0d numbers checked, %0d wraps from 255 to 0, %0d restarts at 0 after rst_n, %0d headers taken at the first edge of rst_n, %0d at the second, %0d cleared, %0d of lost tiles",
+               numbers_checked, number_wraps, number_restarts, headers_first_low, headers_second_low,
+               headers_cleared, lost_headers);
+      if (check_sequence && (number_wraps == 0 || number_restarts == 0 || headers_first_low == 0 ||
+                             headers_second_low == 0 || headers_cleared == 0 || lost_headers == 0))
+        fail("bench fault: a wrap, a restart after rst_n, a header at the first or second edge of rst_n, a cleared header or a lost tile's header did not occur");
       finish_run();
     endfunction
 

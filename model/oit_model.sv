@@ -340,13 +340,17 @@ package oit_model_pkg;
 
     // Clamp or slice reset with packets after the frontier still in flight. Every tile in the
     // table is lost. Tiles ended or opened by packets in flight join one group, since their
-    // order against the event is not known.
-    function int lose_tiles(int frontier);
+    // order against the event is not known. At a clamp, a tile that was both opened and ended
+    // in flight may never have reached the table, since its quads and its TILE_END can all be
+    // bypassed.
+    function int lose_tiles(int frontier, bit clamp);
       int group = next_group++;
       foreach (expected[i]) begin
         expected[i].lost = 1'b1;
         if (expected[i].end_seq > frontier)
           expected[i].group = group;
+        if (clamp && expected[i].open_seq > frontier)
+          expected[i].optional = 1'b1;
       end
       foreach (open_tiles[i]) begin
         open_tiles[i].lost = 1'b1;

@@ -364,7 +364,7 @@ package oit_tb_pkg;
       foreach (cull_expected[i])
         if (cull_expected[i].seq > frontier)
           cull_expected[i].uncertain = 1;
-      group = model.lose_tiles(frontier);
+      group = model.lose_tiles(frontier, !slice_reset);
       model.publish_tainted(group);
       model.tainted.delete();
       if (slice_reset) begin

@@ -63,9 +63,9 @@
       "+test=tile_end",
       "+test=reset_top",
       "+test=reset_slice",
-      "+test=reset_min",
       "+test=cull_reset",
       "+test=power",
+      "+test=sequence",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -6,7 +6,9 @@ reviewers worked concrete cases through it and reported only faults they could s
 A second reading of the plan added three cases (S1 to S3), and the specification
 itself raised a few more while it was written (P1 to P4). Each row gives the failing
 case, its severity, the fix and the test or run that covers it. Test names are the
-bench's runs (``+test=NAME``).
+bench's tests (``+test=NAME``). The sign-off allows twelve runs, so three runs hold two
+tests each: ``two_tile`` also runs ``latency``, ``hazard`` also runs ``config`` and
+``reset_top`` also runs ``reset_min``.
 
 The two changes made after RTL freeze to close timing in run t08 (the cull credit
 returned through a register beside the cull queue, and a clamp enable register for each

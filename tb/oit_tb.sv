@@ -1126,6 +1126,144 @@ module oit_tb;
     settle();
   endtask
 
+  // TILE SEQUENCE NUMBER
+  // Tiles of one to six quads, ended one after another. The quad port is kept a few tiles ahead
+  // of the resolve port.
+  task automatic sequence_tiles(int count);
+    repeat (count) begin
+      tile_t tile = bench.fresh_tile();
+      repeat ($urandom_range(1, 6))
+        bench.send(bench.random_quad(tile));
+      bench.send(bench.tile_end(tile));
+      while (bench.offers.size() > 16)
+        @(negedge clk);
+    end
+  endtask
+
+  // rst_n falls while resolve_ready holds a header at the port. The header is taken at the
+  // first edge that samples rst_n low (when = 0), at the second (when = 1), or not at all, and
+  // then the reset clears it. A quad waits at the port through the reset and must be taken at
+  // the third edge after it.
+  task automatic reset_at_header(int when);
+    tile_t tile = bench.fresh_tile();
+    int start = bench.cycle;
+    bench.resolve_ready_pct = 0;
+    bench.resolve_pattern.delete();
+    bench.send(bench.random_quad(tile));
+    bench.send(bench.tile_end(tile));
+    while (!(resolve_valid && resolve_data[R_HEADER] && !resolve_ready)) begin
+      if (bench.cycle - start > 3000) begin
+        bench.fail("bench fault: no header held at the resolve port");
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+
+    // resolve_ready for the two edges that sample rst_n low
+    if (when == 0)
+      bench.resolve_pattern = '{1'b1};
+    else
+      bench.resolve_pattern = '{1'b0, when == 1};
+    cycles(1);
+    wait_sent();
+    bench.send(bench.random_quad(bench.fresh_tile()));
+    rst_n = 1'b0;
+    cycles(1);
+    bench.resolve_after_reset();
+    bench.resolve_ready_pct = 100;
+    cycles(1);
+    rst_n = 1'b1;
+    bench.expect_accept = bench.cycle + 1 + 3;
+  endtask
+
+  // More than 256 tiles without rst_n, so that the number wraps, with resolve_ready stalls, a
+  // slice reset in mid-resolve and with headers unsent, and a clamp in mid-resolve. Then rst_n
+  // at a held header in three ways and in mid-traffic, each followed by tiles numbered from 0.
+  task automatic test_sequence();
+    int lows [3] = '{1, 2, 30};
+    bench.check_sequence = 1;
+    bench.check_resolve_stalls = 1;
+    bench.max_cycles = 120000;
+
+    // stalls of 1, 2 and 30 cycles, then toggling, over the first tiles
+    foreach (lows[i])
+      repeat (lows[i] == 30 ? 12 : 40) begin
+        repeat ($urandom_range(1, 40))
+          bench.resolve_pattern.push_back(1'b1);
+        repeat (lows[i])
+          bench.resolve_pattern.push_back(1'b0);
+      end
+    repeat (100) begin
+      bench.resolve_pattern.push_back(1'b0);
+      bench.resolve_pattern.push_back(1'b1);
+    end
+    sequence_tiles(40);
+    while (bench.resolve_pattern.size() > 0)
+      sequence_tiles(1);
+
+    // slice reset in mid-resolve
+    wait_sent();
+    sequence_tiles(3);
+    wait_streaming(50);
+    pulse_slice_reset(2, 0);
+    sequence_tiles(10);
+
+    // slice reset with ended tiles whose headers are not yet sent
+    wait_sent();
+    settle();
+    bench.resolve_ready_pct = 0;
+    sequence_tiles(3);
+    wait_sent();
+    cycles(20);
+    pulse_slice_reset(3, 0);
+    bench.resolve_ready_pct = 100;
+    sequence_tiles(10);
+
+    // clamp in mid-resolve, with quads in flight
+    wait_sent();
+    bench.traffic_tiles = 3;
+    bench.traffic_end_pm = 0;
+    sequence_tiles(2);
+    bench.resolve_ready_pct = 50;
+    while (!bench.streaming(60))
+      traffic(1);
+    srt_clamp = 1'b1;
+    traffic(40);
+    power_up(2);
+    bench.resolve_ready_pct = 100;
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+
+    // on past the wrap
+    if (bench.model.headers < 262)
+      sequence_tiles(262 - bench.model.headers);
+    wait_sent();
+    settle();
+
+    // rst_n at a held header, the header cleared, taken at the first low edge, at the second
+    for (int when = 2; when >= 0; when--) begin
+      reset_at_header(when);
+      sequence_tiles(3);
+      wait_sent();
+      bench.end_open_tiles();
+      settle();
+    end
+
+    // rst_n in mid-traffic, with a tile streaming
+    bench.traffic_end_pm = 30;
+    bench.traffic_gap_pct = 0;
+    traffic(200);
+    while (!bench.streaming(100))
+      traffic(1);
+    pulse_top_reset(3);
+    bench.expect_accept = bench.cycle + 1 + 3;
+    traffic(300);
+    wait_sent();
+    bench.end_open_tiles();
+    settle();
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -1149,7 +1287,10 @@ module oit_tb;
       end
       "backpressure": test_backpressure();
       "tile_end":     test_tile_end();
-      "reset_top":    test_reset_top();
+      "reset_top": begin
+        test_reset_top();
+        test_reset_min();
+      end
       "reset_slice":  test_reset_slice();
       "reset_min":    test_reset_min();
       "power":        test_power();
@@ -1157,6 +1298,7 @@ module oit_tb;
       "random":       test_random();
       "cull_stall":   test_cull_stall();
       "cull_reset":   test_cull_reset();
+      "sequence":     test_sequence();
       default:        bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     bench.report_end();

@@ -35,6 +35,7 @@
       "rtl/oit_spine_stage.sv",
       "rtl/oit_cull_return.sv",
       "rtl/oit_resolve_return.sv",
+      "rtl/oit_tile_sequence.sv",
       "rtl/oit_resolve_arbiter.sv",
       "rtl/oit_power_ctrl.sv",
       "rtl/oit_top.sv",

@@ -45,3 +45,6 @@ without each of these three mutants. This is an argument and a simulation, not a
 signoff's own proof did not decide them on a design of this size. The three pieces of
 logic are defensive (the kill) or load enables; they become visible if the gap rule or
 the reset stage timing changes, and would then need tests.
+
+Run f02 drew the mutants again on release 1.2's RTL: the three survivors above survive
+there too, beside mutant 4 (the clamp enable's reset term), which the README lists.

@@ -77,6 +77,17 @@ its RTL and scripts.
      - n/a
      - 29 of 30, 18 of 20 mutants
      - n/a
+   * - `f02 <f02_tile_sequence.rst>`_
+     - top bench
+     - d10475e
+     - coverage and mutants, release 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30, 18 of 20 mutants
+     - n/a
    * - `t01 <t01_top_place.rst>`_
      - top
      - 906d8e3

@@ -159,7 +159,8 @@ Open:
   sign-off rejects a bench that reaches inside the design, so it was withdrawn. The
   same probe found that the bench misses per-slice clamp enables stuck at 0 (not in the
   draw), since the scoreboard accepts either mask for quads in flight when a clamp
-  rises. Mutant 16 and the control draw's 99 and 100 survive as argued in run f01.
+  rises. Mutant 17 (16 before release 1.2) and the control draw's 99 and 100 survive as
+  argued in run f01; run f02 drew them again on release 1.2's RTL.
 - The slice's routed-database ECO sets no don't-use list, so the slice holds three
   HB4xp67 delay cells that the flow bars elsewhere. Setting the list (run t13) moved the
   slice's wires 0.52 um from its west edge, which widened its abstract's obstruction and

@@ -1151,7 +1151,7 @@ module oit_tb;
     bench.resolve_pattern.delete();
     bench.send(bench.random_quad(tile));
     bench.send(bench.tile_end(tile));
-    while (!(resolve_valid && resolve_data[R_HEADER] && !resolve_ready)) begin
+    while (!(bench.sent() && resolve_valid && resolve_data[R_HEADER] && !resolve_ready)) begin
       if (bench.cycle - start > 3000) begin
         bench.fail("bench fault: no header held at the resolve port");
         bench.finish_run();
@@ -1165,7 +1165,6 @@ module oit_tb;
     else
       bench.resolve_pattern = '{1'b0, when == 1};
     cycles(1);
-    wait_sent();
     bench.send(bench.random_quad(bench.fresh_tile()));
     rst_n = 1'b0;
     cycles(1);

@@ -20,8 +20,8 @@ release_must_fail = if $(3) > $(RELEASE_FAULTS)/$(1).log 2>&1; then \
     echo "FAIL $(1): failed without '$(2)', see $(RELEASE_FAULTS)/$(1).log"; exit 1; \
   fi
 
-.PHONY: release release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs
-release: release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs
+.PHONY: release release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs release-top-arcs
+release: release-isolation-sim release-isolation-db release-sdc release-views release-slice-arcs release-top-arcs
 
 # ISOLATION
 # Four-state simulation of both final netlists through a power-down and power-up, and of a
@@ -126,3 +126,36 @@ release-slice-arcs:
 	$(call release_arcs,view,$(RELEASE_SLICE)/oit_slice_$(RELEASE_CORNER).lib) > $(RELEASE_DIR)/views/slice_arcs_view.log 2>&1 \
 	  || { sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log; exit 1; }
 	sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log
+
+# The same comparison for the top, at SS and FF, each corner in its own sessions: the top's
+# Liberty view against flat timing of the top netlist and parasitics with every slice copy on
+# the slice's own netlist and parasitics. It adds each path from an input straight to an
+# output. The bad input is the SS view with the clock-to-output of cull_mask[0] 50 ps late,
+# which must be listed with that difference.
+RELEASE_TOP_ARCS_CORNERS := slow fast
+release_top_arcs = env SESSION=$(1) CORNER=$(2) NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef \
+  SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v SLICE_SPEF=$(RELEASE_SLICE)/6_final.spef LIBERTY=$(3) \
+  FIGURES=$(RELEASE_DIR)/views/top_arcs_$(2).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
+  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_top_arcs.tcl
+
+release-top-arcs:
+	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do \
+	  $(call release_top_arcs,flat,$$corner,) > $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log 2>&1 \
+	    || { grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log || tail -n 5 $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; exit 1; }; \
+	  grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; \
+	done
+	awk '/pin\(/ { inside = /pin\("cull_mask\[0\]"\)/ } \
+	  inside && /cell_(rise|fall)/ { arc = 1 } \
+	  inside && arc && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), delays, ","); \
+	    late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", delays[i] + 50); \
+	    sub(/"[^"]*"/, "\"" late "\""); arc = 0 } { print }' \
+	  $(RELEASE_TOP)/oit_top_slow.lib > $(RELEASE_FAULTS)/oit_top_late_output.lib
+	@$(call release_must_fail,top_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_top_arcs,view,slow,$(RELEASE_FAULTS)/oit_top_late_output.lib))
+	status=0; \
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do \
+	  log=$(RELEASE_DIR)/views/top_arcs_view_$$corner.log; \
+	  $(call release_top_arcs,view,$$corner,$(RELEASE_TOP)/oit_top_$$corner.lib) > $$log 2>&1 || status=1; \
+	  grep -q '^port:check' $$log && sed -n '/^port:check/,$$p' $$log || tail -n 5 $$log; \
+	done; \
+	exit $$status

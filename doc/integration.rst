@@ -49,6 +49,10 @@ slice outputs buffered before their clamp  0 (t08: 99)                        t1
 slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, t23, ``make release-slice-arcs``
                                            (0 of 644 over 5 ps)
 slice Liberty against flat timing, FF      every port check within 3.6 ps     s05, by hand
+top Liberty against flat timing, SS        83 of 758 port checks over 5 ps,   t24, ``make release-top-arcs``
+                                           395.3 ps at most
+top Liberty against flat timing, FF        106 of 758 port checks over 5 ps,  t24, ``make release-top-arcs``
+                                           255.2 ps at most
 =========================================  =================================  ===============================================
 
 Pins and sides
@@ -212,8 +216,14 @@ The views list VDD and VSS as plain pins.
 
 ``make release-slice-arcs`` compares the slice's view with flat timing of the slice
 netlist and parasitics, port by port, with the sign-off's derates in both and every
-input driven by a BUFx4; the Figures table gives the result. The top's views are
-written the same way, but no check compares them with flat timing. Against the views
+input driven by a BUFx4; the Figures table gives the result. ``make release-top-arcs``
+compares the top's views in the same way at SS and FF, against flat timing of the top
+with every slice copy on the slice's own netlist and parasitics, and adds the path from
+``rst_n`` to ``quad_ready``. Run t23's views fail it (run t24). They are pessimistic on
+the minimum clock-to-output of ``quad_ready`` (by 395.3 ps at SS) and of the east
+outputs (up to 29.8 ps), and on the setup and hold of ``rst_n``. They are optimistic by
+up to 10.8 ps on the late clock-to-output of east outputs with long port nets, 7.4 ps
+on the delay from ``rst_n`` to ``quad_ready`` and 6.2 ps on ``scan_in`` hold. Against the views
 before commit ddb3929, the top's input checks at a 20 ps edge are 26 to 88 ps longer in
 setup and up to 59 ps longer in hold (``rst_n`` the largest in both), mostly the 5%
 derates on the top's long clock paths, which the old views left out (run s05, on run

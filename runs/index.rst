@@ -363,3 +363,14 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,772
      - 2,780
+   * - `t24 <t24_top_view_arcs.rst>`_
+     - top
+     - ddb3929 to b915858 (t23's build)
+     - ``make release-top-arcs`` on run t23's views, read only: top Liberty against flat timing of the top, 83 of 758 port checks over 5 ps at SS, 106 at FF; causes in the view writer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

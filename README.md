@@ -91,6 +91,7 @@ same figures. Figures that rest on the SRAM's typical-only Liberty are estimates
 | Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 227.0 ps in the top's view (limit 280 ps) | t23, `make flat-timing` |
 | Slice clock pins against the top's registers | within 30 ps | +8.4 to +19.6 ps at SS, +10.5 to +19.2 ps at FF (flat) | t23 |
 | Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | t23, `make release-slice-arcs` |
+| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 83 of 758 port checks over 5 ps at SS (395.3 ps at most), 106 of 758 at FF (255.2 ps at most) | t24 on t23's build, `make release-top-arcs` |
 
 ## Status
 
@@ -151,7 +152,17 @@ Open:
   inside the 30 ps limit), +18.0 ps in run t23.
 - The top's views carry the derates on its long clock paths since commit ddb3929: their
   input checks are 26 to 88 ps longer in setup and up to 59 ps longer in hold than the
-  views before (run s05). No check compares the top's views with flat timing of the top.
+  views before (run s05). Against flat timing of the top (`make release-top-arcs`, run
+  t24 on run t23's build) 83 of 758 port checks differ by over 5 ps at SS and 106 at FF.
+  The view writer's `unset_input_delay` and `unset_output_delay` name no clock and so
+  remove nothing: the early clock-to-output of `quad_ready` is the path from `rst_n`
+  (395.3 ps early at SS), and the setup and hold of `rst_n` are those of its path to
+  `quad_ready` (setup 89.5 ps too long at SS, 216.2 ps at FF). The early arcs of the
+  other outputs are up to 29.8 ps early, because the writer sets each load without
+  reading the parasitics again and indexes the table by the load alone, where the reader
+  adds the port net's capacitance. The views are optimistic by up to 10.8 ps on the late
+  clock-to-output of outputs with long port nets, 7.4 ps from `rst_n` to `quad_ready`
+  and 6.2 ps on `scan_in` hold, mostly the slice's view. The writer is not fixed yet.
   The views' early clock-to-output arcs carry the condition `when : "clk"` so that a
   reader keeps them; a reader other than OpenSTA should be checked against this.
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it

@@ -214,6 +214,35 @@ the condition never disables the arc. A reader that treats conditional arcs othe
 should be checked against this. Delays carry no derate, since the reader applies its own.
 The views list VDD and VSS as plain pins.
 
+The readers that were run on the views, and what each gave:
+
+=================================  ==========================================================  ==========================================
+Reader                             Commands                                                    Result
+=================================  ==========================================================  ==========================================
+OpenSTA 3.1.0 (``sta``)            ``read_liberty``; a wrapper module with one instance of     the late arc in ``-path_delay max`` and the
+                                   the cell (``read_verilog``, ``link_design``);               early arc (``when : "clk"``) in
+                                   ``create_clock``, ``set_input_delay``,                      ``-path_delay min``, to 0.01 ps of the
+                                   ``set_output_delay``, ``set_load``,                         tables, on a two-pin view written for the
+                                   ``set_input_transition``; ``find_timing_paths               test (landing check ``view_arcs``); on the
+                                   -path_delay max|min``                                       levels' views the same commands in ``make
+                                                                                               release-slice-arcs`` (SS) and ``make
+                                                                                               release-top-arcs`` (SS and FF), whose
+                                                                                               results the Figures table gives
+OpenROAD 26Q2 (``openroad``)       ``read_liberty`` of each corner's view, in ``make           pin names and directions as in the
+                                   release-views``                                             abstract and the database; a
+                                                                                               ``max_transition`` on every signal input
+OpenROAD 26Q2, in the top's flow   ``read_liberty -corner`` of the slice's three views, then   the slice as a macro with its arcs in
+                                   the flow's timing repair and reports                        every corner of the top's flow
+Yosys 0.69, in the top's           ``read_liberty -lib`` of the slice's slow view, with the    the slice's ports for synthesis; no timing
+synthesis                          kit's cells                                                 is read
+=================================  ==========================================================  ==========================================
+
+The sign-off command also reads the slice's views for the top's sign-off; how it treats
+the conditional arc was not examined apart from its results. No other reader was run:
+no other timer is installed on this machine. The usual form for a reader that drops or
+disables a conditional arc is an early and a late Liberty per corner, read with
+``-min`` and ``-max``; it is open for the next release that rewrites the views.
+
 ``make release-slice-arcs`` compares the slice's view with flat timing of the slice
 netlist and parasitics, port by port, with the sign-off's derates in both and every
 input driven by a BUFx4; the Figures table gives the result. ``make release-top-arcs``

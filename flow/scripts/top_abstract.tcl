@@ -14,9 +14,13 @@ read_spef $spef
 # since write_timing_model counts a driving cell into the view's arcs and
 # the reader adds its own. The parasitics are read again because the loads
 # set by the constraints come after the first reading.
+# The constraints are read as before the tree, and the clock propagated
+# after them, so that the port delays have no reference pin: OpenSTA can
+# neither replace nor unset one that has, and the view writer replaces
+# them all.
 set top_mode abstract
-set ::clock_tree_built 1
 source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 
@@ -25,6 +29,6 @@ set liberty $::env(RESULTS_DIR)/oit_top_$corner.lib
 write_timing_model -scene $corner -library_name oit_top_$corner -cell_name oit_top $liberty
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/oit_top.lef
 
-# INPUT CHECKS AND EARLY CLOCK-TO-OUTPUT
+# INPUT CHECKS AND CLOCK-TO-OUTPUT
 source [file join [file dirname $::env(VIEW_ARCS_SCRIPT)] view_arcs.tcl]
-write_view_arcs $liberty $::env(RESULTS_DIR)/oit_top_$corner.arcs $corner
+write_view_arcs $liberty $::env(RESULTS_DIR)/oit_top_$corner.arcs $corner $spef

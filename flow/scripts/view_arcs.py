@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Rewrites a hardened block's Liberty view with input checks over the input slew and an
-early clock-to-output arc on every output.
+"""Rewrites a hardened block's Liberty view with input checks over the input slew, and with
+late and early clock-to-output tables measured on the block at each external load.
 
 Usage: view_arcs.py LIBERTY ARCS
 
@@ -11,29 +11,35 @@ from the late analysis. Against flat timing of the slice with the sign-off's der
 read up to 26.3 ps and its hold slacks up to 33.7 ps optimistic at the inputs, and its
 output minimums up to 14.4 ps late, 482 of 644 port checks over 5 ps; and the setup of
 quad_data[86] rose by 51 ps from a 5 ps to a 280 ps edge, which one value cannot show
-(run s05). view_arcs.tcl, sourced by slice_abstract.tcl and top_abstract.tcl, measures
-in the view's own session each input's setup and hold with the derates at several input
-slews, and each output's early arrival at each load of the view's table without
-derates, and writes them to ARCS, one line each:
+(run s05). Its clock-to-output table follows the output driver's own table away from the
+load that the block was timed at, which is short where the port net is long (up to
+10.8 ps at FF on the top, run t24). view_arcs.tcl, sourced by slice_abstract.tcl and
+top_abstract.tcl, measures in the view's own session each input's setup and hold with
+the derates at several input slews, and each output's late and early arrival at each
+external load of the view's table without derates, and writes them to ARCS, one line
+each:
 
     in  PORT SLEW_PS rise|fall setup|hold VALUE_PS
-    out PORT LOAD_FF rise|fall early VALUE_PS
+    out PORT LOAD_FF rise|fall late|early VALUE_PS
 
 This script rewrites LIBERTY in place:
 - each scalar rise_constraint and fall_constraint of a setup_rising or hold_rising group
   becomes a table over constrained_pin_transition at those slews;
-- each output's rising_edge group gets a copy after it whose cell_rise and cell_fall
-  hold the early arrivals. The copy carries the condition 'when : "clk";', only so that
-  a reader keeps it: of two unconditioned arcs between one pin pair, OpenSTA kept the
-  first and read no early value (run s05). A reader disables a conditional arc only
-  where case analysis makes its condition false, which no mode does to clk, so it keeps
-  both arcs and takes the later in the late analysis and the earlier in the early one
-  (tests/view_arcs_read.tcl).
+- each output's rising_edge group gets the late arrivals in its cell_rise and cell_fall,
+  and a copy after it whose cell_rise and cell_fall hold the early arrivals. Both index
+  the delay by the external load plus the pin's own capacitance (its port net), which is
+  the total output net capacitance that a reader looks the table up at. The transition
+  tables stay as written, since they are indexed by that total already. The copy carries
+  the condition 'when : "clk";', only so that a reader keeps it: of two unconditioned
+  arcs between one pin pair, OpenSTA kept the first and read no early value (run s05).
+  A reader disables a conditional arc only where case analysis makes its condition
+  false, which no mode does to clk, so it keeps both arcs and takes the later in the
+  late analysis and the earlier in the early one (tests/view_arcs_read.tcl).
 
 The run fails on a file in other units than ps, on slews that differ between ports, on
-loads that differ from a table's index, on a check group that is not scalar, on a check
-or output without figures, on figures for a pin that has no such group, on an unparsed
-line, and when nothing is rewritten.
+loads that differ from a table's index, on a check group that is not scalar, on an
+output pin without a capacitance, on a check or output without figures, on figures for
+a pin that has no such group, on an unparsed line, and when nothing is rewritten.
 """
 import re
 import sys
@@ -42,6 +48,7 @@ TEMPLATE = 'view_check_template'
 EARLY_CONDITION = 'clk'
 TIME_UNIT = re.compile(r'^\s*time_unit\s*:\s*"1ps"\s*;\s*$', re.M)
 PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
+CAPACITANCE = re.compile(r'^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;\s*$')
 TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
 CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\(([^)]*)\)\s*\{\s*$')
@@ -63,7 +70,7 @@ def number(text, where):
 
 
 def read_arcs(path):
-    checks, early = {}, {}
+    checks, arrivals = {}, {}
     with open(path) as stream:
         for count, line in enumerate(stream, 1):
             if not line.strip() or line.startswith('#'):
@@ -75,17 +82,18 @@ def read_arcs(path):
                 checks.setdefault((fields[1], fields[4], fields[3]), {})[number(fields[2], where)] = \
                     number(fields[5], where)
             elif len(fields) == 6 and fields[0] == 'out' and fields[3] in ('rise', 'fall') \
-                    and fields[4] == 'early':
-                early.setdefault((fields[1], fields[3]), {})[number(fields[2], where)] = number(fields[5], where)
+                    and fields[4] in ('late', 'early'):
+                arrivals.setdefault((fields[1], fields[3], fields[4]), {})[number(fields[2], where)] = \
+                    number(fields[5], where)
             else:
                 fail(f"{where}: unparsed line: {line.strip()}")
-    if not checks or not early:
-        fail(f"{path}: no input checks or no early arrivals")
+    if not checks or not arrivals:
+        fail(f"{path}: no input checks or no output arrivals")
     slews = sorted(next(iter(checks.values())))
     for key, values in checks.items():
         if sorted(values) != slews:
             fail(f"{path}: {key[0]} {key[2]} {key[1]} has slews {sorted(values)}, others {slews}")
-    return checks, early, slews
+    return checks, arrivals, slews
 
 
 def block_end(lines, start):
@@ -97,8 +105,9 @@ def block_end(lines, start):
     fail(f"group at line {start + 1} has no closing brace")
 
 
-def early_copy(group, pin, early, liberty):
-    """The rising_edge group's lines with the early arrivals in its delay tables."""
+def with_arrivals(group, pin, kind, capacitance, arrivals, liberty):
+    """The rising_edge group's lines with the arrivals of one kind in its delay tables, indexed
+    by the external load plus the pin's capacitance; the early copy also gets its condition."""
     out = []
     index = 0
     while index < len(group):
@@ -109,23 +118,26 @@ def early_copy(group, pin, early, liberty):
             end = block_end(group, index)
             table = '\n'.join(group[index:end + 1])
             loads = INDEX.search(table)
-            if not loads or (pin, edge) not in early:
-                fail(f"{liberty}: pin {pin} cell_{edge} has no load index or no early figures")
-            figures = early[(pin, edge)]
+            if not loads or (pin, edge, kind) not in arrivals:
+                fail(f"{liberty}: pin {pin} cell_{edge} has no load index or no {kind} figures")
+            figures = arrivals[(pin, edge, kind)]
             points = [float(value) for value in loads.group(1).split(',')]
             missing = [point for point in points if not any(abs(point - load) < 1e-4 for load in figures)]
-            if missing:
-                fail(f"{liberty}: pin {pin} cell_{edge}: no early figure at {missing[0]} fF")
+            extra = [load for load in figures if not any(abs(point - load) < 1e-4 for point in points)]
+            if missing or extra:
+                fail(f"{liberty}: pin {pin} cell_{edge} {kind}: figures at {sorted(figures)} fF, index {points}")
+            totals = ', '.join(f"{point + capacitance:.5f}" for point in points)
             values = ','.join(
                 f"{next(value for load, value in figures.items() if abs(point - load) < 1e-4):.5f}"
                 for point in points)
+            table = INDEX.sub(lambda _: f'index_1("{totals}")', table, count=1)
             table = VALUES.sub(lambda _: f'values("{values}")', table, count=1)
             out += table.split('\n')
             index = end + 1
             continue
         out.append(line)
         match = TIMING_TYPE.match(line)
-        if match:
+        if match and kind == 'early':
             out.append(re.sub(r'timing_type.*', f'when : "{EARLY_CONDITION}";', line))
         index += 1
     return out
@@ -135,7 +147,7 @@ def main():
     if len(sys.argv) != 3:
         fail("usage: view_arcs.py LIBERTY ARCS")
     liberty, arcs = sys.argv[1:]
-    checks, early, slews = read_arcs(arcs)
+    checks, arrivals, slews = read_arcs(arcs)
     with open(liberty) as stream:
         text = stream.read()
     if not TIME_UNIT.search(text):
@@ -145,8 +157,9 @@ def main():
     index = ', '.join(f"{slew:.5f}" for slew in slews)
     lines = text.split('\n')
     out = []
-    used_checks, used_early = set(), set()
+    used_checks, used_arrivals = set(), set()
     pin = None
+    capacitance = None
     kind = None
     count = 0
     while count < len(lines):
@@ -154,15 +167,21 @@ def main():
         match = PIN.match(line)
         if match:
             pin = match.group(2)
+            capacitance = None
+        match = CAPACITANCE.match(line)
+        if match and pin is not None:
+            capacitance = float(match.group(1))
         if TIMING.match(line):
             end = block_end(lines, count)
             group = lines[count:end + 1]
             types = [TIMING_TYPE.match(entry).group(1) for entry in group if TIMING_TYPE.match(entry)]
             kind = types[0] if len(types) == 1 else None
             if kind == 'rising_edge':
-                out += group
-                out += early_copy(group, pin, early, liberty)
-                used_early.update({(pin, 'rise'), (pin, 'fall')})
+                if capacitance is None:
+                    fail(f"{liberty}: output pin {pin} has no capacitance ahead of its timing groups")
+                out += with_arrivals(group, pin, 'late', capacitance, arrivals, liberty)
+                out += with_arrivals(group, pin, 'early', capacitance, arrivals, liberty)
+                used_arrivals.update((pin, edge, side) for edge in ('rise', 'fall') for side in ('late', 'early'))
                 count = end + 1
                 continue
         match = CONSTRAINT.match(line)
@@ -187,10 +206,10 @@ def main():
             continue
         out.append(line)
         count += 1
-    unused = sorted(set(checks) - used_checks) + sorted(set(early) - used_early)
+    unused = sorted(set(checks) - used_checks) + sorted(set(arrivals) - used_arrivals)
     if unused:
         fail(f"{liberty}: {len(unused)} figures in {arcs} have no group, first {unused[0]}")
-    if not used_checks or not used_early:
+    if not used_checks or not used_arrivals:
         fail(f"{liberty}: no check or no output rewritten")
     text = '\n'.join(out)
     template = (f'  lu_table_template({TEMPLATE}) {{\n'
@@ -204,7 +223,7 @@ def main():
     with open(liberty, 'w') as stream:
         stream.write(text)
     print(f"VIEW ARCS {liberty}: {len(used_checks)} input checks as tables over {len(slews)} slews "
-          f"({slews[0]:g} to {slews[-1]:g} ps), {len(used_early) // 2} outputs with an early arc")
+          f"({slews[0]:g} to {slews[-1]:g} ps), {len(used_arrivals) // 4} outputs with measured late and early arcs")
 
 
 if __name__ == '__main__':

@@ -1,30 +1,41 @@
-# INPUT CHECKS AND EARLY CLOCK-TO-OUTPUT OF A VIEW
+# INPUT CHECKS AND CLOCK-TO-OUTPUT OF A VIEW
 # Sourced by slice_abstract.tcl and top_abstract.tcl after write_timing_model,
 # in the view's own session with one corner loaded and the abstract mode's
 # constraints. write_timing_model gives each input's setup and hold as one
 # value, taken at an ideal edge and without the constraints' derates, and
-# each output one clock-to-output table, from the late analysis.
+# each output one clock-to-output table, from the late analysis, which it
+# extends over the load from the output driver's own table. That falls
+# short where the port net is long (10.8 ps at FF on the top, run t24).
 # write_view_arcs measures the checks again, with the derates, at each
 # input slew of VIEW_ARC_SLEWS (ps): setup as the period less the port's
 # setup slack, hold as the negative of its hold slack, with the port's
 # delay at zero against an ideal edge at clk and no uncertainty. Then,
-# without derates, it measures each output's early arrival at each load of
-# the view's table. VIEW_ARCS_SCRIPT (view_arcs.py) writes the checks as
-# tables over the input slew and adds an early clock-to-output arc to each
-# output. Delays stay without derates, since the reader derates them
-# itself. The session's constraints are changed for good.
-proc write_view_arcs {liberty arcs corner} {
+# without derates, it measures each output's late and early arrival at
+# each external load of the view's table, with the parasitics read again
+# after each load, since the delay calculator keeps the first load until
+# then. VIEW_ARCS_SCRIPT (view_arcs.py) writes the checks as tables over
+# the input slew, the late arrivals into the clock-to-output tables and
+# the early ones into a second arc on every output. Delays stay without
+# derates, since the reader derates them itself. The session's
+# constraints are changed for good.
+proc write_view_arcs {liberty arcs corner spef} {
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
   unset_clock_uncertainty -setup -hold [all_clocks]
-  # Inputs first, with the outputs unconstrained, so that a path from an input
-  # straight to an output (the top's rst_n to quad_ready) is no check.
-  unset_output_delay $outputs
-  unset_input_delay $inputs
+
+  # Inputs first, with the outputs unconstrained, so that a path from an
+  # input straight to an output (the top's rst_n to quad_ready) is no
+  # check. Without -clock, unset_output_delay and unset_input_delay remove
+  # nothing, and quad_ready's early arc was the path from rst_n (run t24).
+  unset_output_delay -clock clk $outputs
+  unset_input_delay -clock clk $inputs
   set_input_delay 0 -clock clk $inputs
+  if {[llength [find_timing_paths -to $outputs -path_delay min_max]] > 0} {
+    error "an output is still constrained while the input checks are measured"
+  }
   set period [get_property [get_clocks clk] period]
   set channel [open $arcs w]
-  puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE early PS"
+  puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE late|early PS"
   foreach slew $::env(VIEW_ARC_SLEWS) {
     set_input_transition $slew $inputs
     foreach port $inputs {
@@ -49,20 +60,31 @@ proc write_view_arcs {liberty arcs corner} {
     close $channel
     error "no load index in template_1 of $liberty"
   }
-  # Then the outputs, with the inputs unconstrained, so that only paths from
-  # registers count.
-  unset_input_delay $inputs
+
+  # Then the outputs, with the inputs unconstrained, so that only paths
+  # from registers count. The loads are the external loads; view_arcs.py
+  # adds each pin's own capacitance (its port net) to the table's index,
+  # as the reader does.
+  unset_input_delay -clock clk $inputs
   set_output_delay 0 -clock clk $outputs
+  if {[llength [find_timing_paths -from $inputs -path_delay min_max]] > 0} {
+    close $channel
+    error "an input is still constrained while the outputs are measured"
+  }
   unset_timing_derate
   foreach load [split [string map {" " ""} $template] ,] {
     set_load $load $outputs
+    read_spef $spef
     foreach port $outputs {
       set name [get_full_name $port]
       foreach edge {rise fall} {
-        set paths [find_timing_paths -${edge}_to $port -path_delay min]
-        if {[llength $paths] > 0} {
-          set slack [get_property [lindex $paths 0] slack]
-          puts $channel [format "out %s %s %s early %.5f" $name $load $edge $slack]
+        foreach {side kind} {max late min early} {
+          set paths [find_timing_paths -${edge}_to $port -path_delay $side]
+          if {[llength $paths] > 0} {
+            set slack [get_property [lindex $paths 0] slack]
+            set value [expr {$side eq "max" ? $period - $slack : $slack}]
+            puts $channel [format "out %s %s %s %s %.5f" $name $load $edge $kind $value]
+          }
         }
       }
     }

@@ -46,9 +46,10 @@ step slice_function signoff run signoff/oit_slice.toml --only lock,design,bench 
 step slots make slots
 
 # VIEW ARCS
-# flow/scripts/view_arcs.py on a two-pin view written by hand: the rewritten view must read
-# in OpenSTA with the late and early clock-to-output and the checks at the edge's slew; the
-# script must refuse figures without one check, and the reader must fail on the view unrewritten.
+# flow/scripts/view_arcs.py on a small view written by hand: the rewritten view must read
+# in OpenSTA with the late and early clock-to-output, the input-to-output arc and the checks
+# at the edge's slew; the script must refuse figures without one check, and the reader must
+# fail on the view unrewritten.
 VIEW_ARCS=build/ci/view_arcs
 step view_arcs bash -c "mkdir -p $VIEW_ARCS && cp tests/cases/view_arcs/block.lib $VIEW_ARCS/block.lib && \
     python3 flow/scripts/view_arcs.py $VIEW_ARCS/block.lib tests/cases/view_arcs/block.arcs && \

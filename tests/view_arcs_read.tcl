@@ -1,6 +1,6 @@
 # Reads a view rewritten by flow/scripts/view_arcs.py from tests/cases/view_arcs and checks
 # that OpenSTA takes the late clock-to-output in the late analysis, the early arc in the
-# early one, and the input checks at the edge's slew.
+# early one, and the input checks and the input-to-output arc at the edge's slew.
 #   LIBERTY=... sta -no_init -exit tests/view_arcs_read.tcl
 proc fail {text} {
   puts "VIEW ARCS READ FAIL: $text"
@@ -9,20 +9,22 @@ proc fail {text} {
 read_liberty $::env(LIBERTY)
 set netlist [file rootname $::env(LIBERTY)].v
 set channel [open $netlist w]
-puts $channel "module wrapper (clk, d, q);\n  input clk, d;\n  output q;\n  block u_block (.clk(clk), .d(d), .q(q));\nendmodule"
+puts $channel "module wrapper (clk, d, q, r, y);\n  input clk, d, r;\n  output q, y;\n  block u_block (.clk(clk), .d(d), .q(q), .r(r), .y(y));\nendmodule"
 close $channel
 read_verilog $netlist
 link_design wrapper
 create_clock -name clk -period 1000 [get_ports clk]
-set_input_delay 0 -clock clk [get_ports d]
-set_output_delay 0 -clock clk [get_ports q]
+set_input_delay 0 -clock clk [get_ports {d r}]
+set_output_delay 0 -clock clk [get_ports {q y}]
 # the 5.76 fF load of the arcs' figures, which the view indexes with the pin's own 0.1 fF
-set_load 5.76 [get_ports q]
-set_input_transition 280 [get_ports d]
+set_load 5.76 [get_ports {q y}]
+set_input_transition 280 [get_ports {d r}]
 # expected: the measured late rise 341 (write_timing_model's table gave 338), early rise
-# 323; setup at 280 ps: rise -10, fall -20; hold 80, 90
+# 323; setup at 280 ps: rise -10, fall -20; hold 80, 90; from r to y at 280 ps, late rise 100
+# (write_timing_model's table gave 90), early rise 94
 set checks {
   {-rise_to q max 341.0} {-rise_to q min 323.0} {-fall_to q max 334.0} {-fall_to q min 316.0}
+  {-rise_to y max 100.0} {-rise_to y min 94.0} {-fall_to y max 104.0} {-fall_to y min 98.0}
 }
 foreach check $checks {
   lassign $check edge pin side expected

@@ -13,11 +13,10 @@ read_spef $spef
 # The abstract mode is the functional mode with every input undriven,
 # since write_timing_model counts a driving cell into the view's arcs and
 # the reader adds its own. The parasitics are read again because the loads
-# set by the constraints come after the first reading.
-# The constraints are read as before the tree, and the clock propagated
-# after them, so that the port delays have no reference pin: OpenSTA can
-# neither replace nor unset one that has, and the view writer replaces
-# them all.
+# set by the constraints come after the first reading. The constraints are
+# read as before the tree, and the clock propagated after them, so that the
+# port delays have no reference pin: OpenSTA can neither replace nor unset
+# one that has, and the view writer replaces them all.
 set top_mode abstract
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

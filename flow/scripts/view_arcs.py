@@ -45,6 +45,7 @@ import re
 import sys
 
 TEMPLATE = 'view_check_template'
+THROUGH_TEMPLATE = 'view_through_template'
 EARLY_CONDITION = 'clk'
 TIME_UNIT = re.compile(r'^\s*time_unit\s*:\s*"1ps"\s*;\s*$', re.M)
 PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
@@ -53,6 +54,7 @@ TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
 CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\(([^)]*)\)\s*\{\s*$')
 DELAY = re.compile(r'^(\s*)cell_(rise|fall)\(([^)]*)\)\s*\{\s*$')
+RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;\s*$')
 INDEX = re.compile(r'index_1\("([^"]*)"\)')
 VALUES = re.compile(r'values\("([^"]*)"\)')
 
@@ -70,7 +72,7 @@ def number(text, where):
 
 
 def read_arcs(path):
-    checks, arrivals = {}, {}
+    checks, arrivals, through = {}, {}, {}
     with open(path) as stream:
         for count, line in enumerate(stream, 1):
             if not line.strip() or line.startswith('#'):
@@ -85,6 +87,10 @@ def read_arcs(path):
                     and fields[4] in ('late', 'early'):
                 arrivals.setdefault((fields[1], fields[3], fields[4]), {})[number(fields[2], where)] = \
                     number(fields[5], where)
+            elif len(fields) == 8 and fields[0] == 'through' and fields[5] in ('rise', 'fall') \
+                    and fields[6] in ('late', 'early'):
+                through.setdefault((fields[1], fields[2], fields[5], fields[6]), {})[
+                    (number(fields[3], where), number(fields[4], where))] = number(fields[7], where)
             else:
                 fail(f"{where}: unparsed line: {line.strip()}")
     if not checks or not arrivals:
@@ -93,7 +99,10 @@ def read_arcs(path):
     for key, values in checks.items():
         if sorted(values) != slews:
             fail(f"{path}: {key[0]} {key[2]} {key[1]} has slews {sorted(values)}, others {slews}")
-    return checks, arrivals, slews
+    for key, values in through.items():
+        if sorted({slew for slew, _ in values}) != slews:
+            fail(f"{path}: {key[0]} to {key[1]} has slews {sorted({slew for slew, _ in values})}, checks {slews}")
+    return checks, arrivals, through, slews
 
 
 def block_end(lines, start):
@@ -143,21 +152,66 @@ def with_arrivals(group, pin, kind, capacitance, arrivals, liberty):
     return out
 
 
+def with_through(group, pin, related, kind, capacitance, through, slews, liberty):
+    """The combinational group's lines with the delays of one kind as tables over the input
+    slew and the external load plus the pin's capacitance; the early copy gets its condition."""
+    out = []
+    index = 0
+    while index < len(group):
+        line = group[index]
+        match = DELAY.match(line)
+        if match:
+            indent, edge = match.group(1), match.group(2)
+            end = block_end(group, index)
+            table = '\n'.join(group[index:end + 1])
+            loads = INDEX.search(table)
+            key = (related, pin, edge, kind)
+            if not loads or key not in through:
+                fail(f"{liberty}: {related} to {pin} cell_{edge} has no load index or no {kind} figures")
+            figures = through[key]
+            points = [float(value) for value in loads.group(1).split(',')]
+            grid = [(slew, point) for slew in slews for point in points]
+            found = {}
+            for slew, point in grid:
+                near = [value for (figure_slew, load), value in figures.items()
+                        if abs(figure_slew - slew) < 1e-4 and abs(load - point) < 1e-4]
+                if not near:
+                    fail(f"{liberty}: {related} to {pin} cell_{edge} {kind}: no figure at {slew} ps, {point} fF")
+                found[(slew, point)] = near[0]
+            if len(figures) != len(grid):
+                fail(f"{liberty}: {related} to {pin} cell_{edge} {kind}: {len(figures)} figures, table of {len(grid)}")
+            rows = ', \\\n'.join(
+                f'{indent}         "' + ','.join(f"{found[(slew, point)]:.5f}" for point in points) + '"'
+                for slew in slews)
+            out += [f'{indent}cell_{edge}({THROUGH_TEMPLATE}) {{',
+                    f'{indent}  index_1("' + ', '.join(f"{slew:.5f}" for slew in slews) + '");',
+                    f'{indent}  index_2("' + ', '.join(f"{point + capacitance:.5f}" for point in points) + '");',
+                    f'{indent}  values({rows.lstrip()});',
+                    f'{indent}}}']
+            index = end + 1
+            continue
+        out.append(line)
+        if TIMING_TYPE.match(line) and kind == 'early':
+            out.append(re.sub(r'timing_type.*', f'when : "{EARLY_CONDITION}";', line))
+        index += 1
+    return out
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: view_arcs.py LIBERTY ARCS")
     liberty, arcs = sys.argv[1:]
-    checks, arrivals, slews = read_arcs(arcs)
+    checks, arrivals, through, slews = read_arcs(arcs)
     with open(liberty) as stream:
         text = stream.read()
     if not TIME_UNIT.search(text):
         fail(f"{liberty}: time unit is not 1ps")
-    if TEMPLATE in text or f'when : "{EARLY_CONDITION}"' in text:
+    if TEMPLATE in text or THROUGH_TEMPLATE in text or f'when : "{EARLY_CONDITION}"' in text:
         fail(f"{liberty}: already rewritten")
     index = ', '.join(f"{slew:.5f}" for slew in slews)
     lines = text.split('\n')
     out = []
-    used_checks, used_arrivals = set(), set()
+    used_checks, used_arrivals, used_through = set(), set(), set()
     pin = None
     capacitance = None
     kind = None
@@ -184,6 +238,15 @@ def main():
                 used_arrivals.update((pin, edge, side) for edge in ('rise', 'fall') for side in ('late', 'early'))
                 count = end + 1
                 continue
+            if kind == 'combinational':
+                related = [RELATED.match(entry).group(1) for entry in group if RELATED.match(entry)]
+                if len(related) != 1 or capacitance is None:
+                    fail(f"{liberty}: combinational group of pin {pin} without one related pin or a capacitance")
+                for side in ('late', 'early'):
+                    out += with_through(group, pin, related[0], side, capacitance, through, slews, liberty)
+                used_through.update((related[0], pin, edge, side) for edge in ('rise', 'fall') for side in ('late', 'early'))
+                count = end + 1
+                continue
         match = CONSTRAINT.match(line)
         if match:
             indent, edge, template = match.groups()
@@ -206,7 +269,8 @@ def main():
             continue
         out.append(line)
         count += 1
-    unused = sorted(set(checks) - used_checks) + sorted(set(arrivals) - used_arrivals)
+    unused = sorted(set(checks) - used_checks) + sorted(set(arrivals) - used_arrivals) \
+        + sorted(set(through) - used_through)
     if unused:
         fail(f"{liberty}: {len(unused)} figures in {arcs} have no group, first {unused[0]}")
     if not used_checks or not used_arrivals:
@@ -216,6 +280,14 @@ def main():
                 f'    variable_1 : constrained_pin_transition;\n'
                 f'    index_1("{index}");\n'
                 f'  }}\n')
+    if used_through:
+        loads = sorted({load for values in through.values() for _, load in values})
+        template += (f'  lu_table_template({THROUGH_TEMPLATE}) {{\n'
+                     f'    variable_1 : input_net_transition;\n'
+                     f'    variable_2 : total_output_net_capacitance;\n'
+                     f'    index_1("{index}");\n'
+                     f'    index_2("{", ".join(f"{load:.5f}" for load in loads)}");\n'
+                     f'  }}\n')
     anchor = text.find('  lu_table_template(')
     if anchor < 0:
         fail(f"{liberty}: no lu_table_template to place the new one beside")
@@ -223,7 +295,8 @@ def main():
     with open(liberty, 'w') as stream:
         stream.write(text)
     print(f"VIEW ARCS {liberty}: {len(used_checks)} input checks as tables over {len(slews)} slews "
-          f"({slews[0]:g} to {slews[-1]:g} ps), {len(used_arrivals) // 4} outputs with measured late and early arcs")
+          f"({slews[0]:g} to {slews[-1]:g} ps), {len(used_arrivals) // 4} outputs with measured late and early arcs, "
+          f"{len(used_through) // 4} input-to-output arcs over input slew and load")
 
 
 if __name__ == '__main__':

@@ -35,7 +35,8 @@ proc write_view_arcs {liberty arcs corner spef} {
   }
   set period [get_property [get_clocks clk] period]
   set channel [open $arcs w]
-  puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE late|early PS"
+  puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE late|early PS,\
+    through INPUT OUTPUT SLEW_PS LOAD_FF EDGE late|early PS"
   foreach slew $::env(VIEW_ARC_SLEWS) {
     set_input_transition $slew $inputs
     foreach port $inputs {
@@ -72,9 +73,42 @@ proc write_view_arcs {liberty arcs corner spef} {
     error "an input is still constrained while the outputs are measured"
   }
   unset_timing_derate
+
+  # Paths from an input straight to an output (the top's rst_n to
+  # quad_ready) are measured at each input slew as well, since
+  # write_timing_model takes them at the undriven input's zero edge (7.4 ps
+  # optimistic at SS against the BUFx4's edge, run t24).
+  set input_names [lmap port $inputs {get_full_name $port}]
+  set through {}
+  foreach port $outputs {
+    foreach start [get_fanin -to $port -flat -startpoints_only] {
+      set start_name [get_full_name $start]
+      if {$start_name in $input_names} {
+        lappend through [get_ports $start_name] $port
+      }
+    }
+  }
   foreach load [split [string map {" " ""} $template] ,] {
     set_load $load $outputs
     read_spef $spef
+    foreach {start port} $through {
+      set_input_delay 0 -clock clk $start
+      foreach slew $::env(VIEW_ARC_SLEWS) {
+        set_input_transition $slew $start
+        foreach edge {rise fall} {
+          foreach {side kind} {max late min early} {
+            set paths [find_timing_paths -from $start -${edge}_to $port -path_delay $side]
+            if {[llength $paths] > 0} {
+              set slack [get_property [lindex $paths 0] slack]
+              set value [expr {$side eq "max" ? $period - $slack : $slack}]
+              puts $channel [format "through %s %s %s %s %s %s %.5f" \
+                [get_full_name $start] [get_full_name $port] $slew $load $edge $kind $value]
+            }
+          }
+        }
+      }
+      unset_input_delay -clock clk $start
+    }
     foreach port $outputs {
       set name [get_full_name $port]
       foreach edge {rise fall} {

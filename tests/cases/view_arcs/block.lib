@@ -1,4 +1,4 @@
-/* A two-pin view in the form that write_timing_model writes, for the bench of
+/* A small view in the form that write_timing_model writes, for the bench of
    flow/scripts/view_arcs.py (scripts/ci.sh). Written by hand. */
 library (block_slow) {
   delay_model                    : table_lookup;
@@ -36,6 +36,35 @@ library (block_slow) {
         }
         fall_constraint(scalar) {
           values("-73.00000");
+        }
+      }
+    }
+    pin("r") {
+      direction : input;
+      capacitance : 1.5000;
+    }
+    pin("y") {
+      direction : output;
+      capacitance : 0.2000;
+      timing() {
+        related_pin : "r";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise(template_1) {
+          index_1("1.44000,  5.76000,  23.04000");
+          values("80.00000,90.00000,120.00000");
+        }
+        rise_transition(template_1) {
+          index_1("1.44000,  5.76000,  23.04000");
+          values("12.00000,30.00000,110.00000");
+        }
+        cell_fall(template_1) {
+          index_1("1.44000,  5.76000,  23.04000");
+          values("85.00000,95.00000,118.00000");
+        }
+        fall_transition(template_1) {
+          index_1("1.44000,  5.76000,  23.04000");
+          values("11.00000,25.00000,85.00000");
         }
       }
     }

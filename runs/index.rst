@@ -385,3 +385,14 @@ its RTL and scripts.
      - n/a
      - n/a
      - n/a
+   * - `s06 <s06_view_writer.rst>`_
+     - top
+     - aef806a (views), ddb3929 to b915858 (t23's layout)
+     - views of run t23's top written again by the corrected view writer, against flat timing: 10 of 758 port checks over 5 ps at SS (from 83, the scan_in holds of the slice's view), 0 at FF (from 106); slice views by the same writer 0 of 644
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

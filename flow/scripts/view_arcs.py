@@ -19,8 +19,13 @@ the derates at several input slews, and each output's late and early arrival at 
 external load of the view's table without derates, and writes them to ARCS, one line
 each:
 
-    in  PORT SLEW_PS rise|fall setup|hold VALUE_PS
-    out PORT LOAD_FF rise|fall late|early VALUE_PS
+    in      PORT SLEW_PS rise|fall setup|hold VALUE_PS
+    out     PORT LOAD_FF rise|fall late|early VALUE_PS
+    through INPUT OUTPUT SLEW_PS LOAD_FF rise|fall late|early VALUE_PS
+
+The last are the paths from an input straight to an output, which write_timing_model
+takes at the undriven input's zero edge (the top's rst_n to quad_ready, 7.4 ps
+optimistic at SS against a BUFx4's edge, run t24).
 
 This script rewrites LIBERTY in place:
 - each scalar rise_constraint and fall_constraint of a setup_rising or hold_rising group
@@ -35,6 +40,8 @@ This script rewrites LIBERTY in place:
   A reader disables a conditional arc only where case analysis makes its condition
   false, which no mode does to clk, so it keeps both arcs and takes the later in the
   late analysis and the earlier in the early one (tests/view_arcs_read.tcl).
+- each combinational group gets the late delays as tables over the input slew and the
+  same total capacitance, and an early copy with the same condition.
 
 The run fails on a file in other units than ps, on slews that differ between ports, on
 loads that differ from a table's index, on a check group that is not scalar, on an

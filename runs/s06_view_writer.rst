@@ -43,7 +43,11 @@ Results
 -------
 
 Before is run t24 (run t23's views). After is this run's views, compared with the same
-flat figures (the flat sessions were run once in this build for both).
+flat figures, measured in this build; the released views compared with them give run
+t24's lines to the digit. ``make release-top-arcs``, with ``RELEASE_TOP`` and
+``RELEASE_SLICE`` on this build and after the views' slew limit was added, gave the last
+two lines again and so still fails at SS. Its bad input (``cull_mask[0]`` 50 ps late)
+fails as it must, with that port at 52.5 ps.
 
 ::
 

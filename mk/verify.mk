@@ -19,7 +19,7 @@ must_fail = if $(3) > $(VERIFY_DIR)/$(1).log 2>&1; then \
 .PHONY: verify verify-reset verify-isolation verify-scan verify-scan-top verify-vt verify-utilization \
   verify-channels
 
-verify: verify-reset verify-isolation verify-scan verify-vt verify-utilization verify-channels
+verify: verify-reset verify-isolation verify-scan verify-scan-top verify-vt verify-utilization verify-channels
 
 # SIMULATIONS
 verify-reset:
@@ -31,7 +31,13 @@ verify-isolation:
 verify-scan:
 	scripts/sim_scan.sh slice fault
 
+# The top's chains, from its chain file; the bad input swaps places 10 and 11 of chain 32
+VERIFY_TOP_CHAINS ?= $(dir $(VERIFY_TOP_ODB))scan_chains.txt
 verify-scan-top:
+	mkdir -p $(VERIFY_DIR)
+	awk '$$1 == 32 && $$2 == 10 { held = $$0; next } { print } $$1 == 32 && $$2 == 11 { print held }' $(VERIFY_TOP_CHAINS) \
+	  | awk '{ $$2 = ($$1 == 32 && ($$2 == 10 || $$2 == 11)) ? 21 - $$2 : $$2; print }' > $(VERIFY_DIR)/top_swapped_chains.txt
+	@$(call must_fail,scan_top_fault,ERROR chain 0 place 1[01] ,CHAINS=$(VERIFY_DIR)/top_swapped_chains.txt scripts/sim_scan.sh top)
 	scripts/sim_scan.sh top
 
 # LAYOUT FIGURES

@@ -186,11 +186,11 @@ for item in "${items[@]}"; do
         continue
       fi
 
-      # Top chains are numbered from 0 in their file and sit on scan ports 32 to 35. The slice
+      # The top's chain file numbers its chains 32 to 35, as their scan ports. The slice
       # RTL has no chains, so the slice chains are checked here only when SLICE_NETLIST (and
       # SLICE_CHAINS, by default the slice's chain file) is given. That run takes about five
       # minutes and gets SIM_TIMEOUT_TOP seconds.
-      lists=("$chains" dut. 32)
+      lists=("$chains" dut. 0)
       slices=($(json_files designs/oit_slice.json) $SRAM_MODEL)
       if [ -n "${SLICE_NETLIST:-}" ]; then
         prepare_netlist "$SLICE_NETLIST" $work/oit_slice_in_top.v oit_slice || {

@@ -4,7 +4,8 @@
 Usage: layout_picture.py RECTS PNG [PIXELS_PER_UM]
 
 Macros are grey with a light frame, each top-level module has its own
-colour, and signal pins are yellow. Written with the standard library only,
+colour, and signal pins are yellow. Marked instances are bright green, and a
+green frame 10 um out from their bounding box shows where they are. Written with the standard library only,
 so that it runs wherever the flow does.
 """
 import struct
@@ -27,8 +28,9 @@ COLOURS = {
     "u_power_ctrl": (255, 0, 255),
     "g_clamp": (0, 200, 200),
     "top": (150, 150, 150),
+    "marked": (0, 255, 0),
 }
-ORDER = {"macro": 0, "physical": 1, "pin": 3}
+ORDER = {"macro": 0, "physical": 1, "pin": 3, "marked": 4}
 
 
 def png(width, height, rows):
@@ -70,6 +72,18 @@ def main():
             fill(x1 - 1, y0, x1 - 1, y1 - 1, frame)
             fill(x0, y0, x1 - 1, y0, frame)
             fill(x0, y1 - 1, x1 - 1, y1 - 1, frame)
+
+    marked = [[float(v) for v in box] for kind, *box in lines[1:] if kind == "marked"]
+    if marked:
+        x0 = int((min(b[0] for b in marked) - 10 - die[0]) * scale)
+        y0 = int((min(b[1] for b in marked) - 10 - die[1]) * scale)
+        x1 = int((max(b[2] for b in marked) + 10 - die[0]) * scale)
+        y1 = int((max(b[3] for b in marked) + 10 - die[1]) * scale)
+        for t in range(2):
+            fill(x0 - t, y0 - t, x0 - t, y1 + t, COLOURS["marked"])
+            fill(x1 + t, y0 - t, x1 + t, y1 + t, COLOURS["marked"])
+            fill(x0 - t, y0 - t, x1 + t, y0 - t, COLOURS["marked"])
+            fill(x0 - t, y1 + t, x1 + t, y1 + t, COLOURS["marked"])
 
     with open(sys.argv[2], "wb") as handle:
         handle.write(png(width, height, rows))

@@ -1,7 +1,8 @@
 # PLACEMENT DUMP
 # Writes the die, every instance box with its top-level module, and the
 # signal pins, for scripts/layout_picture.py. Run as
-#   ODB=... RECTS=... openroad -exit -no_init scripts/layout_picture.tcl
+#   ODB=... RECTS=... [MARK=PATTERN] openroad -exit -no_init scripts/layout_picture.tcl
+# where the instances whose names match PATTERN (a glob) are drawn as marked.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +13,9 @@ puts $out [format "die %.3f %.3f %.3f %.3f" {*}[lmap v [list [$die xMin] [$die y
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$master isBlock]} {
+  if {[info exists ::env(MARK)] && [string match $::env(MARK) $name]} {
+    set kind marked
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] ne "CORE"} {
     set kind physical

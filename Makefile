@@ -52,10 +52,12 @@ clean:
 # stage runs is an input of that stage, and so of those after it.
 # The stage's own variables count with the checkout's path taken out of them, so that a
 # checkout at another path over the same build folder also redoes nothing that is current.
-# The variant "base" is the design; "ci" is the landing checks' own copy through placement.
+# The variant "eco" is release 1.2's top (below); "ci" is the landing checks' own copy through
+# placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
-TOP_LATE_SCRIPTS := flow/scripts/top_grt_slew.tcl flow/scripts/top_eco.tcl flow/scripts/top_abstract.tcl
+TOP_LATE_SCRIPTS := flow/scripts/top_grt_slew.tcl flow/scripts/top_eco.tcl flow/scripts/top_abstract.tcl \
+  flow/scripts/top_function_eco.tcl flow/scripts/top_function_eco_repair.tcl
 SLICE_LATE_SCRIPTS := flow/scripts/slice_abstract.tcl
 FLOW_FILES_oit_slice = flow/orfs.sh flow/oit_slice/config.mk \
   $(filter-out $(SLICE_LATE_SCRIPTS),$(wildcard flow/scripts/slice_*.tcl)) $(wildcard constraints/oit_slice*.sdc)
@@ -81,29 +83,15 @@ endef
 # a parallel sign-off (below) runs each flow stage as a serial one does.
 SLICE_THREADS := NUM_CORES=6
 TOP_THREADS := NUM_CORES=8
-THREADS_base := $(SLICE_THREADS)
 THREADS_ci :=
 
-# The last timing repair is an ECO on the routed database, on extracted parasitics.
-ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-SLICE_VIEWS_base := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/base
 SLICE_VIEWS_ci := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/ci
 
-# slice
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),synth,,clean_synth synth,$(SLICE_RTL),$(THREADS_$(variant)))))
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),floorplan,synth,clean_floorplan do-floorplan,,$(THREADS_$(variant)))))
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_slice,$(variant),place,floorplan,clean_place do-place,,$(THREADS_$(variant)))))
-$(eval $(call flow_stage,oit_slice,base,cts,place,clean_cts do-cts,,$(SLICE_THREADS)))
-$(eval $(call flow_stage,oit_slice,base,route,cts,clean_route do-route,,$(SLICE_THREADS)))
-$(eval $(call flow_stage,oit_slice,base,eco,route,run,flow/scripts/eco.tcl,$(ECO_SCRIPT) $(SLICE_THREADS)))
-$(eval $(call flow_stage,oit_slice,base,finish,eco,clean_finish do-finish do-gds,,$(SLICE_THREADS)))
-# Liberty views one corner per session, so that each keeps its own clock-to-output, from the
-# constraints' abstract mode, which leaves clk without a driving cell
-VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl
-$(eval $(call flow_stage,oit_slice,base,views,finish,run,flow/scripts/slice_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow $(SLICE_THREADS)))
-$(eval $(call flow_stage,oit_slice,base,views_fast,views,run,,$(VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast $(SLICE_THREADS)))
-$(eval $(call flow_stage,oit_slice,base,views_typ,views_fast,run,,$(VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ $(SLICE_THREADS)))
+# THE LANDING CHECKS' OWN COPY
+# The slice through placement from the sources of this commit, and the top's synthesis on it
+$(foreach variant,ci,$(eval $(call flow_stage,oit_slice,$(variant),synth,,clean_synth synth,$(SLICE_RTL),$(THREADS_$(variant)))))
+$(foreach variant,ci,$(eval $(call flow_stage,oit_slice,$(variant),floorplan,synth,clean_floorplan do-floorplan,,$(THREADS_$(variant)))))
+$(foreach variant,ci,$(eval $(call flow_stage,oit_slice,$(variant),place,floorplan,clean_place do-place,,$(THREADS_$(variant)))))
 # Before routing, the landing checks take views of the placed slice
 $(eval $(call flow_stage,oit_slice,ci,views,place,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=slow))
 $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABSTRACT_SOURCE=3_place CORNERS=fast))
@@ -128,54 +116,102 @@ build/stamp/$(1)_$(2)_views_limit: build/hash/$(1)_$(2)_views_limit
 .PHONY: $(1)-$(2)-views_limit
 $(1)-$(2)-views_limit: build/stamp/$(1)_$(2)_views_limit
 endef
-$(eval $(call view_limit_stage,oit_slice,base,views_typ,$(SLICE_VIEWS_base),slow fast typ))
 $(eval $(call view_limit_stage,oit_slice,ci,views_fast,$(SLICE_VIEWS_ci),slow fast))
 
 # top, on the slice views of the same variant
-$(foreach variant,base ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_limit,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
-build/hash/oit_top_base_synth: build/stamp/oit_slice_base_views_limit
+$(foreach variant,ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_limit,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
 build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_limit
-$(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-# Global route is a stage of its own, so that it is judged, and detailed routing restarted,
-# without repeating the other.
-# The global route ends with its own slew step, which makes the drivers of nets that its
-# incremental reroutes took on detours stronger (top_grt_slew.tcl).
-$(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,flow/scripts/top_grt_slew.tcl,SLICE_VIEWS=$(SLICE_VIEWS_base) \
-  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_grt_slew.tcl $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-# The top's ECO repairs on extracted parasitics, on the routed database: cells on failing
-# paths and slew drivers go to the faster threshold of the same outline, and only where
-# that is not enough does a driver grow or a net get a buffer, after which the touched
-# nets and those that the route stage left with violations are routed again in their
-# guides (top_eco.tcl). It writes the database that the finish stage reads.
-TOP_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl scripts/flat_timing.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)))
+
+# RELEASE 1.1, FROM ITS OWN SOURCES
+# Release 1.2 is release 1.1's layout with the tile sequence number added by a functional ECO
+# on its routed top (Specification, list of RTL changes after freeze). Release 1.1's sources
+# are taken from the repository's history at its commit into build/r11/src, whose own build
+# folder is build/r11/build, and its make builds both levels there as at that commit. Its
+# slice is release 1.2's slice, and its routed top is the ECO's start.
+RELEASE_1_1 := c02b932e4008c5d071d8916108086e36f8ab2a6a
+R11 := build/r11
+R11_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(R11)/src
+SLICE_RESULTS := $(R11)/build/oit_slice/results/asap7/oit_slice/base
+R11_TOP := $(R11)/build/oit_top/results/asap7/oit_top/base
+SLICE_VIEWS_r11 := $(CURDIR)/$(SLICE_RESULTS)
+
+build/hash/r11_source: FORCE
+	@HASH_EXTRA="$(RELEASE_1_1)" scripts/hash_inputs.sh $@
+build/stamp/r11_source: build/hash/r11_source
+	rm -rf $(R11)/src && mkdir -p $(R11)/src $(R11)/build
+	git archive $(RELEASE_1_1) | tar -x -C $(R11)/src
+	ln -s ../build $(R11)/src/build
+	mkdir -p $(@D) && cp $< $@
+
+# Release 1.1's make redoes only what changed in its own build; its stages' hashes stand
+# for its results. Its slice comes first, so that the slice's sign-off can run beside its top.
+.PHONY: r11-slice r11-layout
+r11-slice: build/stamp/r11_source
+	$(R11_MAKE) slice
+r11-layout: r11-slice
+	$(R11_MAKE) top
+build/hash/r11_layout: r11-layout
+	@scripts/hash_inputs.sh $@ $(R11)/build/hash/oit_slice_base_views_limit $(R11)/build/hash/oit_top_base_finish
+
+# Release 1.1's make signoff, in its own sources and build
+.PHONY: signoff-1.1
+signoff-1.1: build/stamp/r11_source
+	$(R11_MAKE) signoff
+
+# RELEASE 1.2: THE TOP'S FUNCTIONAL ECO
+# Synthesis of the new RTL, which is the sign-off's synthesis netlist and from which the
+# patch is derived; the start, release 1.1's routed top; the ECO; the finish and the views.
+# The ECO's start is taken only with a patch equal to the one that the generator writes from
+# this synthesis.
+TOP_RESULTS := build/oit_top/results/asap7/oit_top/eco
+ECO_PATCH := eco/tile_sequence.patch
+ECO_PATCH_ARGS := oit_tile_sequence u_resolve_arbiter/u_tile_sequence eco/tile_sequence.joins
+$(eval $(call flow_stage,oit_top,eco,synth,,clean_synth synth,$(TOP_RTL) build/hash/r11_layout,SLICE_VIEWS=$(SLICE_VIEWS_r11)))
+build/hash/oit_top_eco_synth: build/hash/r11_layout
+build/hash/oit_top_eco_start: build/stamp/oit_top_eco_synth FORCE
+	@scripts/hash_inputs.sh $@ build/hash/oit_top_eco_synth $(R11_TOP)/6_final.odb $(R11_TOP)/6_final.sdc \
+	  $(R11_TOP)/scan_chains.txt \
+	  eco/make_patch.py eco/tile_sequence.joins $(ECO_PATCH)
+build/stamp/oit_top_eco_start: build/hash/oit_top_eco_start
+	mkdir -p build/eco
+	eco/make_patch.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_PATCH_ARGS) build/eco/tile_sequence.patch
+	diff $(ECO_PATCH) build/eco/tile_sequence.patch \
+	  || { echo "$(ECO_PATCH) differs from the patch that synthesis of the RTL gives"; exit 1; }
+	cp $(R11_TOP)/6_final.odb $(TOP_RESULTS)/5_4_start.odb
+	cp $(R11_TOP)/6_final.sdc $(TOP_RESULTS)/5_4_start.sdc
+	cp $(R11_TOP)/scan_chains.txt $(TOP_RESULTS)/5_4_start_scan_chains.txt
+	mkdir -p $(@D) && cp $< $@
+FUNCTION_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_function_eco.tcl RUN_LOG_NAME_STEM=5_5_function_eco \
+  ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
+$(eval $(call flow_stage,oit_top,eco,function_eco,start,run,flow/scripts/top_function_eco.tcl,$(FUNCTION_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+# The new cells are timed, and repaired where the patch broke a path, in a session of its own
+ECO_REPAIR_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_function_eco_repair.tcl RUN_LOG_NAME_STEM=5_6_function_eco_repair \
+  ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
+$(eval $(call flow_stage,oit_top,eco,eco_repair,function_eco,run,flow/scripts/top_function_eco_repair.tcl,$(ECO_REPAIR_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,eco,finish,eco_repair,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
 # The block's own views for chip integration, one corner per session as for the slice
-TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_base) $(TOP_THREADS)
-$(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
-$(eval $(call flow_stage,oit_top,base,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
-$(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
-$(eval $(call view_limit_stage,oit_top,base,views_typ,$(CURDIR)/build/oit_top/results/asap7/oit_top/base,slow fast typ))
+TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)
+$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+$(eval $(call flow_stage,oit_top,eco,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_top,eco,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
-slice: oit_slice-base-views_limit
-top: oit_top-base-finish
+# The slice is release 1.1's; the top is release 1.2's, after the functional ECO.
+slice: r11-slice
+top: oit_top-eco-finish
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, parasitics and abstract, the constraints of every mode and the
 # power intent, gathered from the routed levels.
 HANDOFF := build/handoff
-TOP_RESULTS := build/oit_top/results/asap7/oit_top/base
 .PHONY: handoff
-handoff: slice oit_top-base-views_limit release-sdc
+handoff: slice oit_top-eco-views_limit release-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
-	cp $(SLICE_VIEWS_base)/6_final.gds $(SLICE_VIEWS_base)/6_final.v $(SLICE_VIEWS_base)/6_final.spef \
-	  $(SLICE_VIEWS_base)/oit_slice.lef $(SLICE_VIEWS_base)/oit_slice_slow.lib $(SLICE_VIEWS_base)/oit_slice_typ.lib \
-	  $(SLICE_VIEWS_base)/oit_slice_fast.lib $(HANDOFF)/oit_slice/
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+	  $(SLICE_RESULTS)/oit_slice.lef $(SLICE_RESULTS)/oit_slice_slow.lib $(SLICE_RESULTS)/oit_slice_typ.lib \
+	  $(SLICE_RESULTS)/oit_slice_fast.lib $(HANDOFF)/oit_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/oit_top.lef \
 	  $(TOP_RESULTS)/oit_top_slow.lib $(TOP_RESULTS)/oit_top_typ.lib $(TOP_RESULTS)/oit_top_fast.lib $(HANDOFF)/oit_top/
 	cp $(RELEASE_DIR)/sdc/*.sdc $(HANDOFF)/constraints/
@@ -183,7 +219,6 @@ handoff: slice oit_top-base-views_limit release-sdc
 	cd $(HANDOFF) && find . -type f | sort > MANIFEST
 
 # CHECKS
-SLICE_RESULTS := build/oit_slice/results/asap7/oit_slice/base
 SLICE_CI := build/oit_slice/results/asap7/oit_slice/ci
 .PHONY: ci check-floorplan top-early
 ci:
@@ -209,9 +244,10 @@ signoff-slice: slice
 	signoff run signoff/oit_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_slice
 
 # The sign-off configuration must feed the grid at the bumps that the floorplan placed.
-TOP_BUMPS := build/oit_top/reports/asap7/oit_top/base/power_sources.toml
+# The ECO keeps release 1.1's grid and bumps.
+TOP_BUMPS := $(R11)/build/oit_top/reports/asap7/oit_top/base/power_sources.toml
 .PHONY: power-sources
-power-sources: oit_top-base-floorplan
+power-sources: r11-layout
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml
 
 signoff-top: top signoff-slice
@@ -227,7 +263,7 @@ signoff-top-only: top
 	signoff run signoff/oit_top.toml -j $(SIGNOFF_TOP_CORES) --record --out $(SIGNOFF_OUT)/oit_top
 
 FLAT_ENV = TOP_OUT=$(SIGNOFF_OUT)/oit_top SLICE_OUT=$(SIGNOFF_OUT)/oit_slice \
-  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_VIEWS_base)/6_final.v
+  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v
 FLAT_STA = sta -no_init -exit scripts/flat_timing.tcl
 
 # The runs are independent: the six of timing side by side, then the two electrical runs
@@ -263,7 +299,7 @@ ir-sum:
 signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \
-	$(MAKE) -k -j2 signoff-slice oit_top-base-views_limit || status=1; \
+	$(MAKE) -k -j2 signoff-slice oit_top-eco-views_limit || status=1; \
 	$(MAKE) -k -j3 signoff-top-only verify release || status=1; \
 	$(MAKE) -k flat-timing ir-sum || status=1; \
 	exit $$status

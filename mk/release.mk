@@ -2,8 +2,8 @@
 # The isolation, constraints and views of the routed levels, as they are handed to chip
 # integration. Every check is also run on a bad input, on which it must fail.
 RELEASE_DIR ?= build/release
-RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/base
-RELEASE_SLICE ?= build/oit_slice/results/asap7/oit_slice/base
+RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/eco
+RELEASE_SLICE ?= build/r11/build/oit_slice/results/asap7/oit_slice/base
 RELEASE_OPENROAD := openroad -exit -no_init -threads 1
 RELEASE_STA := sta -no_init -exit -threads 1
 RELEASE_TOP_MODES := func slices_off shift
@@ -76,7 +76,7 @@ release-sdc:
 # the slew limit of quad_valid taken out.
 # The top's views come from their own stage, which the top's flow does not run: in run r01
 # this check found no abstract of the top.
-release-views: oit_top-base-views_limit
+release-views: oit_top-eco-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
 	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_SLICE)/oit_slice_$(corner).lib)" \

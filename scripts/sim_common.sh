@@ -14,8 +14,8 @@ KIT_MODELS=(
   "$KIT_VERILOG"/empty.v
 )
 SRAM_MODEL=tb/models/fakeram7_64x256.sv
-SLICE_RESULTS=build/oit_slice/results/asap7/oit_slice/base
-TOP_RESULTS=build/oit_top/results/asap7/oit_top/base
+SLICE_RESULTS=build/r11/build/oit_slice/results/asap7/oit_slice/base
+TOP_RESULTS=build/oit_top/results/asap7/oit_top/eco
 SIM_TIMEOUT=${SIM_TIMEOUT:-120}
 
 passed=0

@@ -1,10 +1,11 @@
 include = "signoff/oit_slice.limits.toml"
 design = "designs/oit_slice.json"
 
+# Release 1.2's slice is release 1.1's, built from its own sources in build/r11.
 [files]
-synth = "build/oit_slice/results/asap7/oit_slice/base/1_2_yosys.v"
-odb = "build/oit_slice/results/asap7/oit_slice/base/6_final.odb"
-gds = "build/oit_slice/results/asap7/oit_slice/base/6_final.gds"
+synth = "build/r11/build/oit_slice/results/asap7/oit_slice/base/1_2_yosys.v"
+odb = "build/r11/build/oit_slice/results/asap7/oit_slice/base/6_final.odb"
+gds = "build/r11/build/oit_slice/results/asap7/oit_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -32,7 +32,7 @@ export UPF_FILE = $(PROJECT_ROOT)/upf/oit_top.upf
 # SLICE VIEWS
 # The slice flow writes its abstract beside its results. Before the slice
 # is routed, that abstract comes from its placement (ABSTRACT_SOURCE).
-export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/oit_slice/results/asap7/oit_slice/base
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/r11/build/oit_slice/results/asap7/oit_slice/base
 
 # The top's router reads a run-time copy of the slice abstract without its
 # M6 obstruction, since the global router gives a block's next layer up no

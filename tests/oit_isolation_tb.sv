@@ -171,6 +171,10 @@ module oit_isolation_tb;
     return packet;
   endfunction
 
+  // Headers taken since rst_n, which sets the next header's tile sequence number
+  // (Interface specification, Tile sequence number); rst_n rises once in this bench.
+  int headers_taken = 0;
+
   function automatic logic [RESOLVE_W-1:0] expected_beat(int tile, int index);
     logic [RESOLVE_W-1:0] beat = '0;
     int address = (index - 1) / 4;
@@ -179,6 +183,7 @@ module oit_isolation_tb;
       beat[R_HEADER] = 1'b1;
       beat[R_TILE_Y_LSB +: TILE_W] = TILE_W'(tile_y(tile));
       beat[R_TILE_X_LSB +: TILE_W] = TILE_W'(tile_x(tile));
+      beat[R_SEQ_LSB +: SEQ_W] = SEQ_W'(headers_taken);
       return beat;
     end
     beat[R_LAST] = index == PIXEL_BEATS;
@@ -215,6 +220,8 @@ module oit_isolation_tb;
           error($sformatf("resolve beat %0d of tile %0d is %h, expected %h", beat_index, expected_tiles[0],
                           resolve_data, expected_beat(expected_tiles[0], beat_index)));
         beats_checked++;
+        if (beat_index == 0)
+          headers_taken++;
         beat_index++;
         if (beat_index == PIXEL_BEATS + 1) begin
           beat_index = 0;

@@ -38,7 +38,7 @@ proc extract_for_timing {odb name} {
   close $stream
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   exec $openroad -exit -no_init -no_splash -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}] \
-    $script >& $::env(LOG_DIR)/$name.log
+    $script >& $::env(LOG_DIR)/${name}_extraction.log
   if {$name eq "5_4_start"} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef

@@ -29,19 +29,6 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
 proc fail {text} {
   utl::error FLW 990 "functional ECO timing: $text"
 }
-proc extract_for_timing {odb name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  set script $::env(OBJECTS_DIR)/$name.tcl
-  set stream [open $script w]
-  puts $stream [list read_db $odb]
-  puts $stream "define_process_corner -ext_model_index 0 X"
-  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-  puts $stream [list write_spef $spef]
-  close $stream
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  exec $openroad -exit -no_init -no_splash -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}] \
-    $script >& $::env(LOG_DIR)/$name.log
-}
 proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef

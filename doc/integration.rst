@@ -9,11 +9,14 @@ specification, and the pipeline, floorplan and power plan in the specification. 
 notes give what the chip team needs beyond that: pin placement, budgets, supplies,
 the power sequence, scan and the views.
 
-The block is signed off at both levels by run t23 (commits ddb3929 to b915858): SIGNOFF
-PASS for ``oit_slice`` and ``oit_top``, and every check of the project's own passing. The
-top's figures below come from run t23 or from the run named with them; the slice's
-from run s04, whose layout runs r01, t15, t17, t20, t22 and t23 repeated. The open items
-are listed in the README and the run records.
+These notes are for release 1.1 (commit c02b932), signed off at both levels by run r02:
+one ``make signoff`` from a fresh clone, SIGNOFF PASS for ``oit_slice`` and ``oit_top``,
+and every check of the project's own at that commit passing. Run r02 made the layout of
+run t23 again (equal netlists, DEF, views and figures), so a figure marked t23 holds
+for release 1.1. The slice's layout is that of run s04, which every run since has
+repeated. Release 1.2 adds the tile sequence number by a functional ECO on this layout
+(Interface specification, section Tile sequence number); its figures come from its own
+run. The open items are listed in the README and the run records.
 
 Figures
 -------
@@ -27,26 +30,26 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            493.9 ps (SS), 309.3 ps (FF)       t23, flat timing (``func``)
+mean clock arrival at the top's            493.9 ps (SS), 309.3 ps (FF)       r02, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            +15.2 ps (``scan_in[16]`` into     t23, sign-off
+worst setup, ``func`` SS (est.)            +15.2 ps (``scan_in[16]`` into     r02, sign-off
                                            slice 4)
-worst setup, ``slices_off`` SS             +15.2 ps (the same path)           t23, sign-off
-worst hold                                 +2.0 ps at FF (a scan hop in the   t23, sign-off
+worst setup, ``slices_off`` SS             +15.2 ps (the same path)           r02, sign-off
+worst hold                                 +2.0 ps at FF (a scan hop in the   r02, sign-off
                                            resolve arbiter)
-flat timing, ``func`` SS (est.)            setup +20.0 ps, hold +32.2 ps      t23, ``make flat-timing``
-static IR drop                             VDD 1.40%, VSS 1.47%,              t23, sign-off (limit 1.8% at the top)
+flat timing, ``func`` SS (est.)            setup +20.0 ps, hold +32.2 ps      r02, ``make flat-timing``
+static IR drop                             VDD 1.40%, VSS 1.47%,              r02, sign-off (limit 1.8% at the top)
                                            VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
 scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``
-scan chain lengths, top                    732, 732, 732, 733 flops           r01, ``scan_chains.txt``
+scan chain lengths, top                    732, 732, 732, 733 flops           r02, ``scan_chains.txt``
 bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t10, ``signoff/oit_top.toml``
 slice outputs buffered before their clamp  0 (t08: 99)                        t10, ``make release-isolation-db``
-slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, t23, ``make release-slice-arcs``
+slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, r02, ``make release-slice-arcs``
                                            (0 of 644 over 5 ps)
 slice Liberty against flat timing, FF      every port check within 3.6 ps     s05, by hand
 top Liberty against flat timing, SS        83 of 758 port checks over 5 ps,   t24, ``make release-top-arcs``
@@ -108,6 +111,32 @@ reads the block's netlist and SDC times them as the block did.
 ``clk`` is the only clock, 889 ps in ``func`` and ``slices_off`` and 10 ns in
 ``shift``. There are no other clocks and no asynchronous inputs. ``rst_n`` and
 ``srt_rst_n`` are synchronous, active low, and timed like data inputs.
+
+Paths from an input to an output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's Liberty view was searched for arcs from an input pin to an output pin
+(every ``timing()`` group of an output whose related pin is not ``clk``). The slice's
+views have none. The top's views have one, ``rst_n`` to ``quad_ready``, the AND that
+keeps ``quad_ready`` low while ``rst_n`` is low (Interface specification, section
+Ports). Release 1.1's views (run r02), at 5.76 fF, the table point nearest the 5 fF of
+the characterization:
+
+=======  ==============  ==============  ================================================
+Corner   Rise (ps)       Fall (ps)       Left to the integrator (sign-off, run r02)
+=======  ==============  ==============  ================================================
+SS       97.3            104.9           setup +25.3 ps, hold +96.6 ps
+TT       69.5            73.0            setup +63.2 ps, hold +66.4 ps
+FF       54.0            55.5            setup +84.2 ps, hold +49.4 ps
+=======  ==============  ==============  ================================================
+
+The path is timed against both budgets at once: ``rst_n`` arriving 356 ps after the
+clock edge and ``quad_ready`` needed 356 ps before the next. The setup slack is what the
+chip may add to the sum of the two external delays, and it is the top's smallest
+output slack (``rst_n`` to ``quad_ready`` at SS). Release 1.1's arc is a table over the
+load only, written at a zero-slew edge on ``rst_n``, which with a BUFx4's edge made it
+7.4 ps short at SS (run t24); the view writer of run s06 writes it over input slew and
+load.
 
 Supplies and bumps
 ------------------
@@ -248,11 +277,16 @@ netlist and parasitics, port by port, with the sign-off's derates in both and ev
 input driven by a BUFx4; the Figures table gives the result. ``make release-top-arcs``
 compares the top's views in the same way at SS and FF, against flat timing of the top
 with every slice copy on the slice's own netlist and parasitics, and adds the path from
-``rst_n`` to ``quad_ready``. Run t23's views fail it (run t24). They are pessimistic on
+``rst_n`` to ``quad_ready``. Release 1.1's views fail it (runs t24 and r02): against flat
+timing of the top, they are pessimistic on
 the minimum clock-to-output of ``quad_ready`` (by 395.3 ps at SS) and of the east
 outputs (up to 29.8 ps), and on the setup and hold of ``rst_n``. They are optimistic by
 up to 10.8 ps on the late clock-to-output of east outputs with long port nets, 7.4 ps
-on the delay from ``rst_n`` to ``quad_ready`` and 6.2 ps on ``scan_in`` hold. Against the views
+on the delay from ``rst_n`` to ``quad_ready`` and 6.2 ps on ``scan_in`` hold. Use flat timing
+of the block where these matter. Views of the same layout from the view writer of run
+s06, which release 1.2's views use, differ by at most 2.2 ps at FF and fail only on the
+ten ``scan_in`` holds at SS (up to 6.2 ps), which come through the slice's view (runs s06
+and e01). Against the views
 before commit ddb3929, the top's input checks at a 20 ps edge are 26 to 88 ps longer in
 setup and up to 59 ps longer in hold (``rst_n`` the largest in both), mostly the 5%
 derates on the top's long clock paths, which the old views left out (run s05, on run

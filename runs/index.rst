@@ -396,3 +396,25 @@ its RTL and scripts.
      - n/a
      - n/a
      - n/a
+   * - `r02 <r02_release.rst>`_
+     - both
+     - c02b932
+     - release 1.1: ``make signoff`` from a fresh clone in one start, SIGNOFF PASS at both levels, every own check of that commit passing, exit status 0; the layout of run t23 again (netlists, DEF, views equal byte for byte); the top's Liberty comparison (added later) fails as on t23
+     - +15.2 (sign-off; flat +20.0)
+     - 0
+     - +2.0 (FF; flat +9.5)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,772
+     - 2,780
+   * - `e01 <e01_tile_sequence.rst>`_
+     - top
+     - ee85bc0 to 28b10c9 (working build on run t23's layout)
+     - release 1.2's functional ECO: 53 cells added, none moved, 85 nets rerouted, 0 route violations; top sign-off passes every check but ``levels`` (the working build's old slice report); flat timing, IR sum, verify pass; the top's Liberty comparison 10 of 758 over 5 ps at SS
+     - +15.4 (sign-off; flat +20.6)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,825
+     - 2,787

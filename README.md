@@ -12,103 +12,110 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block (run t23): eight slices in two rows about the spine, the input stage and open-tile table at the west end (red), the cull
-queue in the vertical channel east of the middle (green), the resolve queue along the
-east edge (blue).
+The routed block of release 1.1 (run t23; run r02 made the same layout): eight slices in
+two rows about the spine, the input stage and open-tile table at the west end (red),
+the cull queue in the vertical channel east of the middle (green), the resolve queue
+along the east edge (blue).
 
-## Release 1.0 and runs t15 to t23
+## Releases
 
-Release 1.0 is commit 55a9f4c. Run r01 (`runs/r01_release.rst`) built it with `make
-signoff` from a fresh clone with an empty `build/`, at the pinned thread counts (6 for
-the slice, 8 for the top). The slice was signed off (SIGNOFF PASS); the top was not.
+| Release | Commit | Run | Verdicts |
+|---|---|---|---|
+| 1.0 | 55a9f4c | r01 (`runs/r01_release.rst`) | slice SIGNOFF PASS; the top not signed off |
+| 1.1 | c02b932 | r02 (`runs/r02_release.rst`) | SIGNOFF PASS `oit_slice` (29 passed) and `oit_top` (29 passed), every own check of that commit passing, `make signoff` exit status 0, in one start from a fresh clone with an empty build; the top's Liberty comparison, written after that commit, fails on its views (open, below) |
+| 1.2 | not yet made | r03 (running) | open: the tile sequence number by a functional ECO on release 1.1's routed top (below) |
 
-Runs t15 to t20 closed the top class by class (their records are in `runs/`): the
-routed-database ECO became a stage of the top's flow (t15), it also times the paths
-across the levels flat and repairs those under 8 ps (t16, t17), and every view gives
-its signal inputs a 280 ps slew limit, which took flat electrical from 241 pins over
-the library's limit to none (t20). Run t17 was the first `make signoff` from a fresh
-clone with SIGNOFF PASS at both levels; it and run t20 left the flat electrical check
-(t17), one setup path into slice 0 (t20, `scan_in[0]`, -2.2 ps) and the slice Liberty
-comparison open. Runs t18 and t19 were cut by a machine stop (`runs/t18_t19_cut.rst`),
-and run t21 (`runs/t21_scan_budget.rst`) tried the fix for run t20's miss to the tree
-stage.
+Each release is one `make signoff` from a fresh clone with an empty `build/`, at one
+commit, at the pinned thread counts (6 for the slice, 8 for the top). Since release 1.2's
+flow (commit ee85bc0), `make signoff` builds release 1.2: release 1.1's layout from its
+own sources at commit c02b932 (taken from the repository's history into `build/r11`),
+then the ECO on its routed top. `make signoff-1.1` rebuilds and signs off release 1.1
+alone, by release 1.1's own `make signoff` in `build/r11`.
 
-Run s05 (`runs/s05_slice_view_arcs.rst`) found why the slice's Liberty view differed from
-flat timing of the slice (482 of 644 port checks over 5 ps, 33.7 ps at most, in every run
-since s04): the abstract mode's driving cell was counted twice, `write_timing_model`
-leaves the derates out of the checks, one check value cannot show the input edge (the
-setup of one input rose by 51 ps from a 5 ps to a 280 ps edge), and each output had one
-clock-to-output table, from the late analysis. Since commit ddb3929 the flow rewrites
-both levels' views with input checks measured with the derates at six input slews and an
-early clock-to-output arc on every output (`flow/scripts/view_arcs.tcl`,
-`view_arcs.py`); on run t20's slice the comparison then gave 0 of 644 checks over 5 ps,
-4.4 ps at most.
+Release 1.1 (run r02) made the layout of run t23 again: every netlist, DEF, Liberty
+view, LEF abstract and scan chain file equal byte for byte, the parasitics equal but
+for their date, the GDS geometry equal, and `runs/signoff.csv` unchanged. Runs t15 to
+t23 closed the top class by class (`runs/`, and the run table `runs/index.rst`); run
+t23 had reached SIGNOFF PASS at both levels in two starts with a flow change between
+them.
 
-Runs t22 and t23 (`runs/t22_t23_clean_signoff.rst`) are `make signoff`, each from a
-fresh clone with an empty `build/`, side by side on one machine.
+## Release 1.2: the tile sequence number
 
-- Run t22, at commit b39d058 (the old views), met run t20's setup path: every slack
-  item of the top's sign-off passed, and its one failure was the pending row for that
-  path, under which nothing failed any more. With the row removed (commit 2e8caa1) the
-  top's sign-off on the same database gave `SIGNOFF PASS oit_top: 29 passed`; the slice
-  gave `SIGNOFF PASS oit_slice: 29 passed`. Flat timing, flat electrical, the IR sum and
-  every verify and release check passed except the slice Liberty comparison (old views,
-  482 of 644 over 5 ps).
-- Run t23, started at commit ddb3929 with the new views and fast-forwarded to commit
-  b915858 before the stages that read the changed files, gave `SIGNOFF PASS oit_slice:
-  29 passed` and `SIGNOFF PASS oit_top: 29 passed` (figures recorded in
-  `runs/signoff.csv`), and every own check passed, the slice Liberty comparison
-  included (0 of 644 port checks over 5 ps); `make signoff` ended with exit status 0.
-  Its first start was stopped in the top's ECO, whose log read hold -1.2 ps at FF on
-  one scan hop, which that ECO had no step to repair; commit b915858 added one (a cell on the path goes to a
-  slower threshold of the same outline), and the second start reran the ECO and every
-  stage after it over the same build. The block is closed at the specification's
-  targets by run t23.
+The resolve port's header beat carries an 8-bit tile sequence number in bits 31:24
+(Interface specification, section Tile sequence number; Specification, section Tile
+sequence counter). It is added to release 1.1's routed top as a functional ECO, and
+the slices and every placed cell of the top stay where they are.
+
+- RTL: `oit_tile_sequence` in the resolve arbiter (53 cells at synthesis). The design
+  review's rows C10 to C15 and N7 to N11 give what its review found and what holds.
+- Bench: the model numbers every header and the bench checks the number in every run;
+  the run `sequence` resolves 282 tiles through the wrap with `resolve_ready` stalls of
+  1, 2 and 30 cycles and `rst_n` three ways at a held header and in mid-traffic;
+  coverage 335 of 335 lines and 142 of 142 branches; mutants 28 of 30 and 18 of 20
+  (run f02).
+- ECO stage (`flow/scripts/top_function_eco.tcl`, then `top_function_eco_repair.tcl`):
+  its input is `eco/tile_sequence.patch`, the cells and joins that
+  `eco/make_patch.py` derives from the top's synthesis of the new RTL (the stage checks
+  the committed patch against it first). The new cells go into free sites beside the
+  queue write with every other cell locked, the registers hang on the nearest leaf
+  buffer and join the nearest top scan chain, and only the touched nets are routed
+  again.
+- Run e01 (`runs/e01_tile_sequence.rst`) ran the ECO, its finish, views and every check
+  on a copy of run t23's build, whose layout equals release 1.1's: 53 cells added, none
+  moved, removed or resized, 85 nets rerouted, detailed routing with no violation; the
+  top's sign-off passed every check but one, `levels`, which failed only because the
+  slice's sign-off report in that build was a copy made before the RTL change; flat
+  timing, flat electrical, the IR sum, `make verify` and `make release` passed but for
+  the top's Liberty comparison (10 of 758 port checks over 5 ps at SS, listed below).
+- Release 1.2 itself, run r03 from a fresh clone at commit 440efd2, was running when
+  this README was written; its figures are not in this README.
 
 ## Targets and results
 
-Top and flat figures come from run t23 (commits ddb3929 to b915858, `runs/t22_t23_clean_signoff.rst`)
-and its sign-off, whose figures are in `runs/signoff.csv`. Slice figures come from run
-s04, whose layout runs r01, t15, t17, t20, t22 and t23 repeated from empty builds (the
-final netlist equal byte for byte). The bench figures come from the bench at commit
-149b5d7, which is that of release 1.0; run t23's sign-off ran the bench again with the
-same figures. Figures that rest on the SRAM's typical-only Liberty are estimates.
+Every figure below is release 1.1's, from run r02 (commit c02b932,
+`runs/r02_release.rst`): its two sign-offs, whose recorded figures are in
+`runs/signoff.csv`, its flat timing, IR sum, verify and release checks, and its layout
+stages' logs. Run r02 made the layout of run t23 again, so the figures equal run t23's.
+The bench figures are release 1.1's bench, run again by both sign-offs of run r02.
+Figures that rest on the SRAM's typical-only Liberty are estimates. Release 1.2's
+targets table comes from its own run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF; top: +15.2 ps setup at SS, +109.5 ps at TT, +154.3 ps at FF; hold +12.8 ps SS, +7.2 ps TT, +2.0 ps FF; flat: +20.0 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | t23, s04 |
-| Scan shift clock | 100 MHz | slice +3.82 ns setup at SS; top: +5.48 ns setup at SS, hold +2.0 ps at FF in shift mode; flat: met, hold +2.0 ps at FF; shift through the slice's chains passes in simulation | t23, s04 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 24.8 ps at most; clock-pin slew 31.9 ps | t23 |
-| Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | bench `test=two_tile`, `test=cull_stall` |
-| Quad to cull mask, uncontended | at most 12 cycles | 10 | bench `test=two_tile` |
-| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | s04 |
-| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | s04, t23 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | s04, t23 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | t23 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | t23 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.40%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | t23, s04 |
-| Timing in func, slices_off, shift | closed | closed at both levels and flat, at SS, TT and FF (flat at SS and FF) | t23 |
-| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 227.0 ps in the top's view (limit 280 ps) | t23, `make flat-timing` |
-| Slice clock pins against the top's registers | within 30 ps | +8.4 to +19.6 ps at SS, +10.5 to +19.2 ps at FF (flat) | t23 |
-| Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | t23, `make release-slice-arcs` |
-| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 83 of 758 port checks over 5 ps at SS (395.3 ps at most), 106 of 758 at FF (255.2 ps at most) | t24 on t23's build, `make release-top-arcs` |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF; top: +15.2 ps setup at SS, +109.5 ps at TT, +154.3 ps at FF; hold +12.8 ps SS, +7.2 ps TT, +2.0 ps FF; flat: +20.0 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | r02 |
+| Scan shift clock | 100 MHz | slice +3.82 ns output setup at SS; top: +5.48 ns setup at SS, hold +2.0 ps at FF in shift mode; flat: met, hold +2.0 ps at FF; shift through the slice's chains passes in simulation | r02 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 24.8 ps at most; clock-pin slew 31.9 ps | r02 |
+| Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | r02 (bench `test=two_tile`, `test=cull_stall`) |
+| Quad to cull mask, uncontended | at most 12 cycles | 10 | r02 (bench `test=two_tile`) |
+| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | r02 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | r02 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | r02 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | r02 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | r02 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.40%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | r02 |
+| Timing in func, slices_off, shift | closed | closed at both levels and flat, at SS, TT and FF (flat at SS and FF) | r02 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 227.0 ps in the top's view (limit 280 ps) | r02, `make flat-timing` |
+| Slice clock pins against the top's registers | within 30 ps | +8.4 to +19.6 ps at SS, +10.5 to +19.2 ps at FF (flat) | r02 |
+| Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | r02, `make release-slice-arcs` |
+| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 83 of 758 port checks over 5 ps at SS (395.3 ps at most), 106 of 758 at FF (255.2 ps at most); the view writer since release 1.1 takes it to 10 and 0 on the same layout (runs s06, e01) | r02's build, `make release-top-arcs` (run t24's check, after commit c02b932) |
 
 ## Status
 
 RTL freeze: commit 8d06ca4. Later RTL changes need a reason from a report, a review or a
 failing test; each one since then is listed in the specification with its reason, and
-the design review's rows C1 to C9 give the faults found in them.
+the design review's rows C1 to C15 give the faults found in them.
 
-Closed (run t23 unless named):
+Closed (release 1.1, run r02, unless named):
 - Specification, interface specification, design review (`doc/`) and integration notes.
 - Full RTL of both levels; reference model; self-checking top bench with twelve runs,
   among them cull and resolve port stalls of 1, 2 and 30 cycles, around every reset,
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
-- `make signoff` from a fresh clone with an empty build: both levels SIGNOFF PASS (29
-  passed each), the top's figures recorded, flat timing, flat electrical, the IR sum and
-  every verify and release check passing, exit status 0. The run was started twice in
-  the same build (the second start reran the top's ECO and the stages after it on commit
-  b915858); the whole took about 4.5 hours beside run t22 on this machine.
+  Release 1.2's RTL, model and bench add the tile sequence number (run f02).
+- Release 1.1: `make signoff` from a fresh clone with an empty build, in one start at
+  one commit (c02b932): both levels SIGNOFF PASS (29 passed each), the top's figures
+  recorded, flat timing, flat electrical, the IR sum and every verify and release check
+  of that commit passing, exit status 0, in 2 h 34 min beside other work on this
+  machine; `make handoff` on its build passed.
 - The slice: 56.4% utilization, scan, clock tree, routing, routed-database ECO, GDS,
   LEF and Liberty at three corners, SIGNOFF PASS (run s04, again from empty builds in
   runs t15, t17, t20, t22 and t23).
@@ -140,7 +147,9 @@ Closed (run t23 unless named):
   the sign-off bump list, flat timing, flat electrical, IR sum, the stand-alone hand-off
   SDC of every mode, the LEF and Liberty of both levels against the layout, the slice
   Liberty against flat timing, and the view rewriter's bench in the landing checks. All
-  ran in run t23 and passed.
+  ran in run r02 and passed. The top's Liberty comparison came after that commit (open,
+  below), and so did the top's scan simulation as it is now, which drives the top's
+  chains on their own ports (commit c1d1ef5) and passed on run r02's netlist.
 
 Open:
 - Hold at FF is +2.0 ps on one scan hop inside the top
@@ -149,22 +158,31 @@ Open:
   so more would need a buffer and the reroute of that net.
 - The slices' clock offsets move by several ps between runs that differ only in the
   top's route: slice 4 came +26.7 ps from the top's registers at FF in run t22 (3.3 ps
-  inside the 30 ps limit), +18.0 ps in run t23.
-- The top's views carry the derates on its long clock paths since commit ddb3929: their
-  input checks are 26 to 88 ps longer in setup and up to 59 ps longer in hold than the
-  views before (run s05). Against flat timing of the top (`make release-top-arcs`, run
-  t24 on run t23's build) 83 of 758 port checks differ by over 5 ps at SS and 106 at FF.
-  The view writer's `unset_input_delay` and `unset_output_delay` name no clock and so
-  remove nothing: the early clock-to-output of `quad_ready` is the path from `rst_n`
-  (395.3 ps early at SS), and the setup and hold of `rst_n` are those of its path to
-  `quad_ready` (setup 89.5 ps too long at SS, 216.2 ps at FF). The early arcs of the
-  other outputs are up to 29.8 ps early, because the writer sets each load without
-  reading the parasitics again and indexes the table by the load alone, where the reader
-  adds the port net's capacitance. The views are optimistic by up to 10.8 ps on the late
-  clock-to-output of outputs with long port nets, 7.4 ps from `rst_n` to `quad_ready`
-  and 6.2 ps on `scan_in` hold, mostly the slice's view. The writer is not fixed yet.
-  The views' early clock-to-output arcs carry the condition `when : "clk"` so that a
-  reader keeps them; a reader other than OpenSTA should be checked against this.
+  inside the 30 ps limit), +18.0 ps in runs t23 and r02.
+- Release 1.2 is not made yet: run r03 (a fresh clone at commit 440efd2, `make
+  signoff`) was running when this README was written, and the README gets its
+  releases row and targets table from that run.
+- The top's Liberty views against flat timing of the top (`make release-top-arcs`):
+  release 1.1's views fail, 83 of 758 port checks over 5 ps at SS (395.3 ps at most, the early clock-to-output of `quad_ready`) and 106 of 758 at FF (255.2 ps at most) on run r02's build, as on run t23's. The view writer of that release left the
+  port delays in place (`unset_input_delay` without a clock removes nothing), so the
+  early clock-to-output of `quad_ready` is the path from `rst_n` and the setup and hold
+  of `rst_n` are those of its path to `quad_ready`; its early arcs of the other outputs
+  were measured without reading the parasitics again at each load; its late arcs fall
+  short on outputs with long port nets; its `rst_n` to `quad_ready` arc was written at
+  a zero-slew edge (run t24). The writer of run s06 (commit ee844a5) fixes all four;
+  views of the same layout then fail on 10 of 758 checks at SS and none at FF (runs s06
+  and e01). The ten are `scan_in` holds, up to 6.2 ps optimistic, read through the
+  slice's view at the top's 157 ps edge, which the slice's own comparison does not
+  check (it drives its inputs with a BUFx4). The check stays failing until the slice's
+  views are written again; `signoff/pending` lists it.
+- The views' early clock-to-output arcs carry the condition `when : "clk"` so that a
+  reader keeps them. Only OpenSTA, OpenROAD and Yosys were run on them (Integration
+  notes, Hand-off views); the early and late Liberty per corner is the form for the
+  next release that rewrites the slice's views.
+- Release 1.2's tile sequence number shows a header lost or repeated between the block
+  and the blend unit, and a reset of one side only; it does not show a tile that the
+  block itself completed empty (Design review, row C10). A lost flag on a tile's last
+  pixel beat is not in this release.
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
   changes no port in two-state simulation. A bench check that bound into the power control found it, but the
   sign-off rejects a bench that reaches inside the design, so it was withdrawn. The
@@ -193,11 +211,13 @@ copied from the PDK or the flow into this repository.
 
     make sim            # the bench's twelve runs at SLOTS = 5
     make slots          # elaboration and short runs at SLOTS 3, 4 and 5
-    make slice          # the slice to GDS and views, in build/oit_slice
-    make top            # the top to GDS, on the slice's views
+    make slice          # release 1.1's slice to GDS and views, from its own sources in build/r11
+    make top            # release 1.2's top: release 1.1's top in build/r11, then the
+                        # functional ECO on its routed database (build/oit_top, variant eco)
+    make signoff-1.1    # release 1.1 alone: its own make signoff in build/r11
     make handoff        # both levels' GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC and the UPF
     make release        # isolation, stand-alone SDC and views checks on the final databases
-    make signoff        # both levels, the sign-off command on each, and the own checks
+    make signoff        # release 1.2: both levels, the sign-off command on each, and the own checks
                         # (verify, flat timing and flat electrical, IR sum, release); the
                         # slice's sign-off runs beside the top's flow, the top's beside
                         # verify and release
@@ -217,6 +237,7 @@ a folder elsewhere; every stage reruns when the content of its inputs changes.
 | `tests/` | the project's own benches and bad inputs for its checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow configurations and Tcl hooks |
+| `eco/` | the functional ECO's patch, its joins and its generator |
 | `upf/` | power intent |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, locked limits, open items |

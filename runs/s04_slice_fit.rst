@@ -28,20 +28,20 @@ min-area faults; the database is now written before the extraction.
 
     SIGNOFF PASS oit_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-===============================  ==============  ==============
-Figure                           s03             s04
-===============================  ==============  ==============
-die                              116.10 um       110.70 um
-utilization (core less SRAMs)    46.4%           56.4%
-setup slack, func SS             +176.3 ps       +101.3 ps
-hold slack, func FF              +8.2 ps         +6.2 ps
+===============================  ===============  ==================
+Figure                           s03              s04
+===============================  ===============  ==================
+die                              116.10 um        110.70 um
+utilization (core less SRAMs)    46.4%            56.4%
+setup slack, func SS             +176.3 ps        +101.3 ps
+hold slack, func FF              +8.2 ps          +6.2 ps
 clock insertion SS / TT / FF     210 / 154 / 123  217 / 159 / 127 ps
-clock skew                       22.8 ps         44.6 ps
-static IR drop                   0.39%           0.35%
-power (workload)                 25.78 mW        25.78 mW
-wire                             150,013 um      164,947 um
-DRC (kit deck)                   0               0
-===============================  ==============  ==============
+clock skew                       22.8 ps          44.6 ps
+static IR drop                   0.39%            0.35%
+power (workload)                 25.78 mW         25.78 mW
+wire                             150,013 um       164,947 um
+DRC (kit deck)                   0                0
+===============================  ===============  ==================
 
 The figures rest on the SRAM's typical-only Liberty and are estimates where they
 touch it. The flow's final report read setup +101.3 ps, equal to sign-off's. The worst

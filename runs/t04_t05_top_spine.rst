@@ -1,5 +1,5 @@
 t04 and t05: the resolve arbiter, the smaller slice and the spine's tracks
-=========================================================================
+==========================================================================
 
 Run t04 held the resolve arbiter in the east margin with the resolve queue, to shorten
 the token-to-queue path of run t03. Before the tree, setup then missed by 1,572.6 ps:

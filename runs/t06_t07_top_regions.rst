@@ -7,19 +7,19 @@ regions that hold blocks during global placement. Each figure is the overflow of
 global route without rip-up on the placed database (no timing repair yet), and the
 worst setup slack with ideal clocks.
 
-====  ==============================================================  =========  ==========
-Run   Regions                                                         Overflow   Setup (ps)
-====  ==============================================================  =========  ==========
-t06a  resolve queue in the east margin within 100 um of the spine,    34,313     -36.2
+====  ==============================================================  ==========================  ==========
+Run   Regions                                                         Overflow                    Setup (ps)
+====  ==============================================================  ==========================  ==========
+t06a  resolve queue in the east margin within 100 um of the spine,    34,313                      -36.2
       cull queue in the spine's last 100 um (two cull chains)
-t06b  as t06a, resolve arbiter with the resolve queue, input stage,   65,296     -361.2
+t06b  as t06a, resolve arbiter with the resolve queue, input stage,   65,296                      -361.2
       tile table and dispatcher in the spine's west end
 t06e  east margin and spine end as one region of two boxes            (cells placed over slices)
-t06f  as t06a, one cull chain along the spine                         50,544     -76.8
-t07   resolve queue in the east margin, cull collect and queue in     34,055     -216.9
+t06f  as t06a, one cull chain along the spine                         50,544                      -76.8
+t07   resolve queue in the east margin, cull collect and queue in     34,055                      -216.9
       the eastern vertical channel, input stage, tile table and
       dispatcher in the west margin
-====  ==============================================================  =========  ==========
+====  ==============================================================  ==========================  ==========
 
 In t06a to t06f the overflow sat in bands 5 to 10 um deep inside the slices on either
 side of the spine, where no horizontal layer is free, and at x = 300 to 420 um, where

@@ -1,5 +1,5 @@
 t10: the top with the grid reaching every rail, the balanced tree and the routed-database ECO
-============================================================================================
+=============================================================================================
 
 Run t10 built the top from synthesis at commit eea831e with everything that run t09 and
 the review asked for: the dispatcher's fix for two alternating tiles, ``quad_ready`` gated by the

@@ -152,10 +152,10 @@ setup (SS)       +13.4 ps (func, slices_off)                      -9.7 ps (10 en
 hold             +22.6 ps SS, +11.9 ps TT, +7.5 ps FF             +28.1, +16.4, +7.6 ps
 slew             met; worst 308.9 ps at SS (limit 320)            4 pins at SS, 3 at TT
 routing          no violation                                     12 violations
-port skew        25.7 ps SS, 23.0 ps TT, 21.6 ps FF (limit 44.5)     25.7, 22.9, 21.6 ps
+port skew        25.7 ps SS, 23.0 ps TT, 21.6 ps FF (limit 44.5)  25.7, 22.9, 21.6 ps
 clock-pin slew   28.5 ps at TT (limit 60)                         28.4 ps
-IR               VDD 1.30%, VDD_SRT 1.65%, VSS 1.47% (limit 1.8%) VDD 1.30%, VDD_SRT 1.65%,
-                                                                  VSS 1.47%
+IR               VDD 1.30%, VDD_SRT 1.65%, VSS 1.47%              VDD 1.30%, VDD_SRT 1.65%,
+                 (limit 1.8%)                                     VSS 1.47%
 drc, lvs         pass (258 rules), pass                           pass, pass
 SLVT share       27.9%                                            27.4%
 mutants          28 of 30, control 18 of 20 (survivors 4, 16,     the same

@@ -51,19 +51,19 @@ Trial a: splits at a detour's far end
 Commit 5b71fc6. A slice input whose driver had no larger size was split as the slew step
 splits a detour: a BUFx12f in the guide box farthest from the net's pins.
 
-=================================  ===================  ==========================
-Figure                             before (t15 routed)  trial a
-=================================  ===================  ==========================
-flat setup, SS, before the reroute -23.9 ps             +10.4 ps (7 swaps, 1 size)
-slice inputs over 280 ps (top)     376 of 1,280         1 (old wires; 299 sizes,
-                                                        60 splits)
-nets routed again                  17 (t15)             369
-route violations                   6,017 after the      0 after 9 iterations
-                                   first iteration      (75 min)
-top setup / hold after the reroute +13.4 / +7.5 ps      +5.3 / +5.6 ps
-slew pins after the reroute        0                    27
-flat setup, SS, after the reroute  --                   -60.0 ps
-=================================  ===================  ==========================
+==================================  ===================  ==========================
+Figure                              before (t15 routed)  trial a
+==================================  ===================  ==========================
+flat setup, SS, before the reroute  -23.9 ps             +10.4 ps (7 swaps, 1 size)
+slice inputs over 280 ps (top)      376 of 1,280         1 (old wires; 299 sizes,
+                                                         60 splits)
+nets routed again                   17 (t15)             369
+route violations                    6,017 after the      0 after 9 iterations
+                                    first iteration      (75 min)
+top setup / hold after the reroute  +13.4 / +7.5 ps      +5.3 / +5.6 ps
+slew pins after the reroute         0                    27
+flat setup, SS, after the reroute   --                   -60.0 ps
+==================================  ===================  ==========================
 
 The sizes and splits were judged on the old wires, and a split's new net has none, so the
 splits looked clean. Routed, the buffer at a detour's far end drives the whole wire back to

@@ -276,8 +276,9 @@ At the top's synthesis (Yosys, the flow's own script; the functional ECO's patch
 its cells) the module maps to 53 cells: the 8 registers and 45 gates, in which the
 increment, the reset folded into each register's input and a select for each of the 8
 bits on the queue's write data are merged. The registers are scan flops on a top chain like every other state register of
-the top. The cells sit beside the arbiter's queue-write gates in the east margin, in
-the always-on domain.
+the top. In release 1.2 the cells are added by a functional ECO on release 1.1's routed
+top, beside the arbiter's queue-write gates in the spine between slices 3 and 7, in the
+always-on domain (run e01).
 
 Resets
 ------

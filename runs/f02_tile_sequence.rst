@@ -3,7 +3,7 @@ f02: tile sequence number in the top bench
 
 Release 1.2 puts a tile sequence number in bits 31:24 of every resolve header beat
 (Interface specification, section Tile sequence number). The RTL came first, at commit
-a1d5438. We wrote the bench's side from the specification: the model numbers each
+a1d5438. The bench's side was written from the specification: the model numbers each
 header with the count of headers transferred since ``rst_n``, modulo 256, and the bench
 checks that number on every header of every run. A header taken at the first or second
 edge that samples ``rst_n`` low is counted with the headers before the reset, and the

@@ -26,7 +26,7 @@ The first run left five survivors. Two were gaps in the bench and now have tests
   streaming, three waiting and four open, over every ordered pair of slices; the
   mutant stops the resolve port and the watchdog fails the run.
 
-Three survive, and we found no input that makes them visible at the ports:
+Three survive, and no input was found that makes them visible at the ports:
 
 - Bit 4 of the spine kill stuck inactive. The dispatcher sends nothing while a slice
   reset stage is asserted, so the only packet that the kill can meet is the one in the

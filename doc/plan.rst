@@ -136,7 +136,7 @@ Open-tile table and dispatch
 
 The top holds one entry per slice: state (free, open, ended), tile x and y, a lost flag
 and its place in two orders, the age order of opening and the resolve order of ending.
-The Interface specification, section Tiles, gives the rules. We add here what the
+The Interface specification, section Tiles, gives the rules. This section adds what the
 hardware does.
 
 - The dispatcher takes one packet per cycle from the head of the input buffer, in
@@ -288,7 +288,7 @@ reset is ``rst_n & srt_rst_n``, registered in the top, sent through one more sta
 registered again at the slice input, so a slice register sees a reset edge three edges
 after the pin. Every register that holds state (valid bits, counters, table, queue
 pointers, record valid bits) is reset directly, so one low edge at the last stage
-clears everything. We set the minimum length of each reset to two edges, one more than
+clears everything. The minimum length of each reset is two edges, one more than
 that, so that a pulse is never shorter than the reset register's own sampling.
 
 ``quad_ready`` is registered, and the ``rst_n`` pin gates it, so that it is low in

@@ -21,4 +21,4 @@ slightly over the SLVT share of 35% at synthesis; repair changes that share late
 
 An earlier version of the slice RTL, at SLOTS 4, was synthesized both flat and
 hierarchically. Flat synthesis gave 18,246 cells and +61 ps of setup slack after
-placement, hierarchical 22,254 cells and +101 ps. We kept hierarchical synthesis.
+placement, hierarchical 22,254 cells and +101 ps. Hierarchical synthesis was kept.

@@ -68,7 +68,11 @@ the slices and every placed cell of the top stay where they are.
   timing, flat electrical, the IR sum, `make verify` and `make release` passed but for
   the top's Liberty comparison (10 of 758 port checks over 5 ps at SS, listed below).
 - Release 1.2 itself, run r03 from a fresh clone at commit 440efd2, was running when
-  this README was written; its figures are not in this README.
+  this README was written; its figures are not in this README. Its first part, release
+  1.1's slice built again in `build/r11`, gave the final netlist, DEF, database, LEF
+  abstract and three Liberty views of run r02's slice byte for byte, and its GDS with
+  equal geometry (`strmcmp`) but other structure dates, which the GDS writer stamps;
+  its slice sign-off gave SIGNOFF PASS (29 passed).
 
 ## Targets and results
 

@@ -183,6 +183,11 @@ Open:
   reader keeps them. Only OpenSTA, OpenROAD and Yosys were run on them (Integration
   notes, Hand-off views); the early and late Liberty per corner is the form for the
   next release that rewrites the slice's views.
+- The GDS writer stamps each structure with the date it was written, so a GDS built
+  again from the same sources differs in those bytes though its geometry is equal
+  (`strmcmp`, runs r02 and r03). Release 1.2's slice GDS is release 1.1's built again
+  in the same run, not the file of run r02; every other slice view is equal byte for
+  byte.
 - Release 1.2's tile sequence number shows a header lost or repeated between the block
   and the blend unit, and a reset of one side only; it does not show a tile that the
   block itself completed empty (Design review, row C10). A lost flag on a tile's last

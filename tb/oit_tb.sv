@@ -64,6 +64,9 @@ module oit_tb;
   always @(posedge clk) begin
     bench.step(rst_n, srt_rst_n, srt_clamp, quad_valid, quad_data, quad_ready, cull_valid, cull_mask,
                cull_ready, resolve_valid, resolve_data, resolve_ready, srt_idle);
+    // Interface specification, section Scan: every scan_out is 0 while scan_en is low.
+    if (scan_en === 1'b0 && scan_out !== '0)
+      bench.fail($sformatf("scan_out is %h with scan_en low", scan_out));
     quad_valid <= bench.drive_valid;
     quad_data <= bench.drive_data;
     cull_ready <= bench.drive_cull_ready;

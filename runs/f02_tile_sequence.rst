@@ -79,8 +79,9 @@ mutants of the counter (bit 4 of the next value inverted, bit 5 stuck at 1), and
 holds a slice chain's ``scan_out`` at 0. In the RTL the slice drives its ``scan_out`` at
 0, since the chains are stitched in the flow, so no RTL test can see it. The scan shift
 simulation reads every chain through that gate on the netlist with ``scan_en`` high,
-where the inverted gate would give 0. The top bench does not check that ``scan_out`` is
-0 while ``scan_en`` is low.
+where the inverted gate would give 0. Since commit 1cbfc1d the top bench checks in
+every cycle that ``scan_out`` is 0 while ``scan_en`` is low; on the RTL that still cannot
+see mutant 14, whose slices drive 0.
 
 Bad inputs
 ----------

@@ -230,9 +230,10 @@ package oit_tb_pkg;
       retire_inflight(entry.seq);
       if (log_edges)
         cull_edges.push_back(cycle);
-      if (mask != entry.mask && !(entry.uncertain && (mask == '0 || mask == entry.alternative)))
-        fail($sformatf("cull mask of quad %0d: expected %h%s, seen %h", entry.seq, entry.mask,
-                       entry.uncertain ? " or all-pass" : "", mask));
+      if (mask != entry.mask && !(entry.uncertain && (mask == '0 || mask == entry.alternative))) begin
+        string either = entry.uncertain ? " or all-pass" : "";
+        fail($sformatf("cull mask of quad %0d: expected %h%s, seen %h", entry.seq, entry.mask, either, mask));
+      end
       if (entry.uncertain) begin
         uncertain_masks++;
         if (mask == '0 && entry.mask != '0)

@@ -284,6 +284,47 @@ module oit_tb;
     settle();
   endtask
 
+  // The clamp request is first sampled high at the edge that takes a culled quad of a tile in the
+  // given slice, with nothing else in flight. With an empty table fresh tiles take the lower
+  // slices first. The quad reaches its slice only once the clamps are on, so its mask must be
+  // all-pass.
+  task automatic clamp_at_acceptance(int slice);
+    tile_t target = bench.fresh_tile();
+    logic [QUAD_W-1:0] far = bench.quad_fixed(target, 0, 7, '1, 500);
+    int start;
+    if (bench.model.open_tiles.size() != 0)
+      bench.fail($sformatf("bench fault: %0d tiles open ahead of the clamp in slice %0d",
+                           bench.model.open_tiles.size(), slice));
+    for (int n = 0; n < slice; n++)
+      bench.send(bench.random_quad(bench.fresh_tile()));
+    for (int n = 0; n < SLOTS; n++)
+      bench.send(bench.quad_fixed(target, 0, 7, '1, 10 + n));
+    while (!bench.sent() || bench.cull_expected.size() > 0)
+      @(negedge clk);
+
+    bench.send(far);
+    start = bench.cycle;
+    while (!(quad_valid && quad_data == far && quad_ready)) begin
+      if (bench.cycle - start > 100) begin
+        bench.fail("bench fault: the culled quad was never offered with quad_ready high");
+        bench.finish_run();
+      end
+      @(negedge clk);
+    end
+    srt_clamp = 1'b1;
+    wait_sent();
+
+    cycles(4);
+    srt_rst_n = 1'b0;
+    cycles(1);
+    bench.resolve_after_reset();
+    cycles(1);
+    srt_rst_n = 1'b1;
+    cycles(2);
+    srt_clamp = 1'b0;
+    settle();
+  endtask
+
   // CULL PORT STALLS
   tile_t stream_tiles [2];
   int    stream_addresses = 4;
@@ -834,6 +875,7 @@ module oit_tb;
     tile_t kept [3];
     int bypass_first;
     int bypass_cycles;
+    bench.max_cycles = 60000;
     kept[0] = bench.make_tile(40, 40);
     kept[1] = bench.make_tile(41, 40);
     kept[2] = bench.make_tile(40, 41);
@@ -927,6 +969,10 @@ module oit_tb;
     wait_sent();
     bench.end_open_tiles();
     settle();
+
+    // clamp at the acceptance of a culled quad, in each slice
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      clamp_at_acceptance(slice);
   endtask
 
   task automatic test_config();

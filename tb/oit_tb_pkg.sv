@@ -365,6 +365,15 @@ package oit_tb_pkg;
       foreach (cull_expected[i])
         if (cull_expected[i].seq > frontier)
           cull_expected[i].uncertain = 1;
+
+      // A quad taken at the edge that first samples srt_clamp high is dispatched no earlier than
+      // the edge at which the clamps go on, so it is bypassed or its result is clamped.
+      if (!slice_reset)
+        foreach (cull_expected[i])
+          if (cull_expected[i].cycle == cycle - 1) begin
+            cull_expected[i].mask = '0;
+            cull_expected[i].uncertain = 0;
+          end
       group = model.lose_tiles(frontier, !slice_reset);
       model.publish_tainted(group);
       model.tainted.delete();

@@ -193,11 +193,20 @@ Open:
   block itself completed empty (Design review, row C10). A lost flag on a tile's last
   pixel beat is not in this release.
 - Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
-  changes no port in two-state simulation. A bench check that bound into the power control found it, but the
-  sign-off rejects a bench that reaches inside the design, so it was withdrawn. The
-  same probe found that the bench misses per-slice clamp enables stuck at 0 (not in the
-  draw), since the scoreboard accepts either mask for quads in flight when a clamp
-  rises. Mutant 17 (16 before release 1.2) and the control draw's 99 and 100 survive as
+  changes no port in two-state simulation. Its clamp enables differ from the design's
+  only in cycles that follow an edge sampling `rst_n` low. In each of them the input
+  buffer loads no packet, the dispatcher has no head, the slice reset flag already ends
+  every tile, and the expected-return line and resolve tokens are clear, so slice
+  outputs that pass the open clamps reach registers that nothing reads before
+  they are loaded again. A side-by-side simulation of 10 million random cycles, with
+  resets and clamps in and out of the specification, showed no port difference either.
+  A bench check that bound into the power control found the mutant, but the sign-off
+  rejects a bench that reaches inside the design, so it was withdrawn.
+- Per-slice clamp enables stuck at 0 (not in the draw) passed every run while the
+  scoreboard accepted either mask for quads in flight at a clamp. The power run now
+  raises the clamp at the acceptance of a culled quad in each slice, whose mask must be
+  all-pass, and a full sign-off plants the fault for slice 5.
+- Mutant 17 (16 before release 1.2) and the control draw's 99 and 100 survive as
   argued in run f01; run f02 drew them again on release 1.2's RTL.
 - The slice's routed-database ECO sets no don't-use list, so the slice holds three
   HB4xp67 delay cells that the flow bars elsewhere. Setting the list (run t13) moved the

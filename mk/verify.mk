@@ -62,3 +62,12 @@ verify-channels:
 	  $(VERIFY_OPENROAD) scripts/fault_layout.tcl > $(VERIFY_DIR)/top_moved_slice.log
 	@$(call must_fail,channel_fault,FAIL channel u_slice_0 west,ODB=$(VERIFY_DIR)/top_moved_slice.odb $(VERIFY_OPENROAD) scripts/check_channels.tcl)
 	ODB=$(VERIFY_TOP_ODB) $(VERIFY_OPENROAD) scripts/check_channels.tcl
+
+# MUTANT 4 PROBE
+# Kept out of verify, since the default 20 seeds of 500,000 cycles take a few minutes.
+PROBE_SEEDS ?= 20
+PROBE_CYCLES ?= 500000
+
+.PHONY: probe-mutant4
+probe-mutant4:
+	scripts/probe_mutant4.sh --seeds $(PROBE_SEEDS) --cycles $(PROBE_CYCLES)

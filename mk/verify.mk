@@ -68,6 +68,12 @@ verify-channels:
 PROBE_SEEDS ?= 20
 PROBE_CYCLES ?= 500000
 
-.PHONY: probe-mutant4
-probe-mutant4:
+# The bad input is slice 5's clamp enable stuck at 0, which seed 1 shows at the resolve port.
+.PHONY: probe-mutant4 probe-mutant4-fault
+probe-mutant4-fault:
+	mkdir -p $(VERIFY_DIR)
+	@$(call must_fail,probe_mutant4_fault,FAIL port_compare,scripts/probe_mutant4.sh --seeds 1 --cycles 500000 \
+	  --patch tests/cases/slice_clamp_enable_stuck.patch)
+
+probe-mutant4: probe-mutant4-fault
 	scripts/probe_mutant4.sh --seeds $(PROBE_SEEDS) --cycles $(PROBE_CYCLES)

@@ -88,6 +88,17 @@ its RTL and scripts.
      - n/a
      - 28 of 30, 18 of 20 mutants
      - n/a
+   * - `f03 <f03_clamp_enables.rst>`_
+     - top bench
+     - d479d25
+     - mutant 4 probe: 10,000,000 side-by-side cycles, 0 port mismatches, 0 premise failures; per-slice clamp enables stuck at 0 caught by the power run in all eight slices
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30, 18 of 20 mutants (seed 2: 29 of 30, 20 of 20)
+     - n/a
    * - `t01 <t01_top_place.rst>`_
      - top
      - 906d8e3

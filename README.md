@@ -192,20 +192,13 @@ Open:
   and the blend unit, and a reset of one side only; it does not show a tile that the
   block itself completed empty (Design review, row C10). A lost flag on a tile's last
   pixel beat is not in this release.
-- Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables): it
-  changes no port in two-state simulation. Its clamp enables differ from the design's
-  only in cycles that follow an edge sampling `rst_n` low. In each of them the input
-  buffer loads no packet, the dispatcher has no head, the slice reset flag already ends
-  every tile, and the expected-return line and resolve tokens are clear, so slice
-  outputs that pass the open clamps reach registers that nothing reads before
-  they are loaded again. A side-by-side simulation of 10 million random cycles, with
-  resets and clamps in and out of the specification, showed no port difference either.
-  A bench check that bound into the power control found the mutant, but the sign-off
-  rejects a bench that reaches inside the design, so it was withdrawn.
-- Per-slice clamp enables stuck at 0 (not in the draw) passed every run while the
-  scoreboard accepted either mask for quads in flight at a clamp. The power run now
-  raises the clamp at the acceptance of a culled quad in each slice, whose mask must be
-  all-pass, and a full sign-off plants the fault for slice 5.
+- Mutant 4 of the top bench survives (`~reset_q` stuck at 0 in the clamp enables). Its
+  enables differ from the design's only in cycles in which the top reset holds every
+  reader of them, and the side-by-side probe (`make probe-mutant4`) saw no port
+  difference in 10 million random cycles. Run f03 gives the argument and the probe's
+  figures, which are not a proof.
+- Per-slice clamp enables stuck at 0 (not in the draw) are now caught by the power run
+  in each of the eight slices, and a full sign-off plants the fault for slice 5 (run f03).
 - Mutant 17 (16 before release 1.2) and the control draw's 99 and 100 survive as
   argued in run f01; run f02 drew them again on release 1.2's RTL.
 - The slice's routed-database ECO sets no don't-use list, so the slice holds three
@@ -240,6 +233,7 @@ copied from the PDK or the flow into this repository.
                         # slice's sign-off runs beside the top's flow, the top's beside
                         # verify and release
     make verify         # the project's own checks on the final databases
+    make probe-mutant4  # the top and mutant 4 side by side on random inputs (run f03)
     make ci             # the landing checks, as .ci/run calls them
 
 `make ci` is the test command of the continuous integration. `build/` may be a link to

@@ -1,10 +1,11 @@
 f03: the clamp enables in the top bench
 =======================================
 
-This run settles two items about the clamp enables of ``oit_power_ctrl``. Mutant 4 of
-the top bench survives the first mutant draw, and we show why it cannot be seen at the ports
-in two-state simulation, with a probe that now runs from the repository. Per-slice clamp
-enables stuck at 0, which no run had caught, are now caught by the power run.
+This run takes up two items about the clamp enables of ``oit_power_ctrl``. Mutant 4 of
+the top bench survives the first mutant draw, and the argument below, with a probe that
+now runs from the repository, shows why it cannot be seen at the ports in two-state
+simulation. Per-slice clamp enables stuck at 0, which no run had caught, are now caught
+by the power run.
 
 Mutant 4
 --------
@@ -122,8 +123,8 @@ While the scoreboard accepted either mask for a quad in flight at a clamp, a sli
 clamp enable was stuck at 0 passed every run. A quad taken at the edge that first
 samples ``srt_clamp`` high must now get an all-pass mask, and the power run ends by
 raising the clamp at the acceptance of a culled quad once in each slice (commit
-1baf722). We built the bench again on a copy of the RTL in which a plusarg holds one
-slice's enable at 0, and ran ``test=power`` with each slice stuck. The run passes on the
+1baf722). The bench was built again on a copy of the RTL in which a plusarg holds one
+slice's enable at 0, and ``test=power`` was run with each slice stuck. The run passes on the
 RTL (35,445 cycles) and fails for every slice:
 
 =====  ======================================================================
@@ -139,14 +140,17 @@ Slice  First error of ``test=power``
 7      ``cycle 8646: cull mask of quad 269: expected 00000000, seen ffffffff``
 =====  ======================================================================
 
-Commit 1baf722 quotes quad 1418 for slice 2. The run here gave quad 437, and we did not
-trace the difference. The fault for slice 5 is planted by every full sign-off
+Commit 1baf722 quotes quad 1418 for slice 2, an error inside the run's new last part.
+The run here stops at its first error, quad 437, in an earlier part of the power run
+that raises the clamp with quads in flight and that the model's new rule also judges
+exactly (slice 3 fails there at cycle 79 in both). Which quad of that earlier part
+fails was not traced further. The fault for slice 5 is planted by every full sign-off
 (commit 3e5d659).
 
 Sign-off checks
 ---------------
 
-We ran the sign-off's bench, coverage, mutant and fault checks again at commit d479d25,
+The sign-off's bench, coverage, mutant and fault checks were run again at commit d479d25,
 whose RTL and top bench are those of commit 3e5d659::
 
     signoff run signoff/oit_top.toml --only bench,coverage,mutants -j 4 --out build/f03_signoff

@@ -111,16 +111,83 @@ module oit_scan_tb;
                           1'((position + 1) % 2)));
   endtask
 
+`ifdef OIT_TOP_LEVEL
+  // SHIFT IN RESET
+  // rst_n stays low and srt_clamp low, so every clamp enable holds 1 from the second edge of
+  // reset on. Each slice port must then read 0 in every shift, whatever its chain holds,
+  // while the top's chains shift their streams through as in shift(). Only the slice
+  // netlist's chains can show a clamp left open, since the slice RTL drives scan_out at 0.
+  localparam int SLICE_PORTS = NUM_SLICES * SLICE_CHAINS;
+  localparam int RESET_EDGES = 2;
+
+  int reset_shifts = 0;
+  int slice_chains = 0;
+  int top_chains = 0;
+  int open_samples = 0;
+  int open_ones = 0;
+
+  task automatic shift_in_reset();
+    logic [31:0] stream [PORTS];
+
+    for (int port = 0; port < PORTS; port++)
+      stream[port] = 32'h9e37_79b9 + 32'h0101_0101 * port;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (chain_port[chain] < SLICE_PORTS)
+        slice_chains++;
+      else
+        top_chains++;
+
+    for (int t = 0; t < LONGEST + STREAM; t++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        scan_in[port] = stream[port][0];
+        stream[port] = next_lfsr(stream[port]);
+      end
+      sent[t] = scan_in;
+      @(posedge clk);
+      reset_shifts++;
+      @(negedge clk);
+
+      for (int port = 0; port < SLICE_PORTS; port++)
+        if (scan_out[port] !== 1'b0) begin
+          open_samples++;
+          open_ones += int'(scan_out[port] === 1'b1);
+          error($sformatf("clamped scan_out[%0d] is %b after shift %0d in reset, expected 0", port,
+                          scan_out[port], t));
+        end
+
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int port = chain_port[chain];
+        int first = t - chain_length[chain] + 1;
+        logic expected;
+        if (port < SLICE_PORTS || first < 0)
+          continue;
+        expected = sent[first][port] ^ 1'(chain_length[chain] % 2);
+        if (scan_out[port] !== expected)
+          error($sformatf("scan_out[%0d] is %b after shift %0d in reset, expected %b (chain of %0d flops)", port,
+                          scan_out[port], t, expected, chain_length[chain]));
+      end
+    end
+  endtask
+`endif
+
   initial begin
-    #(PERIOD_NS * (2 * LONGEST + STREAM + 100));
+    #(PERIOD_NS * (3 * LONGEST + 2 * STREAM + 100));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
 
   initial begin
-    // The clamps on the slice chains open after one edge of reset and one without
 `ifdef OIT_TOP_LEVEL
     srt_clamp = 1'b0;
+    repeat (RESET_EDGES)
+      @(negedge clk);
+    scan_en = 1'b1;
+    shift_in_reset();
+    $display("reset shift checked: %0d shifts after %0d edges of rst_n low, %0d slice chains listed, %0d top chains compared, scan_out 0 to %0d not 0 in %0d samples, %0d of them 1",
+             reset_shifts, RESET_EDGES, slice_chains, top_chains, SLICE_PORTS - 1, open_samples, open_ones);
+    scan_en = 1'b0;
+
+    // The clamps on the slice chains open after one edge of reset and one without
     @(negedge clk);
     rst_n = 1'b1;
     repeat (3)

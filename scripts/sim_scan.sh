@@ -1,9 +1,9 @@
 #!/bin/bash
-# Usage: scripts/sim_scan.sh [slice] [fault] [top]    (slice and fault when none is named)
+# Usage: scripts/sim_scan.sh [slice] [fault] [top] [clamp_fault]    (slice and fault when none is named)
 cd "$(dirname "$0")/.."
 source scripts/sim_common.sh
 
-work=build/verify/scan
+work=${SCAN_WORK:-build/verify/scan}
 mkdir -p $work
 bench=tests/oit_scan_tb.sv
 items=("$@")
@@ -170,67 +170,122 @@ for item in "${items[@]}"; do
       fi
       ;;
 
-    top)
+    top|clamp_fault)
+      name=scan_$item
       source_file=${NETLIST:-$(find_netlist $TOP_RESULTS)}
       chains=${CHAINS:-$TOP_RESULTS/scan_chains.txt}
-      if [ -z "$source_file" ] || [ ! -f "$chains" ]; then
-        verdict 1 scan_top "no scan-inserted top netlist and chain file in $TOP_RESULTS"
+      if [ -z "$source_file" ] || [ ! -f "$source_file" ] || [ ! -f "$chains" ]; then
+        verdict 1 $name "no scan-inserted top netlist and chain file: ${source_file:-none in $TOP_RESULTS}, $chains"
+        continue
+      fi
+      if [ $item = clamp_fault ] && [ -z "${SLICE_NETLIST:-}" ]; then
+        verdict 1 $name "needs SLICE_NETLIST, since only the slice netlist's chains show a clamp left open"
         continue
       fi
       if ! netlist=$(verilog_of "$source_file" oit_top); then
-        verdict 1 scan_top "OpenROAD could not write a netlist from $source_file, see $work/oit_top_odb.log"
+        verdict 1 $name "OpenROAD could not write a netlist from $source_file, see $work/oit_top_odb.log"
         continue
       fi
       if ! prepare_netlist "$netlist" $work/oit_top.v oit_top; then
-        verdict 1 scan_top "Yosys could not read $netlist: $(yosys_error $work/oit_top.v)"
+        verdict 1 $name "Yosys could not read $netlist: $(yosys_error $work/oit_top.v)"
         continue
+      fi
+      top_netlist=$work/oit_top.v
+
+      # The clamp enables load the clamp request alone, as mutant 4 does, in a copy of the
+      # netlist. An inverter on the request register's QN takes the place of their D nets.
+      if [ $item = clamp_fault ]; then
+        top_netlist=$work/oit_top_clamp_fault.v
+        awk '
+          $1 == "module" && !declared { print; print "  wire clamp_request_copy;"; declared = 1; next }
+          $NF == "(" {
+            enable = ($2 ~ /^\\u_power_ctrl\/(slice_)?clamp_enable(\[[0-9]+\])?\$/)
+            request = ($2 ~ /^\\u_power_ctrl\/srt_clamp_q\$/)
+          }
+          enable && $1 ~ /^\.D\(/ { sub(/\.D\([^)]*\)/, ".D(clamp_request_copy)"); rewired++ }
+          request && $1 ~ /^\.QN\(/ { inverted = $0; sub(/^ *\.QN\(/, "", inverted); sub(/\),?$/, "", inverted) }
+          $1 == "endmodule" && inverted != "" {
+            print "  INVx1_ASAP7_75t_R clamp_fault_inverter (.A(" inverted "), .Y(clamp_request_copy));"
+          }
+          { print }
+          END { print rewired + 0 > "/dev/stderr"; if (rewired != 9 || inverted == "") exit 1 }
+        ' $work/oit_top.v > $top_netlist 2> $work/clamp_fault.edit.log
+        if [ $? -ne 0 ]; then
+          verdict 1 $name "$(cat $work/clamp_fault.edit.log) of 9 clamp enable registers rewired in $work/oit_top.v"
+          continue
+        fi
       fi
 
       # The top's chain file numbers its chains 32 to 35, as their scan ports. The slice
       # RTL has no chains, so the slice chains are checked here only when SLICE_NETLIST (and
-      # SLICE_CHAINS, by default the slice's chain file) is given. That run takes about five
-      # minutes and gets SIM_TIMEOUT_TOP seconds.
+      # SLICE_CHAINS, by default the slice's chain file) is given. That run gets
+      # SIM_TIMEOUT_TOP seconds.
       lists=("$chains" dut. 0)
       slices=($(json_files designs/oit_slice.json) $SRAM_MODEL)
       if [ -n "${SLICE_NETLIST:-}" ]; then
-        prepare_netlist "$SLICE_NETLIST" $work/oit_slice_in_top.v oit_slice || {
-          verdict 1 scan_top "Yosys could not read $SLICE_NETLIST: $(yosys_error $work/oit_slice_in_top.v)"
+        slice_chains=${SLICE_CHAINS:-$SLICE_RESULTS/scan_chains.txt}
+        if [ ! -f "$SLICE_NETLIST" ] || [ ! -f "$slice_chains" ]; then
+          verdict 1 $name "no slice netlist and chain file: $SLICE_NETLIST, $slice_chains"
+          continue
+        fi
+        if ! slice_netlist=$(verilog_of "$SLICE_NETLIST" oit_slice_in_top); then
+          verdict 1 $name "OpenROAD could not write a netlist from $SLICE_NETLIST, see $work/oit_slice_in_top_odb.log"
+          continue
+        fi
+        prepare_netlist "$slice_netlist" $work/oit_slice_in_top.v oit_slice || {
+          verdict 1 $name "Yosys could not read $slice_netlist: $(yosys_error $work/oit_slice_in_top.v)"
           continue
         }
         slices=(rtl/oit_pkg.sv $work/oit_slice_in_top.v $SRAM_MODEL)
-        SIM_TIMEOUT=${SIM_TIMEOUT_TOP:-900}
+        SIM_TIMEOUT=${SIM_TIMEOUT_TOP:-2400}
         for slice in 0 1 2 3 4 5 6 7; do
-          lists+=("${SLICE_CHAINS:-$SLICE_RESULTS/scan_chains.txt}" dut.u_slice_$slice. $((4 * slice)))
+          lists+=("$slice_chains" dut.u_slice_$slice. $((4 * slice)))
         done
       fi
-      mkdir -p $work/top
-      if ! chain_list $work/top/scan_chains.svh $work/oit_top.v "${lists[@]}" 2> $work/top.chains.log; then
-        verdict 1 scan_top "$(head -n 1 $work/top.chains.log)"
+      mkdir -p $work/$item
+      if ! chain_list $work/$item/scan_chains.svh $top_netlist "${lists[@]}" 2> $work/$item.chains.log; then
+        verdict 1 $name "$(head -n 1 $work/$item.chains.log)"
         continue
       fi
       if [ -n "${SLICE_NETLIST:-}" ]; then
         for slice in 0 1 2 3 4 5 6 7; do
-          clock_forces $work/oit_slice_in_top.v dut.u_slice_$slice. >> $work/top/scan_chains.svh
+          clock_forces $work/oit_slice_in_top.v dut.u_slice_$slice. >> $work/$item/scan_chains.svh
         done
       fi
       # Slice RTL is tried at each SLOTS value until its port widths match the top netlist.
       result=1
       for slots in 5 4 3; do
-        if run_scan top $work/top -DOIT_TOP_LEVEL -DOIT_SLOTS=$slots "${KIT_MODELS[@]}" "${slices[@]}" $work/oit_top.v; then
+        if run_scan $item $work/$item -DOIT_TOP_LEVEL -DOIT_SLOTS=$slots "${KIT_MODELS[@]}" "${slices[@]}" $top_netlist; then
           result=0
           break
         fi
-        grep -q "^port widths" $work/top.log && [ -z "${SLICE_NETLIST:-}" ] || break
+        grep -q "^port widths" $work/$item.log && [ -z "${SLICE_NETLIST:-}" ] || break
       done
       if [ $result -eq 0 ]; then
-        verdict 0 scan_top "$source_file with $chains${SLICE_NETLIST:+ and the chains of $SLICE_NETLIST}: $(grep -m 1 "^scan checked" $work/top.log)"
+        verdict 0 $name "$source_file with $chains${SLICE_NETLIST:+ and the chains of $SLICE_NETLIST}: $(grep -m 1 "^scan checked" $work/$item.log)"
       else
-        verdict 1 scan_top "$source_file: $(first_error $work/top.log), see $work/top.log"
+        verdict 1 $name "$source_file: $(first_error $work/$item.log), see $work/$item.log"
+      fi
+
+      # CLAMPS IN RESET
+      # The slice RTL drives scan_out at 0, so without the slice netlist the shift in reset
+      # proves nothing about the clamps. That is reported and counted neither way.
+      reset_line=$(grep -m 1 "^reset shift checked" $work/$item.log)
+      if [ -z "${SLICE_NETLIST:-}" ]; then
+        echo "NOT RUN ${name}_in_reset: the clamps in reset are seen only with SLICE_NETLIST, since the slice RTL drives scan_out at 0${reset_line:+ ($reset_line)}"
+      elif [ -z "$reset_line" ]; then
+        verdict 1 ${name}_in_reset "no result line of the shift in reset in $work/$item.log"
+      elif grep -q "^ERROR clamped scan_out" $work/$item.log; then
+        verdict 1 ${name}_in_reset "$(grep -m 1 "^ERROR clamped scan_out" $work/$item.log), $reset_line"
+      elif [ $result -eq 0 ] && [[ $reset_line == *" 32 slice chains listed, 4 top chains"* ]]; then
+        verdict 0 ${name}_in_reset "$reset_line"
+      else
+        verdict 1 ${name}_in_reset "$reset_line, see $work/$item.log"
       fi
       ;;
 
     *)
-      verdict 1 "$item" "unknown item, the items are slice, fault and top"
+      verdict 1 "$item" "unknown item, the items are slice, fault, top and clamp_fault"
       ;;
   esac
 done

@@ -16,8 +16,8 @@ must_fail = if $(3) > $(VERIFY_DIR)/$(1).log 2>&1; then \
     echo "FAIL $(1): failed without '$(2)', see $(VERIFY_DIR)/$(1).log"; exit 1; \
   fi
 
-.PHONY: verify verify-reset verify-isolation verify-scan verify-scan-top verify-vt verify-utilization \
-  verify-channels
+.PHONY: verify verify-reset verify-isolation verify-scan verify-scan-top verify-scan-top-slices verify-vt \
+  verify-utilization verify-channels
 
 verify: verify-reset verify-isolation verify-scan verify-scan-top verify-vt verify-utilization verify-channels
 
@@ -39,6 +39,20 @@ verify-scan-top:
 	  | awk '{ $$2 = ($$1 == 32 && ($$2 == 10 || $$2 == 11)) ? 21 - $$2 : $$2; print }' > $(VERIFY_DIR)/top_swapped_chains.txt
 	@$(call must_fail,scan_top_fault,ERROR chain 0 place 1[01] ,CHAINS=$(VERIFY_DIR)/top_swapped_chains.txt scripts/sim_scan.sh top)
 	scripts/sim_scan.sh top
+
+# The top with the slice netlist in every slice, which adds the slice chains and the clamps in
+# reset. Kept out of verify, since its two runs took 56 minutes in run f03. The bad input is a
+# copy of the top netlist whose clamp enables load the clamp request alone, as mutant 4 does.
+VERIFY_TOP_NETLIST ?= $(dir $(VERIFY_TOP_ODB))6_final.v
+VERIFY_SLICE_NETLIST ?= $(dir $(VERIFY_SLICE_ODB))6_final.v
+VERIFY_SLICE_CHAINS ?= $(dir $(VERIFY_SLICE_ODB))scan_chains.txt
+SCAN_WITH_SLICES = NETLIST=$(VERIFY_TOP_NETLIST) CHAINS=$(VERIFY_TOP_CHAINS) \
+  SLICE_NETLIST=$(VERIFY_SLICE_NETLIST) SLICE_CHAINS=$(VERIFY_SLICE_CHAINS)
+
+verify-scan-top-slices:
+	mkdir -p $(VERIFY_DIR)
+	@$(call must_fail,scan_clamp_fault,ERROR clamped scan_out,$(SCAN_WITH_SLICES) scripts/sim_scan.sh clamp_fault)
+	$(SCAN_WITH_SLICES) scripts/sim_scan.sh top
 
 # LAYOUT FIGURES
 verify-vt:

@@ -182,10 +182,110 @@ What was not run again
 - The four-state isolation checks that the earlier probe ran on a plain Yosys mapping
   of the top, with the slices as black boxes, were not run again. That mapping was not
   the flow's netlist, and its results are not recorded here.
-- No netlist was simulated. After scan insertion a slice's ``scan_out`` carries its
-  chain, so with ``scan_en`` high while ``rst_n`` is low and ``srt_clamp`` low the
-  mutant would show slice chain bits at ``scan_out`` where the design shows 0, which
-  the Interface specification, section Scan, rules out for a clamped slice. This
-  follows from reading the RTL and was not simulated. A netlist bench that shifts
-  under ``rst_n`` could therefore show mutant 4.
+- The only netlist simulation is the scan simulation with the shift in reset (section
+  Mutant 4 on the netlist below). It runs in ``make verify-scan-top-slices``, which
+  ``make verify`` and a full sign-off do not run, and the mutant draw still runs on
+  the RTL, where mutant 4 survives.
 - The probe ran at SLOTS 5 only.
+
+Mutant 4 on the netlist
+-----------------------
+
+After scan insertion a slice's ``scan_out`` carries its chain, and the clamps in the top
+are the only thing that holds it at 0 while the slice is clamped (Interface
+specification, sections Scan and Power control). The top's scan bench now begins with a
+shift in reset. ``rst_n`` and ``srt_clamp`` are held low for two edges, so the clamp
+enables hold 1, and then ``scan_en`` is raised with ``rst_n`` still low for the longest
+chain plus 64 shifts. Every ``scan_in`` takes its own pseudo-random stream. In every
+shift, ports 0 to 31 must read 0, and chains 32 to 35 must return their streams, with
+the SDFH inversion at odd lengths as in the existing shift. A top chain is compared only
+from the shift at which its first streamed bit arrives, so what the two edges of reset
+loaded into its flops is not compared. The existing shift follows unchanged after
+``rst_n`` rises.
+
+The slice RTL drives ``scan_out`` at 0, so the phase shows a clamp left open only when
+the slices are netlists. Without ``SLICE_NETLIST`` the script prints ``NOT RUN
+scan_top_in_reset`` and counts it neither way. The netlists were copied into the build
+folder and passed by name::
+
+    SCAN_WORK=build/f03/scan_r02 NETLIST=build/netlists/r02_top/6_final.v \
+      CHAINS=build/netlists/r02_top/scan_chains.txt \
+      SLICE_NETLIST=build/netlists/r02_slice/6_final.v \
+      SLICE_CHAINS=build/netlists/r02_slice/scan_chains.txt scripts/sim_scan.sh top
+
+The release 1.2 run differs in ``NETLIST`` and ``CHAINS`` only (the ECO'd top of
+release 1.2), and the bad input runs item ``clamp_fault`` with release 1.1's netlists.
+The three ran side by side, each on one thread, with the bench of commit 1eaef32 and a
+script that differed from commit a22b0e2 only in its messages for a missing file and in
+its time-out (1,200 s then):
+
+======================  ======  ======  ======  ===========  ======  ===========
+Top netlist             Chains  Flops   Shifts  Ports not 0  Result  Time
+======================  ======  ======  ======  ===========  ======  ===========
+release 1.1 (run r02)   36      31,969  972     0            pass    16 min 51 s
+release 1.2 (ECO)       36      31,977  972     0            pass    17 min 6 s
+release 1.1, bad input  36      31,969  972     30,013       fails   17 min 4 s
+======================  ======  ======  ======  ===========  ======  ===========
+
+Release 1.1's slice netlist is in every slice (chains of 907 and 908 flops). The shifts
+are those of the phase in reset, and the existing shift adds another 972 in each run.
+The top's chains hold 2,929 flops in release 1.1 and 2,937 in release 1.2. The count
+of ports not 0 is over 32 ports in 972 shifts (31,104 samples).
+
+Both designs pass. Release 1.2's run gave::
+
+    PASS scan_top: build/netlists/eco_top/6_final.v with build/netlists/eco_top/scan_chains.txt
+      and the chains of build/netlists/r02_slice/6_final.v: scan checked: 36 chains of 732 to
+      908 flops (31977 in all), 972 shifts at 10 ns
+    PASS scan_top_in_reset: reset shift checked: 972 shifts after 2 edges of rst_n low,
+      32 slice chains listed, 4 top chains compared, scan_out 0 to 31 not 0 in 0 samples,
+      0 of them 1
+
+The bad input is a copy of the prepared top netlist in which the D pin of the central
+clamp enable register and of the eight ``g_clamp_enable`` registers is taken from an
+added inverter on the QN of ``srt_clamp_q``. The registers then load ``srt_clamp_q``
+alone, which is mutant 4's logic. The script fails unless exactly nine registers were
+rewired. The run fails at the first shift::
+
+    FAIL scan_clamp_fault_in_reset: ERROR clamped scan_out[0] is x after shift 0 in reset,
+      expected 0, reset shift checked: 972 shifts after 2 edges of rst_n low, 32 slice
+      chains listed, 4 top chains compared, scan_out 0 to 31 not 0 in 30013 samples,
+      1005 of them 1
+
+The slice chains hold unknown values until the streams fill them, so most samples are
+unknown. The 1,005 ones are the streams reaching ``scan_out`` in the last 64 shifts.
+
+Each run took close to 17 minutes with the three side by side. The same item with the
+earlier bench, which had no shift in reset, took 6 min 26 s alone on release 1.1's
+netlists. The check is therefore kept out of ``make verify`` in ``make
+verify-scan-top-slices``, which first requires the bad input to fail with ``ERROR
+clamped scan_out`` and then runs the design. It fails when a top or slice netlist or
+chain file is missing (``FAIL scan_clamp_fault: no slice netlist and chain file:
+build/f03/absent/6_final.v, ...``). The target of commit 173120d was run on release
+1.2's top with release 1.1's slice. It took 55 min 48 s with no other run of this
+record beside it, about 27 minutes for the bad input and 29 for the design::
+
+    make verify-scan-top-slices VERIFY_TOP_NETLIST=build/netlists/eco_top/6_final.v \
+      VERIFY_TOP_CHAINS=build/netlists/eco_top/scan_chains.txt \
+      VERIFY_SLICE_NETLIST=build/netlists/r02_slice/6_final.v \
+      VERIFY_SLICE_CHAINS=build/netlists/r02_slice/scan_chains.txt
+
+    PASS scan_clamp_fault: fails on its bad input with 'ERROR clamped scan_out'
+    PASS scan_top_in_reset: reset shift checked: 972 shifts after 2 edges of rst_n low,
+      32 slice chains listed, 4 top chains compared, scan_out 0 to 31 not 0 in 0 samples,
+      0 of them 1
+
+The bad input on release 1.2's top gave the same first error and the same 30,013
+samples, 1,005 of them 1. Run times vary with the load of the machine, which another
+long run shared.
+
+Without the slices, the bad input of ``make verify-scan-top`` still fails as it must,
+and item ``top`` passes on release 1.2's top in 1 min 44 s, with the top's chains shifted
+in reset and the ``NOT RUN`` line for the clamps. That item was run by the script with
+``NETLIST`` and ``CHAINS``, since the target's default netlist is not built in this
+build folder.
+
+The check is of the netlist and leaves the RTL draw as it was. Mutant 4 still survives
+there, since the RTL slices drive ``scan_out`` at 0. Only release 1.1's slice netlist
+was used. The bad input was made on release 1.1's top by the script and on release
+1.2's by the make target.

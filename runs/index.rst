@@ -90,8 +90,8 @@ its RTL and scripts.
      - n/a
    * - `f03 <f03_clamp_enables.rst>`_
      - top bench
-     - d479d25
-     - mutant 4 probe: 10,000,000 side-by-side cycles, 0 port mismatches, 0 premise failures; per-slice clamp enables stuck at 0 caught by the power run in all eight slices
+     - d479d25, 173120d
+     - mutant 4 probe: 10,000,000 side-by-side cycles, 0 port mismatches, 0 premise failures; per-slice clamp enables stuck at 0 caught by the power run in all eight slices; scan shift in reset on the netlists of both releases with release 1.1's slice, slice ports 0 in every shift, mutant 4's logic in the top netlist fails it
      - n/a
      - n/a
      - n/a

@@ -196,7 +196,9 @@ Open:
   enables differ from the design's only in cycles in which the top reset holds every
   reader of them, and the side-by-side probe (`make probe-mutant4`) saw no port
   difference in 10 million random cycles. Run f03 gives the argument and the probe's
-  figures, which are not a proof.
+  figures, which are not a proof. The RTL draw still cannot see it, but the scan
+  simulation of the netlists now checks the clamp in reset and fails on a copy of the
+  top netlist with the mutant's logic (`make verify-scan-top-slices`, run f03).
 - Per-slice clamp enables stuck at 0 (not in the draw) are now caught by the power run
   in each of the eight slices, and a full sign-off plants the fault for slice 5 (run f03).
 - Mutant 17 (16 before release 1.2) and the control draw's 99 and 100 survive as
@@ -234,6 +236,8 @@ copied from the PDK or the flow into this repository.
                         # verify and release
     make verify         # the project's own checks on the final databases
     make probe-mutant4  # the top and mutant 4 side by side on random inputs (run f03)
+    make verify-scan-top-slices  # the top's scan simulation with the slice netlists, clamps
+                        # in reset included (run f03, outside verify)
     make ci             # the landing checks, as .ci/run calls them
 
 `make ci` is the test command of the continuous integration. `build/` may be a link to

@@ -429,3 +429,14 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,825
      - 2,787
+   * - `r04 <r04_release.rst>`_
+     - both
+     - abad5ea
+     - release 1.2: ``make signoff`` from a fresh clone in one start; release 1.1's layout built again (equal to run r02's), the functional ECO on its routed top (53 cells added, none moved, 0 route violations), SIGNOFF PASS at both levels (29 and 31), flat timing, IR sum, verify and release pass but the top's Liberty comparison (10 of 758 over 5 ps at SS); exit status 2 from that target
+     - +15.4 (sign-off; flat +20.6)
+     - 0
+     - +1.9 (FF; flat +1.9 in shift)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,825
+     - 2,787

@@ -12,7 +12,8 @@ OpenROAD-flow-scripts and the project's own Tcl hooks, as eight hardened slices
 
 ![routed top](runs/oit_top_route.png)
 
-The routed block of release 1.1 (run t23; run r02 made the same layout): eight slices in
+The routed block of release 1.1 (run t23; run r02 made the same layout, and release 1.2
+adds 53 cells to it in the spine, `runs/e01_oit_top_eco.png`): eight slices in
 two rows about the spine, the input stage and open-tile table at the west end (red),
 the cull queue in the vertical channel east of the middle (green), the resolve queue
 along the east edge (blue).
@@ -23,7 +24,7 @@ along the east edge (blue).
 |---|---|---|---|
 | 1.0 | 55a9f4c | r01 (`runs/r01_release.rst`) | slice SIGNOFF PASS; the top not signed off |
 | 1.1 | c02b932 | r02 (`runs/r02_release.rst`) | SIGNOFF PASS `oit_slice` (29 passed) and `oit_top` (29 passed), every own check of that commit passing, `make signoff` exit status 0, in one start from a fresh clone with an empty build; the top's Liberty comparison, written after that commit, fails on its views (open, below) |
-| 1.2 | not yet made | r03 (running) | open: the tile sequence number by a functional ECO on release 1.1's routed top (below) |
+| 1.2 | abad5ea | r04 (`runs/r04_release.rst`) | SIGNOFF PASS `oit_slice` (29 passed) and `oit_top` (31 passed, the frozen check against release 1.1's routed top among them), flat timing, flat electrical, the IR sum and every verify and release check passing but the top's Liberty comparison (10 of 758 port checks over 5 ps at SS, open, below), in one start from a fresh clone with an empty build; `make signoff` exit status 2 from that one target |
 
 Each release is one `make signoff` from a fresh clone with an empty `build/`, at one
 commit, at the pinned thread counts (6 for the slice, 8 for the top). Since release 1.2's
@@ -67,41 +68,47 @@ the slices and every placed cell of the top stay where they are.
   slice's sign-off report in that build was a copy made before the RTL change; flat
   timing, flat electrical, the IR sum, `make verify` and `make release` passed but for
   the top's Liberty comparison (10 of 758 port checks over 5 ps at SS, listed below).
-- Release 1.2 itself, run r03 from a fresh clone at commit 440efd2, was running when
-  this README was written; its figures are not in this README. Its first part, release
-  1.1's slice built again in `build/r11`, gave the final netlist, DEF, database, LEF
-  abstract and three Liberty views of run r02's slice byte for byte, and its GDS with
-  equal geometry (`strmcmp`) but other structure dates, which the GDS writer stamps;
-  its slice sign-off gave SIGNOFF PASS (29 passed).
+- Release 1.2 is run r04 (`runs/r04_release.rst`): `make signoff` from a fresh clone
+  at commit abad5ea with an empty build, in one start, 4 h 6 min. It built release 1.1's
+  slice and top again (netlists, DEF, LEF and Liberty equal byte for byte to run r02's,
+  GDS geometry equal), ran the ECO (53 cells added, none moved, removed or resized, 0
+  route violations, 45 min from its start to its views, against 102 min for release
+  1.1's top in the same run) and signed both levels off: SIGNOFF PASS `oit_slice` (29
+  passed) and `oit_top` (31 passed). Its ECO'd top equals run e01's byte for byte in
+  netlist, DEF, views and chain file. Chain lengths are 732, 732, 740 and 733. Every own
+  check passed but the top's Liberty comparison, which fails at SS (below). An earlier
+  start of the same command, run r03 at commit 440efd2, was stopped while it routed
+  release 1.1's top.
 
 ## Targets and results
 
-Every figure below is release 1.1's, from run r02 (commit c02b932,
-`runs/r02_release.rst`): its two sign-offs, whose recorded figures are in
+Every figure below is release 1.2's, from run r04 (commit abad5ea,
+`runs/r04_release.rst`): its two sign-offs, whose recorded figures are in
 `runs/signoff.csv`, its flat timing, IR sum, verify and release checks, and its layout
-stages' logs. Run r02 made the layout of run t23 again, so the figures equal run t23's.
-The bench figures are release 1.1's bench, run again by both sign-offs of run r02.
-Figures that rest on the SRAM's typical-only Liberty are estimates. Release 1.2's
-targets table comes from its own run.
+stages' logs. The slice is release 1.1's, built again in that run with run r02's
+figures. The bench figures are those of the bench at commit abad5ea, run by both
+sign-offs of run r04; the bench's later additions (run f03) are not in them. Figures
+that rest on the SRAM's typical-only Liberty are estimates. Release 1.1's figures are
+in `runs/r02_release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF; top: +15.2 ps setup at SS, +109.5 ps at TT, +154.3 ps at FF; hold +12.8 ps SS, +7.2 ps TT, +2.0 ps FF; flat: +20.0 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | r02 |
-| Scan shift clock | 100 MHz | slice +3.82 ns output setup at SS; top: +5.48 ns setup at SS, hold +2.0 ps at FF in shift mode; flat: met, hold +2.0 ps at FF; shift through the slice's chains passes in simulation | r02 |
-| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 24.8 ps at most; clock-pin slew 31.9 ps | r02 |
-| Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | r02 (bench `test=two_tile`, `test=cull_stall`) |
-| Quad to cull mask, uncontended | at most 12 cycles | 10 | r02 (bench `test=two_tile`) |
-| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | r02 |
-| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | r02 |
-| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | r02 |
-| Channels and margins | at most 10 um | 9.684 to 9.744 um | r02 |
-| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | r02 |
-| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.40%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | r02 |
-| Timing in func, slices_off, shift | closed | closed at both levels and flat, at SS, TT and FF (flat at SS and FF) | r02 |
-| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF; every slice input at most 227.0 ps in the top's view (limit 280 ps) | r02, `make flat-timing` |
-| Slice clock pins against the top's registers | within 30 ps | +8.4 to +19.6 ps at SS, +10.5 to +19.2 ps at FF (flat) | r02 |
-| Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | r02, `make release-slice-arcs` |
-| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 83 of 758 port checks over 5 ps at SS (395.3 ps at most), 106 of 758 at FF (255.2 ps at most); the view writer since release 1.1 takes it to 10 and 0 on the same layout (runs s06, e01) | r02's build, `make release-top-arcs` (run t24's check, after commit c02b932) |
+| Core clock at SS, 0.63 V, 100 C | 889 ps | slice: +101.3 ps setup, +6.2 ps hold at FF; top: +15.4 ps setup at SS, +109.6 ps at TT, +153.8 ps at FF; hold +12.6 ps SS, +7.1 ps TT, +1.9 ps FF; flat: +20.6 ps setup at SS, hold +9.5 ps at FF in `func` and `slices_off` | r04 |
+| Scan shift clock | 100 MHz | slice +3.82 ns output setup at SS; top: +5.48 ns setup at SS, hold +1.9 ps at FF in shift mode; flat: met, hold +1.9 ps at FF; shift through the slice's chains passes in simulation | r04 |
+| Top clock tree | registers on port paths within 44.5 ps of the mean, clock-pin slew at most 60 ps at TT | port skew 24.6 ps at most; clock-pin slew 31.9 ps | r04 |
+| Two-tile input rate | at least 100 quads per 100 cycles | 100, also after a stall or an idle cycle on every slice pair | r04 (bench `test=two_tile`, `test=cull_stall`) |
+| Quad to cull mask, uncontended | at most 12 cycles | 10 | r04 (bench `test=two_tile`) |
+| Slice size (planned 26,000 cells) | SLOTS 3 to 5 | 23,405 cells at SLOTS 5 | r04 |
+| Slice utilization (cells over core less SRAMs) | 56% | 56.4% | r04 |
+| Die area (locked goals) | slice 12,255 um2, top 123,130 um2 | 12,254 um2, 123,125 um2 | r04 |
+| Channels and margins | at most 10 um | 9.684 to 9.744 um | r04 |
+| SLVT share | at most 35% of cells | slice 23.6%, top 27.7% | r04 |
+| Static IR drop at 1.25 times the workload | 3% per rail (0.6% slice, 1.8% top) | slice 0.35%; top VDD 1.40%, VSS 1.47%, VDD_SRT 1.65%; sum of the levels x 1.25: 2.50% | r04 |
+| Timing in func, slices_off, shift | closed | closed at both levels and flat, at SS, TT and FF (flat at SS and FF) | r04 |
+| Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF (flat electrical of the ECO'd block); every slice input at most 227.0 ps in the top's view (limit 280 ps) on release 1.1's top before the ECO | r04, `make flat-timing` and the route stage's log |
+| Slice clock pins against the top's registers | within 30 ps | +8.6 to +19.8 ps at SS, +10.7 to +19.4 ps at FF (flat) | r04 |
+| Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | r04, `make release-slice-arcs` |
+| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 10 of 758 port checks over 5 ps at SS (6.2 ps at most, `scan_in` holds), 0 at FF (2.2 ps at most); release 1.1's views failed 83 and 106 (run t24) | r04, `make release-top-arcs` |
 
 ## Status
 
@@ -109,14 +116,20 @@ RTL freeze: commit 8d06ca4. Later RTL changes need a reason from a report, a rev
 failing test; each one since then is listed in the specification with its reason, and
 the design review's rows C1 to C15 give the faults found in them.
 
-Closed (release 1.1, run r02, unless named):
+Closed (release 1.2, run r04, unless named):
 - Specification, interface specification, design review (`doc/`) and integration notes.
 - Full RTL of both levels; reference model; self-checking top bench with twelve runs,
   among them cull and resolve port stalls of 1, 2 and 30 cycles, around every reset,
   and the two-tile lock on every slice pair; coverage 100% of lines and branches.
   Release 1.2's RTL, model and bench add the tile sequence number (run f02).
+- Release 1.2: `make signoff` from a fresh clone with an empty build, in one start at
+  one commit (abad5ea): release 1.1's layout built again from its own sources, the
+  functional ECO on its routed top with every start cell in place (53 cells added, the
+  frozen check passing), both levels SIGNOFF PASS (29 and 31 passed), flat timing, flat
+  electrical, the IR sum and every verify and release check passing but the top's
+  Liberty comparison (open, below), in 4 h 6 min (run r04).
 - Release 1.1: `make signoff` from a fresh clone with an empty build, in one start at
-  one commit (c02b932): both levels SIGNOFF PASS (29 passed each), the top's figures
+  one commit (c02b932, run r02): both levels SIGNOFF PASS (29 passed each), the top's figures
   recorded, flat timing, flat electrical, the IR sum and every verify and release check
   of that commit passing, exit status 0, in 2 h 34 min beside other work on this
   machine; `make handoff` on its build passed.
@@ -124,7 +137,7 @@ Closed (release 1.1, run r02, unless named):
   LEF and Liberty at three corners, SIGNOFF PASS (run s04, again from empty builds in
   runs t15, t17, t20, t22 and t23).
 - The top: setup, hold, slew and capacitance met in `func`, `slices_off` and `shift` at
-  SS, TT and FF; port skew 24.8 ps and clock-pin slew 31.9 ps; no detailed-route
+  SS, TT and FF; port skew 24.6 ps and clock-pin slew 31.9 ps; no detailed-route
   violation; LVS clean; DRC with no class of error beyond a stock block's; static IR
   under 1.8% on all three rails; mutants 28 of 30 and 18 of 20.
 - The top's routed-database ECO is a stage of the flow: slice clock feeds and cells on
@@ -135,7 +148,7 @@ Closed (release 1.1, run r02, unless named):
   run t23 it took setup from -13.8 to +15.7 ps and hold from -1.2 to +2.0 ps in its own
   view.
 - Flat timing across the levels: setup and hold met in every mode at SS and FF; every
-  slice's registers within 19.6 ps of the top's (limit 30 ps).
+  slice's registers within 19.8 ps of the top's (limit 30 ps).
 - Flat electrical: no pin of the flat block over the library's slew or capacitance
   limits at SS or FF (241 pins over 320 ps in run t17), since every signal input of a
   view carries a 280 ps slew limit (commits 8ae21eb, 0eda2ca).
@@ -150,24 +163,24 @@ Closed (release 1.1, run r02, unless named):
   power-down and power-up), scan shift, reset, SLVT share, utilization, channel widths,
   the sign-off bump list, flat timing, flat electrical, IR sum, the stand-alone hand-off
   SDC of every mode, the LEF and Liberty of both levels against the layout, the slice
-  Liberty against flat timing, and the view rewriter's bench in the landing checks. All
-  ran in run r02 and passed. The top's Liberty comparison came after that commit (open,
-  below), and so did the top's scan simulation as it is now, which drives the top's
-  chains on their own ports (commit c1d1ef5) and passed on run r02's netlist.
+  Liberty against flat timing, the top's scan simulation on its own ports, and the view
+  rewriter's bench in the landing checks. All ran in run r04 and passed; the top's
+  Liberty comparison ran there too and fails (open, below). The shift in reset with the
+  slices' chains (`make verify-scan-top-slices`) and the mutant 4 probe came after
+  commit abad5ea (run f03).
 
 Open:
-- Hold at FF is +2.0 ps on one scan hop inside the top
+- Hold at FF is +1.9 ps (+2.0 ps before the ECO) on one scan hop inside the top
   (`u_resolve_arbiter/south_beat_q[42]` to `south_beat_q[45]`'s scan input), under the
   ECO's own 3 ps floor; its one combinational cell is already on the slowest threshold,
   so more would need a buffer and the reroute of that net.
 - The slices' clock offsets move by several ps between runs that differ only in the
   top's route: slice 4 came +26.7 ps from the top's registers at FF in run t22 (3.3 ps
-  inside the 30 ps limit), +18.0 ps in runs t23 and r02.
-- Release 1.2 is not made yet: run r03 (a fresh clone at commit 440efd2, `make
-  signoff`) was running when this README was written, and the README gets its
-  releases row and targets table from that run.
-- The top's Liberty views against flat timing of the top (`make release-top-arcs`):
-  release 1.1's views fail, 83 of 758 port checks over 5 ps at SS (395.3 ps at most, the early clock-to-output of `quad_ready`) and 106 of 758 at FF (255.2 ps at most) on run r02's build, as on run t23's. The view writer of that release left the
+  inside the 30 ps limit), +18.0 ps in runs t23 and r02, +18.1 ps in run r04.
+- The top's Liberty views against flat timing of the top (`make release-top-arcs`)
+  fail. Release 1.2's views (run r04) fail on 10 of 758 port checks over 5 ps at SS and
+  none at FF, the figures of runs s06 and e01, so `make signoff` ends with exit
+  status 2. Release 1.1's views fail, 83 of 758 port checks over 5 ps at SS (395.3 ps at most, the early clock-to-output of `quad_ready`) and 106 of 758 at FF (255.2 ps at most) on run r02's build, as on run t23's. The view writer of that release left the
   port delays in place (`unset_input_delay` without a clock removes nothing), so the
   early clock-to-output of `quad_ready` is the path from `rst_n` and the setup and hold
   of `rst_n` are those of its path to `quad_ready`; its early arcs of the other outputs
@@ -185,7 +198,7 @@ Open:
   next release that rewrites the slice's views.
 - The GDS writer stamps each structure with the date it was written, so a GDS built
   again from the same sources differs in those bytes though its geometry is equal
-  (`strmcmp`, runs r02 and r03). Release 1.2's slice GDS is release 1.1's built again
+  (`strmcmp`, runs r02, r03 and r04). Release 1.2's slice GDS is release 1.1's built again
   in the same run, not the file of run r02; every other slice view is equal byte for
   byte.
 - Release 1.2's tile sequence number shows a header lost or repeated between the block

@@ -9,14 +9,16 @@ specification, and the pipeline, floorplan and power plan in the specification. 
 notes give what the chip team needs beyond that: pin placement, budgets, supplies,
 the power sequence, scan and the views.
 
-These notes are for release 1.1 (commit c02b932), signed off at both levels by run r02:
+These notes are for release 1.2 (commit abad5ea), signed off at both levels by run r04:
 one ``make signoff`` from a fresh clone, SIGNOFF PASS for ``oit_slice`` and ``oit_top``,
-and every check of the project's own at that commit passing. Run r02 made the layout of
-run t23 again (equal netlists, DEF, views and figures), so a figure marked t23 holds
-for release 1.1. The slice's layout is that of run s04, which every run since has
-repeated. Release 1.2 adds the tile sequence number by a functional ECO on this layout
-(Interface specification, section Tile sequence number); its figures come from its own
-run. The open items are listed in the README and the run records.
+and every check of the project's own at that commit passing but the top's Liberty
+comparison at SS (below). Release 1.2 is release 1.1's layout (commit c02b932, run r02,
+itself the layout of run t23) with the tile sequence number added by a functional ECO
+on the routed top (Interface specification, section Tile sequence number): 53 cells in
+the spine, no other cell moved, the slices unchanged. A figure marked t23, t10 or r02
+that the ECO does not touch therefore holds for release 1.2. The slice's layout is that
+of run s04, which every run since has repeated. The open items are listed in the README
+and the run records.
 
 Figures
 -------
@@ -30,32 +32,32 @@ Figure                                     Value                              So
 die, ``oit_top``                           491.40 x 250.56 um                 t10, final database
 die, ``oit_slice``                         110.70 x 110.70 um                 s04, final database
 signal pins, top / slice                   423 / 323                          t10 / s04, ``make release-views``
-mean clock arrival at the top's            493.9 ps (SS), 309.3 ps (FF)       r02, flat timing (``func``)
+mean clock arrival at the top's            493.7 ps (SS), 309.2 ps (FF)       r04, flat timing (``func``)
 registers from ``clk``
 clock tree path in the top's Liberty       266 to 567 ps (SS), 202 to 449     t10, ``oit_top_{slow,typ,fast}.lib``
                                            ps (TT), 166 to 381 ps (FF)
 slice clock insertion                      217 / 159 / 127 ps (SS / TT / FF)  s04
-worst setup, ``func`` SS (est.)            +15.2 ps (``scan_in[16]`` into     r02, sign-off
+worst setup, ``func`` SS (est.)            +15.4 ps (``scan_in[16]`` into     r04, sign-off
                                            slice 4)
-worst setup, ``slices_off`` SS             +15.2 ps (the same path)           r02, sign-off
-worst hold                                 +2.0 ps at FF (a scan hop in the   r02, sign-off
+worst setup, ``slices_off`` SS             +15.4 ps (the same path)           r04, sign-off
+worst hold                                 +1.9 ps at FF (a scan hop in the   r04, sign-off
                                            resolve arbiter)
-flat timing, ``func`` SS (est.)            setup +20.0 ps, hold +32.2 ps      r02, ``make flat-timing``
-static IR drop                             VDD 1.40%, VSS 1.47%,              r02, sign-off (limit 1.8% at the top)
+flat timing, ``func`` SS (est.)            setup +20.6 ps, hold +32.2 ps      r04, ``make flat-timing``
+static IR drop                             VDD 1.40%, VSS 1.47%,              r04, sign-off (limit 1.8% at the top)
                                            VDD_SRT 1.65%
 slice static IR drop                       0.35%                              s04, sign-off (limit 0.6%)
 slice power, workload (est.)               25.78 mW                           s04, sign-off
 scan chain lengths, slice                  907, 908, 907, 908 flops           s04, ``scan_chains.txt``
-scan chain lengths, top                    732, 732, 732, 733 flops           r02, ``scan_chains.txt``
+scan chain lengths, top                    732, 732, 740, 733 flops           r04, ``scan_chains.txt``
 bumps                                      9 VDD, 36 VDD_SRT, 45 VSS          t10, ``signoff/oit_top.toml``
 slice outputs buffered before their clamp  0 (t08: 99)                        t10, ``make release-isolation-db``
-slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, r02, ``make release-slice-arcs``
+slice Liberty against flat timing, SS      every port check within 4.4 ps     s05, r04, ``make release-slice-arcs``
                                            (0 of 644 over 5 ps)
 slice Liberty against flat timing, FF      every port check within 3.6 ps     s05, by hand
-top Liberty against flat timing, SS        83 of 758 port checks over 5 ps,   t24, ``make release-top-arcs``
-                                           395.3 ps at most
-top Liberty against flat timing, FF        106 of 758 port checks over 5 ps,  t24, ``make release-top-arcs``
-                                           255.2 ps at most
+top Liberty against flat timing, SS        10 of 758 port checks over 5 ps,   r04, ``make release-top-arcs``
+                                           6.2 ps at most (``scan_in`` hold)
+top Liberty against flat timing, FF        0 of 758 port checks over 5 ps,    r04, ``make release-top-arcs``
+                                           2.2 ps at most
 =========================================  =================================  ===============================================
 
 Pins and sides
@@ -136,7 +138,8 @@ chip may add to the sum of the two external delays, and it is the top's smallest
 output slack (``rst_n`` to ``quad_ready`` at SS). Release 1.1's arc is a table over the
 load only, written at a zero-slew edge on ``rst_n``, which with a BUFx4's edge made it
 7.4 ps short at SS (run t24); the view writer of run s06 writes it over input slew and
-load.
+load, and release 1.2's views carry it in that form. Run r04's sign-off leaves the
+integrator the same slacks as the table above.
 
 Supplies and bumps
 ------------------

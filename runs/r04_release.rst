@@ -189,10 +189,15 @@ All passed in the run but the top's Liberty comparison:
   the slice's own comparison does not check (run s06). The slice's views are release
   1.1's by the requirement of this release, so the item stays open.
 
+After the run, on its build, ``make handoff`` (the run's own commit) ended with exit
+status 0; every flow stage was up to date by its hashes, and only the stand-alone SDC
+files were written and checked again (``SDC PASS`` in every mode of both levels).
+``build/handoff/`` holds each level's GDS, netlist, SPEF, LEF abstract and three
+Liberty views, the five stand-alone SDC files and the UPF (20 files and the manifest).
+
 Not run
 -------
 
-- ``make handoff`` was not run on this build.
 - The netlist scan simulation with the slices' chains and the shift in reset
   (``make verify-scan-top-slices``) came after commit abad5ea and was not part of this
   run; run f03 ran it on run e01's ECO'd top, whose netlist this run's equals.

@@ -78,7 +78,7 @@ the slices and every placed cell of the top stay where they are.
   netlist, DEF, views and chain file. Chain lengths are 732, 732, 740 and 733. Every own
   check passed but the top's Liberty comparison, which fails at SS (below). An earlier
   start of the same command, run r03 at commit 440efd2, was stopped while it routed
-  release 1.1's top.
+  release 1.1's top. `make handoff` on run r04's build passed.
 
 ## Targets and results
 

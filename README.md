@@ -70,8 +70,8 @@ the slices and every placed cell of the top stay where they are.
   the top's Liberty comparison (10 of 758 port checks over 5 ps at SS, listed below).
 - Release 1.2 is run r04 (`runs/r04_release.rst`): `make signoff` from a fresh clone
   at commit abad5ea with an empty build, in one start, 4 h 6 min. It built release 1.1's
-  slice and top again (netlists, DEF, LEF and Liberty equal byte for byte to run r02's,
-  GDS geometry equal), ran the ECO (53 cells added, none moved, removed or resized, 0
+  slice and top again (the slice's netlist, DEF, LEF and Liberty and the top's netlist
+  and DEF equal byte for byte to run r02's, GDS geometry equal), ran the ECO (53 cells added, none moved, removed or resized, 0
   route violations, 45 min from its start to its views, against 102 min for release
   1.1's top in the same run) and signed both levels off: SIGNOFF PASS `oit_slice` (29
   passed) and `oit_top` (31 passed). Its ECO'd top equals run e01's byte for byte in

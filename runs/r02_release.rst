@@ -2,9 +2,11 @@ r02: release 1.1, one make signoff from a fresh clone at commit c02b932
 =======================================================================
 
 Release 1.1 is the design as run t23 left it (``runs/t22_t23_clean_signoff.rst``), made by
-one uninterrupted ``make signoff`` at one commit. Run t23 had reached SIGNOFF PASS at both
-levels in two starts over one build, with a flow change (commit b915858, the route-stage
-ECO's hold step) between them; commit c02b932 changes only documents after b915858.
+one uninterrupted ``make signoff`` at one commit. Runs t15 to t23 had closed the top's
+sign-off misses class by class (run table, ``runs/index.rst``). Run t23 had reached
+SIGNOFF PASS at both levels in two starts over one build, with a flow change (commit
+b915858, the route-stage ECO's hold step) between them; commit c02b932 changes only
+documents after b915858. This run made run t23's layout again (section Against run t23).
 
 Run
 ---
@@ -108,6 +110,14 @@ port by port, at SS and FF (run t24). On this run's build it fails, as on run t2
 83 of 758 port checks over 5 ps at SS (395.3 ps at most, ``quad_ready:min``) and
 106 of 758 at FF (255.2 ps at most, ``quad_ready:min``), the figures of run t24; the
 view with ``cull_mask[0]`` 50 ps late fails as it must.
-The causes are in run t24's record; the view writer of run s06 (commit ee844a5, after
-this release) removes all but the ``scan_in`` holds, which come through the slice's
-view. The check stays failing for release 1.1's views, and the README lists it as open.
+The causes are in run t24's record. The view writer of this release left the port
+delays in place (``unset_input_delay`` without a clock removes nothing), so the early
+clock-to-output of ``quad_ready`` is the path from ``rst_n``, and the setup and hold of
+``rst_n`` are those of its path to ``quad_ready``. It measured the early arcs of the
+other outputs without reading the parasitics again at each load, its late arcs fall
+short on outputs with long port nets, and it wrote the arc from ``rst_n`` to
+``quad_ready`` at a zero-slew edge. The view writer of run s06 (commit ee844a5, after
+this release) removes all four causes. Views of the same layout then fail only on ten
+``scan_in`` holds at SS, up to 6.2 ps optimistic, which come through the slice's view
+(runs s06 and e01). The check stays failing for release 1.1's views, and the README
+lists it as open.

@@ -7,8 +7,37 @@ top. Run r04 made it in one ``make signoff``: release 1.1's slice and top built 
 release 1.1's own sources (commit c02b932, read from the repository's history into
 ``build/r11``), then the ECO on that routed top, both sign-offs and the own checks. Run
 e01 (``runs/e01_tile_sequence.rst``) was the working run of the ECO stage. Run r03, the
-same command at commit 440efd2, was stopped by the end of its session while it routed
-release 1.1's top, and has no record of its own.
+same command at commit 440efd2, was stopped while it routed release 1.1's top, and has
+no record of its own.
+
+The change
+----------
+
+The number is 8 bits wide and sits in bits 31:24 of the header beat (Specification,
+section Tile sequence counter). It comes from ``oit_tile_sequence`` in the resolve
+arbiter, 53 cells at synthesis. What the design review of the change found, and what
+holds, is in the Design review, rows C10 to C15 and N7 to N11.
+
+The model numbers every header, and the bench checks the number in every run. Its run
+``sequence`` resolves 282 tiles through the wrap, with ``resolve_ready`` stalls of 1, 2
+and 30 cycles, and asserts ``rst_n`` three ways at a held header and once in
+mid-traffic. Coverage is 335 of 335 lines and 142 of 142 branches, and the mutant draws
+catch 28 of 30 and 18 of 20 (run f02, ``runs/f02_tile_sequence.rst``).
+
+The ECO stage (``flow/scripts/top_function_eco.tcl``, then
+``top_function_eco_repair.tcl``) takes ``eco/tile_sequence.patch``, the cells and joins
+that ``eco/make_patch.py`` derives from the top's synthesis of the new RTL, and first
+checks the committed patch against that synthesis. The new cells go into free sites
+beside the queue write with every other cell locked. The registers hang on the nearest
+leaf buffer and join the nearest top scan chain, and only the touched nets are routed
+again. The slices and every placed cell of the top stay where they are.
+
+Run e01 ran the stage, its finish, the views and every check on a copy of run t23's
+build, whose layout equals release 1.1's, and gave the same ECO'd top as this run
+(section The ECO). Its top sign-off passed every check but ``levels``, which failed only
+because the slice's sign-off report in that build was a copy made before the RTL change. Flat timing, flat
+electrical, the IR sum, ``make verify`` and ``make release`` passed there but for the
+top's Liberty comparison, as in this run.
 
 Run
 ---
@@ -81,7 +110,10 @@ top GDS                                geometry equal (``strmcmp``)
 
 The slices of release 1.2 are release 1.1's: their LEF abstract and Liberty views are
 run r02's byte for byte, and their GDS is run r02's in geometry, with other structure
-dates (listed open in the README).
+dates (listed open in the README). The GDS writer stamps each structure with the date it
+was written, so a GDS built again from the same sources differs from the earlier one in
+those bytes alone. Run r03 had found the same for the slice before it was stopped, and
+run r02 for both levels against run t23.
 
 The ECO
 -------
@@ -156,6 +188,10 @@ slice clock offsets, FF             +10.5 to +19.2    +10.7 to +19.4
 flat electrical, SS and FF          0 violations      0 violations
 ==================================  ================  ================
 
+The offsets move by several ps between runs that differ only in the top's route. Slice
+4, which came +26.7 ps from the top's registers at FF in run t22 (3.3 ps inside the
+30 ps limit), came +18.0 ps in runs t23 and r02 and +18.1 ps in this run.
+
 Other figures of the top: IR drop VDD_SRT 1.651% (unchanged), power 219.0 mW, 19,825
 cells and 2,787.03 um2 of cell area; coverage 335 of 335 lines and 142 of 142 branches,
 mutants 28 of 30 and 18 of 20. Slice: setup +101.3 ps at SS, hold +6.2 ps at FF, 25.78
@@ -169,6 +205,9 @@ All passed in the run but the top's Liberty comparison:
 - Flat timing: ``FLAT PASS`` in ``func``, ``slices_off`` and ``shift`` at SS and FF,
   flat electrical at SS and FF; both bad inputs fail as they must.
 - IR sum: (1.651% top + 0.351% slice) x 1.25 = 2.503%, limit 3%; the bad input fails.
+- The sign-off's bump list against the bumps that release 1.1's floorplan placed
+  (``scripts/power_sources.py --check``). The top's sign-off target runs it before the
+  sign-off itself, so it passed here.
 - ``make verify``: reset (RTL and the ECO'd netlist, and its fault), isolation (the
   ECO'd netlist and its fault), slice scan (chains, membership, two faults), the top's
   scan simulation on the ECO'd netlist and chain file (and its swapped-pair fault),
@@ -188,6 +227,9 @@ All passed in the run but the top's Liberty comparison:
   The ten are ``scan_in`` holds read through the slice's view at the top's edge, which
   the slice's own comparison does not check (run s06). The slice's views are release
   1.1's by the requirement of this release, so the item stays open.
+
+The floorplan targets and the view writer's bench are landing checks (``make ci``), not
+part of ``make signoff``, so this run did not run them.
 
 After the run, on its build, ``make handoff`` (the run's own commit) ended with exit
 status 0; every flow stage was up to date by its hashes, and only the stand-alone SDC

@@ -33,6 +33,9 @@ Changes
    every load, and written as a table over the input slew and the total capacitance,
    with an early copy under the same condition.
 
+Change 1 answers cause 1 of run t24, change 2 causes 2 and 3, and change 3 cause 4.
+Cause 5 remains (section What is still over 5 ps).
+
 The form of the views is unchanged otherwise: the early arcs keep ``when : "clk"``, and
 the views read in OpenSTA (``read_liberty``). The writer's bench (``scripts/ci.sh``,
 ``tests/view_arcs_read.tcl``) gained an input-to-output arc and measured late figures

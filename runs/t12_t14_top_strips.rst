@@ -177,3 +177,14 @@ that reaches one of two pins). The detailed route kept the other nets' wires and
 with 372,901 violations, reported connectivity breaks on untouched nets and crashed
 (signal 11) after 20 minutes. The trial is not in the flow; a routed ECO of the top still
 needs the fresh global and detailed route of ``top_eco.tcl``.
+
+The slice's don't-use list
+--------------------------
+
+The slice's routed-database ECO (``eco.tcl``) sets no don't-use list, so its hold repair
+in run s04 took three HB4xp67 delay cells that the flow bars elsewhere. Commit 34e3175
+gave the ECO the list, and run t13's slice was built with it. Its reroute moved the
+slice's wires to 0.52 um from the west edge, the abstract's obstruction widened, and the top had 33 route
+violations beside slice 0 (section Sign-off of run t13). The list was taken out again
+(commit c871e7a), and every later run keeps run s04's slice with the three cells. The
+slice's west strip should be kept free by a routing blockage before the list returns.

@@ -105,18 +105,18 @@ $(eval $(call flow_stage,oit_slice,ci,views_fast,views,do-generate_abstract,,ABS
 VIEW_SLEW_PS := 280
 VIEW_SLEW_SCRIPT := flow/scripts/view_input_slew.py
 VIEW_SUPPLIES := VDD,VSS,VDD_SRT
-# $(1) level, $(2) variant, $(3) the stage that writes the last view, $(4) the views' folder,
-# $(5) their corners
+# $(1) level, $(2) variant, $(3) the stages that write the views, $(4) the views' folder,
+# $(5) their corners, $(6) the forms beside each corner's single view (_early _late)
 define view_limit_stage
-build/hash/$(1)_$(2)_views_limit: build/stamp/$(1)_$(2)_$(3) FORCE
-	@HASH_EXTRA="$(VIEW_SLEW_PS) $(VIEW_SUPPLIES)" scripts/hash_inputs.sh $$@ build/hash/$(1)_$(2)_$(3) $(VIEW_SLEW_SCRIPT)
+build/hash/$(1)_$(2)_views_limit: $(foreach stage,$(3),build/stamp/$(1)_$(2)_$(stage)) FORCE
+	@HASH_EXTRA="$(VIEW_SLEW_PS) $(VIEW_SUPPLIES)" scripts/hash_inputs.sh $$@ $(foreach stage,$(3),build/hash/$(1)_$(2)_$(stage)) $(VIEW_SLEW_SCRIPT)
 build/stamp/$(1)_$(2)_views_limit: build/hash/$(1)_$(2)_views_limit
-	python3 $(VIEW_SLEW_SCRIPT) $(VIEW_SLEW_PS) $(VIEW_SUPPLIES) $(foreach corner,$(5),$(4)/$(1)_$(corner).lib)
+	python3 $(VIEW_SLEW_SCRIPT) $(VIEW_SLEW_PS) $(VIEW_SUPPLIES) $(foreach corner,$(5),$(foreach form,_ $(6),$(4)/$(1)_$(corner)$(form:_=).lib))
 	mkdir -p $$(@D) && cp $$< $$@
 .PHONY: $(1)-$(2)-views_limit
 $(1)-$(2)-views_limit: build/stamp/$(1)_$(2)_views_limit
 endef
-$(eval $(call view_limit_stage,oit_slice,ci,views_fast,$(SLICE_VIEWS_ci),slow fast))
+$(eval $(call view_limit_stage,oit_slice,ci,views_fast,$(SLICE_VIEWS_ci),slow fast,))
 
 # top, on the slice views of the same variant
 $(foreach variant,ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_synth synth,$(TOP_RTL) build/hash/oit_slice_$(variant)_views_limit,SLICE_VIEWS=$(SLICE_VIEWS_$(variant)))))
@@ -189,12 +189,38 @@ ECO_REPAIR_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_function_eco_repair.tc
   ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
 $(eval $(call flow_stage,oit_top,eco,eco_repair,function_eco,run,flow/scripts/top_function_eco_repair.tcl,$(ECO_REPAIR_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
 $(eval $(call flow_stage,oit_top,eco,finish,eco_repair,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+
+# RELEASE 1.3: THE VIEWS WRITTEN AGAIN
+# Release 1.2's layout with the Liberty views of both levels written again: checks and
+# clock-to-output over the clock's slew at clk as well, and an early and a late view per
+# corner beside the single one. The slice's views are written from release 1.1's routed
+# slice into a folder of their own, one corner a session, with release 1.1's abstract
+# copied beside them; the top's from release 1.2's routed top on them. No layout stage
+# reads them.
+VIEW_CLOCK_SLEWS := 5,20,40,80,160,280
+SLICE_VIEWS_r13 := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/views
+build/hash/r11_slice: r11-slice
+	@scripts/hash_inputs.sh $@ $(R11)/build/hash/oit_slice_base_views_limit
+SLICE_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl SLICE_START=$(CURDIR)/$(SLICE_RESULTS) \
+  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) NUM_CORES=4
+SLICE_VIEWS_INPUTS := build/hash/r11_slice flow/scripts/slice_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py
+$(foreach corner,slow fast typ,$(eval $(call flow_stage,oit_slice,views,views_$(corner),,run,$(SLICE_VIEWS_INPUTS),$(SLICE_VIEWS_SCRIPT) CORNERS=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner))))
+$(foreach corner,slow fast typ,$(eval build/hash/oit_slice_views_views_$(corner): build/hash/r11_slice))
+$(eval $(call view_limit_stage,oit_slice,views,views_slow views_fast views_typ,$(SLICE_VIEWS_r13),slow fast typ,_early _late))
+build/stamp/oit_slice_views_abstract: build/stamp/oit_slice_views_views_limit
+	cp $(SLICE_RESULTS)/oit_slice.lef $(SLICE_VIEWS_r13)/oit_slice.lef
+	touch $@
+.PHONY: slice-views
+slice-views: build/stamp/oit_slice_views_abstract
+
 # The block's own views for chip integration, one corner per session as for the slice
-TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)
-$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_r13) \
+  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) $(TOP_THREADS)
+$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py build/hash/oit_slice_views_views_limit,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+build/hash/oit_top_eco_views: build/stamp/oit_slice_views_abstract
 $(eval $(call flow_stage,oit_top,eco,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
 $(eval $(call flow_stage,oit_top,eco,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
-$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ))
+$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
@@ -207,13 +233,13 @@ top: oit_top-eco-finish
 # power intent, gathered from the routed levels.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: slice oit_top-eco-views_limit release-sdc
+VIEW_FILES = $(foreach corner,slow typ fast,$(foreach form,_ _early _late,$(1)/$(2)_$(corner)$(form:_=).lib))
+handoff: slice slice-views oit_top-eco-views_limit release-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
-	  $(SLICE_RESULTS)/oit_slice.lef $(SLICE_RESULTS)/oit_slice_slow.lib $(SLICE_RESULTS)/oit_slice_typ.lib \
-	  $(SLICE_RESULTS)/oit_slice_fast.lib $(HANDOFF)/oit_slice/
+	  $(SLICE_RESULTS)/oit_slice.lef $(call VIEW_FILES,$(SLICE_VIEWS_r13),oit_slice) $(HANDOFF)/oit_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/oit_top.lef \
-	  $(TOP_RESULTS)/oit_top_slow.lib $(TOP_RESULTS)/oit_top_typ.lib $(TOP_RESULTS)/oit_top_fast.lib $(HANDOFF)/oit_top/
+	  $(call VIEW_FILES,$(TOP_RESULTS),oit_top) $(HANDOFF)/oit_top/
 	cp $(RELEASE_DIR)/sdc/*.sdc $(HANDOFF)/constraints/
 	cp upf/*.upf $(HANDOFF)/upf/
 	cd $(HANDOFF) && find . -type f | sort > MANIFEST
@@ -258,7 +284,7 @@ signoff-top: top signoff-slice
 # beside it run only the single-threaded verify and release checks.
 SIGNOFF_TOP_CORES ?= 12
 .PHONY: signoff-top-only
-signoff-top-only: top
+signoff-top-only: top slice-views
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml --check
 	signoff run signoff/oit_top.toml -j $(SIGNOFF_TOP_CORES) --record --out $(SIGNOFF_OUT)/oit_top
 
@@ -287,21 +313,42 @@ flat-timing:
 	! grep -l 'FLAT FAIL' build/flat/*.log
 	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 8
 
+# The edges that the top's layout gives the slice's pins, which the slice's view comparison
+# reads from views/oit_slice_top_edges.txt, gathered again from flat timing in the functional
+# and shift modes and compared with that file. The bad input is a copy with one edge
+# changed. make slice-pin-edges writes the file from the same sessions.
+EDGE_MODES := func shift
+SLICE_EDGES_FILE := views/oit_slice_top_edges.txt
+.PHONY: flat-edges flat-edge-sessions slice-pin-edges
+flat-edge-sessions:
+	rm -rf build/flat_edges && mkdir -p build/flat_edges
+	$(foreach mode,$(EDGE_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  { $(FLAT_ENV) MODE=$(mode) CORNER=$(corner) sta -no_init -exit scripts/slice_pin_edges.tcl \
+	    > build/flat_edges/$(mode)_$(corner).log 2>&1 || true; } &)) \
+	wait
+flat-edges: flat-edge-sessions
+	sed 's/^pin slow scan_in\[2\] .*/pin slow scan_in[2] 100.00 100.00/' $(SLICE_EDGES_FILE) > build/flat_edges_bad_input.txt
+	! scripts/slice_pin_edges.py --check build/flat_edges_bad_input.txt build/flat_edges/*.log
+	scripts/slice_pin_edges.py --check $(SLICE_EDGES_FILE) build/flat_edges/*.log
+slice-pin-edges: flat-edge-sessions
+	scripts/slice_pin_edges.py $(SLICE_EDGES_FILE) build/flat_edges/*.log
+
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json
 	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json
 
 # The own checks run whatever the sign-off's verdict: in run r01 a failing top sign-off
-# stopped them. The slice's sign-off runs beside the top's flow, and the top's beside the
-# simulations and release checks; flat timing and the IR sum read the two sign-offs' output,
+# stopped them. The slice's sign-off and release 1.3's slice views run beside the top's
+# flow, and the top's sign-off beside the simulations and release checks; flat timing, the
+# slice pins' edges and the IR sum read the two sign-offs' output,
 # and the top's sign-off reads the slice's report, so each waits for them. The exit status
 # is a failure if any part failed.
 signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \
-	$(MAKE) -k -j2 signoff-slice oit_top-eco-views_limit || status=1; \
+	$(MAKE) -k -j3 signoff-slice slice-views oit_top-eco-views_limit || status=1; \
 	$(MAKE) -k -j3 signoff-top-only verify release || status=1; \
-	$(MAKE) -k flat-timing ir-sum || status=1; \
+	$(MAKE) -k flat-timing flat-edges ir-sum || status=1; \
 	exit $$status
 
 include mk/verify.mk

@@ -4,6 +4,8 @@
 RELEASE_DIR ?= build/release
 RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/eco
 RELEASE_SLICE ?= build/r11/build/oit_slice/results/asap7/oit_slice/base
+RELEASE_SLICE_VIEWS ?= build/oit_slice/results/asap7/oit_slice/views
+RELEASE_FORMS := _ _early _late
 RELEASE_OPENROAD := openroad -exit -no_init -threads 1
 RELEASE_STA := sta -no_init -exit -threads 1
 RELEASE_TOP_MODES := func slices_off shift
@@ -47,11 +49,11 @@ release-isolation-db:
 # sdc_mode LEVEL MODE NETLIST SPEF: write and read back one mode
 define sdc_mode
 	env STEP=write LEVEL=$(1) MODE=$(2) CORNER=$(RELEASE_CORNER) NETLIST=$(3) SPEF=$(4) SDC=constraints/$(1)_$(2).sdc \
-	  OUT=$(RELEASE_DIR)/sdc/$(1)_$(2).sdc FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE) \
+	  OUT=$(RELEASE_DIR)/sdc/$(1)_$(2).sdc FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE_VIEWS) \
 	  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/handoff_sdc.tcl > $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log 2>&1 \
 	  || { grep '^SDC FAIL' $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log || tail -n 5 $(RELEASE_DIR)/sdc/$(1)_$(2)_write.log; exit 1; }
 	env STEP=check LEVEL=$(1) MODE=$(2) CORNER=$(RELEASE_CORNER) NETLIST=$(3) SPEF=$(4) SDC=$(RELEASE_DIR)/sdc/$(1)_$(2).sdc \
-	  FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE) \
+	  FIGURES=$(RELEASE_DIR)/sdc/$(1)_$(2).figures SLICE_VIEWS=$(RELEASE_SLICE_VIEWS) \
 	  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/handoff_sdc.tcl > $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log 2>&1 \
 	  || { grep -E '^(SDC FAIL|DIFFERENT)' $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log || tail -n 5 $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log; exit 1; }
 	grep -h '^SDC PASS' $(RELEASE_DIR)/sdc/$(1)_$(2)_check.log
@@ -66,7 +68,7 @@ release-sdc:
 	  > $(RELEASE_FAULTS)/oit_top_func_missing_pin.sdc
 	@$(call release_must_fail,sdc_fault,not found,env STEP=check LEVEL=oit_top MODE=func CORNER=$(RELEASE_CORNER) \
 	  NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef SDC=$(RELEASE_FAULTS)/oit_top_func_missing_pin.sdc \
-	  FIGURES=$(RELEASE_DIR)/sdc/oit_top_func.figures SLICE_VIEWS=$(RELEASE_SLICE) FLOW_HOME=$(FLOW_HOME) \
+	  FIGURES=$(RELEASE_DIR)/sdc/oit_top_func.figures SLICE_VIEWS=$(RELEASE_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	  $(RELEASE_STA) scripts/handoff_sdc.tcl)
 
 # VIEWS
@@ -76,65 +78,80 @@ release-sdc:
 # the slew limit of quad_valid taken out.
 # The top's views come from their own stage, which the top's flow does not run: in run r01
 # this check found no abstract of the top.
-release-views: oit_top-eco-views_limit
+release-views: slice-views oit_top-eco-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
-	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE)/oit_slice.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
-	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_SLICE)/oit_slice_$(corner).lib)" \
+	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE_VIEWS)/oit_slice.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
+	  LIBERTY="$(call VIEW_FILES,$(RELEASE_SLICE_VIEWS),oit_slice)" \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_slice.log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_slice.log; exit 1; }
 	grep '^VIEWS' $(RELEASE_DIR)/views/oit_slice.log
 	ODB=$(RELEASE_TOP)/6_final.odb LEF=$(RELEASE_TOP)/oit_top.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
-	  LIBERTY="$(foreach corner,slow typ fast,$(RELEASE_TOP)/oit_top_$(corner).lib)" \
+	  LIBERTY="$(call VIEW_FILES,$(RELEASE_TOP),oit_top)" \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_top.log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_top.log; exit 1; }
 	grep '^VIEWS' $(RELEASE_DIR)/views/oit_top.log
 	awk '/^  PIN cull_mask\[0\]$$/ { pin = 1 } pin && /LAYER M5/ { sub(/M5/, "M4"); pin = 0 } { print }' \
 	  $(RELEASE_SLICE)/oit_slice.lef > $(RELEASE_FAULTS)/oit_slice_moved_pin.lef
 	sed '/pin("cull_mask\[0\]")/,/direction/ s/direction : output/direction : input/' \
-	  $(RELEASE_SLICE)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_turned_pin.lib
+	  $(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_turned_pin.lib
 	@$(call release_must_fail,views_lef_fault,FAIL abstract: pin cull_mask\[0\] shapes,ODB=$(RELEASE_SLICE)/6_final.odb \
-	  LEF=$(RELEASE_FAULTS)/oit_slice_moved_pin.lef LIBERTY=$(RELEASE_SLICE)/oit_slice_slow.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
+	  LEF=$(RELEASE_FAULTS)/oit_slice_moved_pin.lef LIBERTY=$(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
 	@$(call release_must_fail,views_liberty_fault,FAIL oit_slice_turned_pin.lib: pin cull_mask\[0\] is input,ODB=$(RELEASE_SLICE)/6_final.odb \
 	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_turned_pin.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
 	sed '/pin("quad_valid")/,/max_transition/ { /max_transition/d }' \
-	  $(RELEASE_SLICE)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_unlimited_pin.lib
+	  $(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_unlimited_pin.lib
 	@$(call release_must_fail,views_slew_fault,FAIL oit_slice_unlimited_pin.lib: input pin quad_valid has no slew limit,ODB=$(RELEASE_SLICE)/6_final.odb \
 	  LEF=$(RELEASE_SLICE)/oit_slice.lef LIBERTY=$(RELEASE_FAULTS)/oit_slice_unlimited_pin.lib INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl)
 
-# Clock-to-output, setup and hold of every slice port in the Liberty view against flat timing
-# of the slice netlist and parasitics, with the constraints' derates in both. The bad input is
-# the view with the clock-to-output of cull_mask[0] 50 ps late, which must top the list.
+# Clock-to-output, setup and hold of every slice port in the Liberty views against flat timing
+# of the slice netlist and parasitics, with the constraints' derates in both, at SS and FF,
+# in both forms (the single view, and the early and late views read with -min and -max), with
+# three sets of edges at the ports: a BUFx4 and an ideal clock edge, the edges that the top's
+# layout gives each pin (views/oit_slice_top_edges.txt), and the views' 280 ps slew limit at
+# the top's clock edge. The bad inputs are the SS view with the clock-to-output of
+# cull_mask[0] 50 ps late, which must top the list, and release 1.1's SS view, written at an
+# ideal clock edge only, which must fail at the top's edges.
 RELEASE_ARCS_TOLERANCE ?= 5
-release_arcs = env SESSION=$(1) CORNER=$(RELEASE_CORNER) NETLIST=$(RELEASE_SLICE)/6_final.v SPEF=$(RELEASE_SLICE)/6_final.spef \
-  LIBERTY=$(2) FIGURES=$(RELEASE_DIR)/views/slice_arcs_$(RELEASE_CORNER).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
-  FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_slice_arcs.tcl
-
-release-slice-arcs:
+RELEASE_SLICE_ARCS_CORNERS := slow fast
+RELEASE_SLICE_DRIVES := bufx4 top limit
+SLICE_EDGES := views/oit_slice_top_edges.txt
+# release_arcs SESSION CORNER DRIVE VIEWS: VIEWS is LIBERTY=... or LIBERTY_EARLY=... LIBERTY_LATE=...
+release_arcs = env SESSION=$(1) CORNER=$(2) DRIVE=$(3) EDGES=$(SLICE_EDGES) NETLIST=$(RELEASE_SLICE)/6_final.v \
+  SPEF=$(RELEASE_SLICE)/6_final.spef $(4) FIGURES=$(RELEASE_DIR)/views/slice_arcs_$(2)_$(3).figures \
+  TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_slice_arcs.tcl
+release-slice-arcs: slice-views
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
-	$(call release_arcs,flat,) > $(RELEASE_DIR)/views/slice_arcs_flat.log 2>&1 \
-	  || { grep '^ARCS' $(RELEASE_DIR)/views/slice_arcs_flat.log || tail -n 5 $(RELEASE_DIR)/views/slice_arcs_flat.log; exit 1; }
-	awk '/pin\(/ { inside = /pin\("cull_mask\[0\]"\)/ } \
-	  inside && /cell_(rise|fall)/ { arc = 1 } \
-	  inside && arc && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), delays, ","); \
-	    late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", delays[i] + 50); \
-	    sub(/"[^"]*"/, "\"" late "\""); arc = 0 } { print }' \
-	  $(RELEASE_SLICE)/oit_slice_$(RELEASE_CORNER).lib > $(RELEASE_FAULTS)/oit_slice_late_output.lib
-	@$(call release_must_fail,slice_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_arcs,view,$(RELEASE_FAULTS)/oit_slice_late_output.lib))
-	$(call release_arcs,view,$(RELEASE_SLICE)/oit_slice_$(RELEASE_CORNER).lib) > $(RELEASE_DIR)/views/slice_arcs_view.log 2>&1 \
-	  || { sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log; exit 1; }
-	sed -n '/^port:check/,$$p' $(RELEASE_DIR)/views/slice_arcs_view.log
+	for corner in $(RELEASE_SLICE_ARCS_CORNERS); do for drive in $(RELEASE_SLICE_DRIVES); do \
+	  log=$(RELEASE_DIR)/views/slice_arcs_flat_$${corner}_$$drive.log; \
+	  $(call release_arcs,flat,$$corner,$$drive,) > $$log 2>&1 || { grep '^ARCS' $$log || tail -n 5 $$log; exit 1; }; \
+	done; done
+	awk -f tests/cases/late_output.awk \
+	  $(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_late_output.lib
+	@$(call release_must_fail,slice_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_arcs,view,slow,bufx4,LIBERTY=$(RELEASE_FAULTS)/oit_slice_late_output.lib))
+	@$(call release_must_fail,slice_arcs_clock_fault,^ARCS FAIL view slow,$(call release_arcs,view,slow,top,LIBERTY=$(RELEASE_SLICE)/oit_slice_slow.lib))
+	status=0; \
+	for corner in $(RELEASE_SLICE_ARCS_CORNERS); do for drive in $(RELEASE_SLICE_DRIVES); do \
+	  for form in single early_late; do \
+	    case $$form in single) views="LIBERTY=$(RELEASE_SLICE_VIEWS)/oit_slice_$$corner.lib";; \
+	      *) views="LIBERTY_EARLY=$(RELEASE_SLICE_VIEWS)/oit_slice_$${corner}_early.lib LIBERTY_LATE=$(RELEASE_SLICE_VIEWS)/oit_slice_$${corner}_late.lib";; esac; \
+	    log=$(RELEASE_DIR)/views/slice_arcs_view_$${corner}_$${drive}_$$form.log; \
+	    $(call release_arcs,view,$$corner,$$drive,$$views) > $$log 2>&1 || status=1; \
+	    echo "$$form: $$(grep -E '^ARCS (slow|fast)' $$log || tail -n 1 $$log)"; \
+	  done; \
+	done; done; \
+	exit $$status
 
-# The same comparison for the top, at SS and FF, each corner in its own sessions: the top's
-# Liberty view against flat timing of the top netlist and parasitics with every slice copy on
+# The same comparison for the top, at SS and FF, each corner in its own sessions and in both
+# forms: the top's Liberty views against flat timing of the top netlist and parasitics with every slice copy on
 # the slice's own netlist and parasitics. It adds each path from an input straight to an
 # output. The bad input is the SS view with the clock-to-output of cull_mask[0] 50 ps late,
 # which must be listed with that difference.
 RELEASE_TOP_ARCS_CORNERS := slow fast
 release_top_arcs = env SESSION=$(1) CORNER=$(2) NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef \
-  SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v SLICE_SPEF=$(RELEASE_SLICE)/6_final.spef LIBERTY=$(3) \
+  SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v SLICE_SPEF=$(RELEASE_SLICE)/6_final.spef $(3) \
   FIGURES=$(RELEASE_DIR)/views/top_arcs_$(2).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
   FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_top_arcs.tcl
 
@@ -145,17 +162,15 @@ release-top-arcs:
 	    || { grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log || tail -n 5 $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; exit 1; }; \
 	  grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; \
 	done
-	awk '/pin\(/ { inside = /pin\("cull_mask\[0\]"\)/ } \
-	  inside && /cell_(rise|fall)/ { arc = 1 } \
-	  inside && arc && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), delays, ","); \
-	    late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") sprintf("%.5f", delays[i] + 50); \
-	    sub(/"[^"]*"/, "\"" late "\""); arc = 0 } { print }' \
+	awk -f tests/cases/late_output.awk \
 	  $(RELEASE_TOP)/oit_top_slow.lib > $(RELEASE_FAULTS)/oit_top_late_output.lib
-	@$(call release_must_fail,top_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_top_arcs,view,slow,$(RELEASE_FAULTS)/oit_top_late_output.lib))
+	@$(call release_must_fail,top_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_top_arcs,view,slow,LIBERTY=$(RELEASE_FAULTS)/oit_top_late_output.lib))
 	status=0; \
-	for corner in $(RELEASE_TOP_ARCS_CORNERS); do \
-	  log=$(RELEASE_DIR)/views/top_arcs_view_$$corner.log; \
-	  $(call release_top_arcs,view,$$corner,$(RELEASE_TOP)/oit_top_$$corner.lib) > $$log 2>&1 || status=1; \
-	  grep -q '^port:check' $$log && sed -n '/^port:check/,$$p' $$log || tail -n 5 $$log; \
-	done; \
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for form in single early_late; do \
+	  case $$form in single) views="LIBERTY=$(RELEASE_TOP)/oit_top_$$corner.lib";; \
+	    *) views="LIBERTY_EARLY=$(RELEASE_TOP)/oit_top_$${corner}_early.lib LIBERTY_LATE=$(RELEASE_TOP)/oit_top_$${corner}_late.lib";; esac; \
+	  log=$(RELEASE_DIR)/views/top_arcs_view_$${corner}_$$form.log; \
+	  $(call release_top_arcs,view,$$corner,$$views) > $$log 2>&1 || status=1; \
+	  echo "$$form:"; grep -q '^port:check' $$log && sed -n '/^port:check/,$$p' $$log || tail -n 5 $$log; \
+	done; done; \
 	exit $$status

@@ -1,11 +1,16 @@
 # Compares the slice's Liberty view with flat timing of the slice's own netlist and parasitics.
-# Both sessions time every port against the ideal clock edge at clk, with zero port delays and
-# no uncertainty, so a port's slack is the period less its clock-to-output or its setup, and
-# drive every data input with the flow mode's BUFx4, so that the view is read at a real edge.
+# Both sessions time every port against the clock edge at clk, with zero port delays and no
+# uncertainty, so a port's slack is the period less its clock-to-output or its setup. DRIVE
+# gives the edges at the ports:
+#   bufx4  every data input driven by the flow mode's BUFx4, the clock edge ideal
+#   top    every data input at the largest slew that the top's layout gives that pin, and
+#          the clock pin at the top's slowest clock edge and its arrival (EDGES)
+#   limit  every data input at the 280 ps slew limit of the view, the clock as for top
 #   sta -no_init -exit scripts/check_slice_arcs.tcl
 # Environment: SESSION (flat, then view), CORNER (slow or fast), NETLIST, SPEF (flat), LIBERTY
-# (view), FIGURES (written by flat, compared by view), TOLERANCE_PS, OCV (off drops the
-# constraints' derates in both sessions), FLOW_HOME.
+# (view), or LIBERTY_EARLY and LIBERTY_LATE (the early and late views, read with -min and
+# -max), FIGURES (written by flat, compared by view), DRIVE (bufx4 if unset), EDGES (top and
+# limit), TOLERANCE_PS, OCV (off drops the constraints' derates in both sessions), FLOW_HOME.
 
 proc fail {text} {
   set where [lmap name {SESSION CORNER} {expr {[info exists ::env($name)] ? $::env($name) : "?"}}]
@@ -19,6 +24,10 @@ foreach name {SESSION CORNER NETLIST FIGURES FLOW_HOME} {
   }
 }
 set session $::env(SESSION)
+set drive [expr {[info exists ::env(DRIVE)] ? $::env(DRIVE) : "bufx4"}]
+if {$drive ni {bufx4 top limit}} {
+  fail "DRIVE $drive is none of bufx4, top, limit"
+}
 set flavour [dict get {slow SS typ TT fast FF} $::env(CORNER)]
 
 # LIBRARIES
@@ -45,10 +54,19 @@ if {$session eq "flat"} {
   }
   read_spef $::env(SPEF)
 } else {
-  if {![file exists $::env(LIBERTY)]} {
-    fail "$::env(LIBERTY) is missing"
+  # The early and late views are read as an integrator reads them, with -min and -max.
+  if {[info exists ::env(LIBERTY_EARLY)] || [info exists ::env(LIBERTY_LATE)]} {
+    foreach {name flag} {LIBERTY_EARLY -min LIBERTY_LATE -max} {
+      if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        fail "$name is not set or missing"
+      }
+      read_liberty $flag $::env($name)
+    }
+  } elseif {[info exists ::env(LIBERTY)] && [file exists $::env(LIBERTY)]} {
+    read_liberty $::env(LIBERTY)
+  } else {
+    fail "LIBERTY is not set or missing"
   }
-  read_liberty $::env(LIBERTY)
   set channel [open $::env(NETLIST)]
   set declarations {}
   set names {}
@@ -81,9 +99,54 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
-# The abstract mode leaves every input undriven; both sessions drive the data inputs as the
-# flow mode does, so that the view is read at a real edge and its driver counted once.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The abstract mode leaves every input undriven, so both sessions set the edges themselves.
+if {$drive eq "bufx4"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  if {![info exists ::env(EDGES)] || ![file exists $::env(EDGES)]} {
+    fail "EDGES is not set or missing"
+  }
+  set clock {}
+  set edges {}
+  set channel [open $::env(EDGES)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^clock (\w+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) \S+$} $line -> corner rise fall arrival]} {
+      if {$corner eq $::env(CORNER)} {
+        set clock [list $rise $fall $arrival]
+      }
+    } elseif {[regexp {^pin (\w+) (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> corner pin rise fall]} {
+      if {$corner eq $::env(CORNER)} {
+        dict set edges $pin [list $rise $fall]
+      }
+    } else {
+      close $channel
+      fail "$::env(EDGES): unparsed line: $line"
+    }
+  }
+  close $channel
+  if {[llength $clock] == 0} {
+    fail "$::env(EDGES) has no clock edge at $::env(CORNER)"
+  }
+  lassign $clock rise fall arrival
+  set_input_transition -rise $rise [get_ports clk]
+  set_input_transition -fall $fall [get_ports clk]
+  set_clock_latency -source $arrival [all_clocks]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$drive eq "limit"} {
+      set_input_transition 280 $port
+    } elseif {[dict exists $edges $name]} {
+      lassign [dict get $edges $name] rise fall
+      set_input_transition -rise $rise $port
+      set_input_transition -fall $fall $port
+    } else {
+      fail "$::env(EDGES) has no edge for $name at $::env(CORNER)"
+    }
+  }
+}
 set_output_delay 0 -clock clk [all_outputs]
 if {[info exists ::env(OCV)] && $::env(OCV) eq "off"} {
   unset_timing_derate
@@ -105,7 +168,7 @@ if {$session eq "flat"} {
   set channel [open $::env(FIGURES) w]
   puts $channel $found
   close $channel
-  puts "ARCS flat $::env(CORNER): [dict size $found] port slacks"
+  puts "ARCS flat $::env(CORNER) $drive: [dict size $found] port slacks"
   exit 0
 }
 
@@ -132,6 +195,11 @@ dict for {key value} $found {
   }
 }
 set rows [lsort -real -decreasing -index 3 [lmap row $rows {lreplace $row 3 3 [expr {abs([lindex $row 3])}]}]]
+set channel [open [file rootname $::env(FIGURES)]_view.rows w]
+foreach row $rows {
+  puts $channel [format "%s %.2f %.2f %.2f" {*}$row]
+}
+close $channel
 puts [format "%-28s %12s %12s %10s" "port:check" "flat (ps)" "view (ps)" "|diff|"]
 foreach row [lrange $rows 0 14] {
   lassign $row key flat_slack view_slack difference
@@ -144,12 +212,12 @@ foreach row $rows {
   }
 }
 set worst [expr {[llength $rows] ? [lindex $rows 0 3] : 0}]
-puts [format "ARCS %s: %d port checks compared, largest difference %.1f ps, %d over %.1f ps, %d in one session only" \
-  $::env(CORNER) [llength $rows] $worst $over $tolerance [llength $missing]]
+puts [format "ARCS %s %s: %d port checks compared, largest difference %.1f ps, %d over %.1f ps, %d in one session only" \
+  $::env(CORNER) $drive [llength $rows] $worst $over $tolerance [llength $missing]]
 foreach key [lrange $missing 0 9] {
   puts "ONLY IN ONE SESSION $key"
 }
 if {$over > 0 || [llength $missing] > 0 || [llength $rows] == 0} {
   fail "$over port checks differ by more than $tolerance ps, [llength $missing] in one session only"
 }
-puts "ARCS PASS $::env(CORNER)"
+puts "ARCS PASS $::env(CORNER) $drive"

@@ -6,7 +6,8 @@
 # figure comes from one kind of path.
 #   sta -no_init -exit scripts/check_top_arcs.tcl
 # Environment: SESSION (flat, then view), CORNER (slow or fast), NETLIST and SPEF (the top's),
-# SLICE_NETLIST and SLICE_SPEF (flat), LIBERTY (view), FIGURES (written by flat, compared by
+# SLICE_NETLIST and SLICE_SPEF (flat), LIBERTY (view), or LIBERTY_EARLY and LIBERTY_LATE
+# (the early and late views, read with -min and -max), FIGURES (written by flat, compared by
 # view), TOLERANCE_PS, OCV (off drops the derates in both sessions), FLOW_HOME, PATHS (keys
 # as in the table, whose paths are reported in full).
 
@@ -71,7 +72,13 @@ if {$session eq "flat"} {
     read_spef -path [get_full_name $slice] $slice_spef
   }
 } else {
-  read_liberty [need_file LIBERTY]
+  # The early and late views are read as an integrator reads them, with -min and -max.
+  if {[info exists ::env(LIBERTY_EARLY)] || [info exists ::env(LIBERTY_LATE)]} {
+    read_liberty -min [need_file LIBERTY_EARLY]
+    read_liberty -max [need_file LIBERTY_LATE]
+  } else {
+    read_liberty [need_file LIBERTY]
+  }
   set channel [open $netlist]
   set declarations {}
   set names {}

@@ -46,14 +46,19 @@ step slice_function signoff run signoff/oit_slice.toml --only lock,design,bench 
 step slots make slots
 
 # VIEW ARCS
-# flow/scripts/view_arcs.py on a small view written by hand: the rewritten view must read
-# in OpenSTA with the late and early clock-to-output, the input-to-output arc and the checks
-# at the edge's slew; the script must refuse figures without one check, and the reader must
-# fail on the view unrewritten.
+# flow/scripts/view_arcs.py on a small view written by hand: the rewritten view, and its
+# early and late views read with -min and -max, must read in OpenSTA with the late and early
+# clock-to-output, the input-to-output arc and the checks at the edges' slews, at two clock
+# edges; the script must refuse figures without one check, and the reader must fail on the
+# view unrewritten and on the early and late views swapped.
 VIEW_ARCS=build/ci/view_arcs
 step view_arcs bash -c "mkdir -p $VIEW_ARCS && cp tests/cases/view_arcs/block.lib $VIEW_ARCS/block.lib && \
     python3 flow/scripts/view_arcs.py $VIEW_ARCS/block.lib tests/cases/view_arcs/block.arcs && \
     LIBERTY=$VIEW_ARCS/block.lib sta -no_init -exit tests/view_arcs_read.tcl"
+step view_arcs_early_late env LIBERTY_EARLY=$VIEW_ARCS/block_early.lib LIBERTY_LATE=$VIEW_ARCS/block_late.lib \
+    sta -no_init -exit tests/view_arcs_read.tcl
+step_fails view_arcs_swapped "VIEW ARCS READ FAIL" env LIBERTY_EARLY=$VIEW_ARCS/block_late.lib \
+    LIBERTY_LATE=$VIEW_ARCS/block_early.lib sta -no_init -exit tests/view_arcs_read.tcl
 step_fails view_arcs_missing "VIEW ARCS FAIL" bash -c "mkdir -p $VIEW_ARCS && \
     cp tests/cases/view_arcs/block.lib $VIEW_ARCS/missing.lib && \
     python3 flow/scripts/view_arcs.py $VIEW_ARCS/missing.lib tests/cases/view_arcs/missing_check.arcs"

@@ -1,12 +1,16 @@
 # ROUTED SLICE
-# Run once for each corner, with CORNERS naming that corner alone. With
-# several corners loaded, every view takes the slow clock-to-output.
+# Writes the slice's Liberty view of one corner from the routed slice in
+# SLICE_START (its 6_final.odb and 6_final.spef, release 1.1's routed slice)
+# into this variant's results folder. Run once for each corner, with
+# CORNERS naming that corner alone: with several corners loaded, every view
+# takes the slow clock-to-output. The abstract LEF is not written here: the
+# stage copies release 1.1's, which this layout keeps.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(SLICE_START)/6_final.odb
 set corner $::env(CORNERS)
-set spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(SLICE_START)/6_final.spef
 read_spef $spef
 
 # CONSTRAINTS
@@ -24,10 +28,10 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
+file mkdir $::env(RESULTS_DIR)
 set liberty $::env(RESULTS_DIR)/oit_slice_$corner.lib
 write_timing_model -scene $corner -library_name oit_slice_$corner -cell_name oit_slice $liberty
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/oit_slice.lef
 
-# INPUT CHECKS AND CLOCK-TO-OUTPUT
+# INPUT CHECKS AND CLOCK-TO-OUTPUT, AND THE EARLY AND LATE VIEWS
 source [file join [file dirname $::env(VIEW_ARCS_SCRIPT)] view_arcs.tcl]
 write_view_arcs $liberty $::env(RESULTS_DIR)/oit_slice_$corner.arcs $corner $spef

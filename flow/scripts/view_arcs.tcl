@@ -7,17 +7,23 @@
 # extends over the load from the output driver's own table. That falls
 # short where the port net is long (10.8 ps at FF on the top, run t24).
 # write_view_arcs measures the checks again, with the derates, at each
-# input slew of VIEW_ARC_SLEWS (ps): setup as the period less the port's
-# setup slack, hold as the negative of its hold slack, with the port's
-# delay at zero against an ideal edge at clk and no uncertainty. Then,
-# without derates, it measures each output's late and early arrival at
-# each external load of the view's table, with the parasitics read again
-# after each load, since the delay calculator keeps the first load until
-# then. VIEW_ARCS_SCRIPT (view_arcs.py) writes the checks as tables over
-# the input slew, the late arrivals into the clock-to-output tables and
-# the early ones into a second arc on every output. Delays stay without
-# derates, since the reader derates them itself. The session's
-# constraints are changed for good.
+# clock slew of VIEW_CLOCK_SLEWS (ps, comma-separated) at the clock port
+# and each input slew of VIEW_ARC_SLEWS (ps): setup as the period less the
+# port's setup slack, hold as the negative of its hold slack, with the
+# port's delay at zero against the clock's edge at clk and no uncertainty.
+# The clock's slew at clk moves the block's own tree, and with it every
+# check and clock-to-output: measured at an ideal edge only, the slice's
+# hold of scan_in[2] read 7.2 ps optimistic at the 28.2 ps clock edge that
+# the top gives u_slice_4 at SS (run v01). Then, without derates, it measures each output's late and
+# early arrival at each clock slew and each external load of the view's
+# table, with the parasitics read again after each load, since the delay
+# calculator keeps the first load until then. VIEW_ARCS_SCRIPT
+# (view_arcs.py) writes the checks as tables over the clock and input slew,
+# the late arrivals into the clock-to-output tables, over the clock slew
+# and the load, and the early ones into a second arc on every output, and
+# writes the early and the late view beside it. Delays stay without
+# derates, since the reader derates them itself. The session's constraints
+# are changed for good.
 proc write_view_arcs {liberty arcs corner spef} {
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
@@ -34,20 +40,28 @@ proc write_view_arcs {liberty arcs corner spef} {
     error "an output is still constrained while the input checks are measured"
   }
   set period [get_property [get_clocks clk] period]
+  if {![info exists ::env(VIEW_CLOCK_SLEWS)] || $::env(VIEW_CLOCK_SLEWS) eq ""} {
+    error "VIEW_CLOCK_SLEWS is not set"
+  }
+  set clock_slews [split $::env(VIEW_CLOCK_SLEWS) ,]
+  set clock_port [get_ports clk]
   set channel [open $arcs w]
-  puts $channel "# from view_arcs.tcl, corner $corner: in PORT SLEW_PS EDGE setup|hold PS, out PORT LOAD_FF EDGE late|early PS,\
-    through INPUT OUTPUT SLEW_PS LOAD_FF EDGE late|early PS"
-  foreach slew $::env(VIEW_ARC_SLEWS) {
-    set_input_transition $slew $inputs
-    foreach port $inputs {
-      set name [get_full_name $port]
-      foreach edge {rise fall} {
-        foreach {side check} {max setup min hold} {
-          set paths [find_timing_paths -${edge}_from $port -path_delay $side]
-          if {[llength $paths] > 0} {
-            set slack [get_property [lindex $paths 0] slack]
-            set value [expr {$side eq "max" ? $period - $slack : -$slack}]
-            puts $channel [format "in %s %s %s %s %.5f" $name $slew $edge $check $value]
+  puts $channel "# from view_arcs.tcl, corner $corner: in PORT CLOCK_SLEW_PS SLEW_PS EDGE setup|hold PS,\
+    out PORT CLOCK_SLEW_PS LOAD_FF EDGE late|early PS, through INPUT OUTPUT SLEW_PS LOAD_FF EDGE late|early PS"
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $::env(VIEW_ARC_SLEWS) {
+      set_input_transition $slew $inputs
+      foreach port $inputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+          foreach {side check} {max setup min hold} {
+            set paths [find_timing_paths -${edge}_from $port -path_delay $side]
+            if {[llength $paths] > 0} {
+              set slack [get_property [lindex $paths 0] slack]
+              set value [expr {$side eq "max" ? $period - $slack : -$slack}]
+              puts $channel [format "in %s %s %s %s %s %.5f" $name $clock_slew $slew $edge $check $value]
+            }
           }
         }
       }
@@ -109,15 +123,18 @@ proc write_view_arcs {liberty arcs corner spef} {
       }
       unset_input_delay -clock clk $start
     }
-    foreach port $outputs {
-      set name [get_full_name $port]
-      foreach edge {rise fall} {
-        foreach {side kind} {max late min early} {
-          set paths [find_timing_paths -${edge}_to $port -path_delay $side]
-          if {[llength $paths] > 0} {
-            set slack [get_property [lindex $paths 0] slack]
-            set value [expr {$side eq "max" ? $period - $slack : $slack}]
-            puts $channel [format "out %s %s %s %s %.5f" $name $load $edge $kind $value]
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_port
+      foreach port $outputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+          foreach {side kind} {max late min early} {
+            set paths [find_timing_paths -${edge}_to $port -path_delay $side]
+            if {[llength $paths] > 0} {
+              set slack [get_property [lindex $paths 0] slack]
+              set value [expr {$side eq "max" ? $period - $slack : $slack}]
+              puts $channel [format "out %s %s %s %s %s %.5f" $name $clock_slew $load $edge $kind $value]
+            }
           }
         }
       }

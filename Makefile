@@ -215,12 +215,15 @@ slice-views: build/stamp/oit_slice_views_abstract
 
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_r13) \
-  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) $(TOP_THREADS)
-$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py build/hash/oit_slice_views_views_limit,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
-build/hash/oit_top_eco_views: build/stamp/oit_slice_views_abstract
-$(eval $(call flow_stage,oit_top,eco,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
-$(eval $(call flow_stage,oit_top,eco,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
-$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
+  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) NUM_CORES=4
+# The three corners run side by side.
+TOP_VIEWS_INPUTS := flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py \
+  build/hash/oit_slice_views_views_limit
+$(eval $(call flow_stage,oit_top,eco,views,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+$(eval $(call flow_stage,oit_top,eco,views_fast,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_top,eco,views_typ,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(foreach stage,views views_fast views_typ,$(eval build/hash/oit_top_eco_$(stage): build/stamp/oit_slice_views_abstract))
+$(eval $(call view_limit_stage,oit_top,eco,views views_fast views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
@@ -314,17 +317,18 @@ flat-timing:
 	test "$$(grep -l 'FLAT PASS' build/flat/*.log | wc -l)" -eq 8
 
 # The edges that the top's layout gives the slice's pins, which the slice's view comparison
-# reads from views/oit_slice_top_edges.txt, gathered again from flat timing in the functional
-# and shift modes and compared with that file. The bad input is a copy with one edge
+# reads from views/oit_slice_top_edges.txt, gathered again in the functional and shift modes
+# (the data pins from flat timing, the clock pin from the top's timing on the slice's view)
+# and compared with that file. The bad input is a copy with one edge
 # changed. make slice-pin-edges writes the file from the same sessions.
 EDGE_MODES := func shift
 SLICE_EDGES_FILE := views/oit_slice_top_edges.txt
 .PHONY: flat-edges flat-edge-sessions slice-pin-edges
 flat-edge-sessions:
 	rm -rf build/flat_edges && mkdir -p build/flat_edges
-	$(foreach mode,$(EDGE_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  { $(FLAT_ENV) MODE=$(mode) CORNER=$(corner) sta -no_init -exit scripts/slice_pin_edges.tcl \
-	    > build/flat_edges/$(mode)_$(corner).log 2>&1 || true; } &)) \
+	$(foreach level,flat top,$(foreach mode,$(EDGE_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  { $(FLAT_ENV) LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SLICE_LIB=$(SLICE_VIEWS_r13)/oit_slice_$(corner).lib \
+	    sta -no_init -exit scripts/slice_pin_edges.tcl > build/flat_edges/$(level)_$(mode)_$(corner).log 2>&1 || true; } &))) \
 	wait
 flat-edges: flat-edge-sessions
 	sed 's/^pin slow scan_in\[2\] .*/pin slow scan_in[2] 100.00 100.00/' $(SLICE_EDGES_FILE) > build/flat_edges_bad_input.txt
@@ -332,6 +336,21 @@ flat-edges: flat-edge-sessions
 	scripts/slice_pin_edges.py --check $(SLICE_EDGES_FILE) build/flat_edges/*.log
 slice-pin-edges: flat-edge-sessions
 	scripts/slice_pin_edges.py $(SLICE_EDGES_FILE) build/flat_edges/*.log
+
+# The worst setup and hold paths through a slice pin in the top's timing on release 1.1's
+# slice views (as in release 1.2) and on release 1.3's, by mode and corner, for the record.
+PIN_PATH_CORNERS := slow typ fast
+.PHONY: slice-pin-paths
+slice-pin-paths:
+	rm -rf build/slice_pin_paths && mkdir -p build/slice_pin_paths
+	$(foreach views,r11 r13,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(PIN_PATH_CORNERS),\
+	  { TOP_OUT=$(SIGNOFF_OUT)/oit_top TOP_NETLIST=$(TOP_RESULTS)/6_final.v MODE=$(mode) CORNER=$(corner) \
+	    SLICE_LIB=$(SLICE_VIEWS_$(views))/oit_slice_$(corner).lib sta -no_init -exit scripts/slice_pin_paths.tcl \
+	    > build/slice_pin_paths/$(views)_$(mode)_$(corner).log 2>&1 || true; } &))) \
+	wait
+	for views in r11 r13; do for log in build/slice_pin_paths/$${views}_*.log; do \
+	  grep -q '^PATHS [a-z_]* [a-z]* hold' $$log || { echo "no paths in $$log"; tail -n 3 $$log; exit 1; }; \
+	  sed -n "s/^PATHS /$$views /p" $$log; done; done
 
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json

@@ -158,6 +158,17 @@ build/hash/r11_layout: r11-layout
 signoff-1.1: build/stamp/r11_source
 	$(R11_MAKE) signoff
 
+# Release 1.2's make signoff, in its own sources (commit abad5ea) and build under build/r12,
+# where it builds release 1.1 again in its own build/r11 and then the ECO
+RELEASE_1_2 := abad5ea6b4e0fe943901d7ee456653e8d3ba3fe2
+R12 := build/r12
+.PHONY: signoff-1.2
+signoff-1.2:
+	rm -rf $(R12)/src && mkdir -p $(R12)/src $(R12)/build
+	git archive $(RELEASE_1_2) | tar -x -C $(R12)/src
+	ln -s ../build $(R12)/src/build
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(R12)/src signoff
+
 # RELEASE 1.2: THE TOP'S FUNCTIONAL ECO
 # Synthesis of the new RTL, which is the sign-off's synthesis netlist and from which the
 # patch is derived; the start, release 1.1's routed top; the ECO; the finish and the views.
@@ -202,7 +213,7 @@ SLICE_VIEWS_r13 := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/views
 build/hash/r11_slice: r11-slice
 	@scripts/hash_inputs.sh $@ $(R11)/build/hash/oit_slice_base_views_limit
 SLICE_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl SLICE_START=$(CURDIR)/$(SLICE_RESULTS) \
-  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) NUM_CORES=4
+  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) NUM_CORES=8
 SLICE_VIEWS_INPUTS := build/hash/r11_slice flow/scripts/slice_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py
 $(foreach corner,slow fast typ,$(eval $(call flow_stage,oit_slice,views,views_$(corner),,run,$(SLICE_VIEWS_INPUTS),$(SLICE_VIEWS_SCRIPT) CORNERS=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner))))
 $(foreach corner,slow fast typ,$(eval build/hash/oit_slice_views_views_$(corner): build/hash/r11_slice))
@@ -215,15 +226,14 @@ slice-views: build/stamp/oit_slice_views_abstract
 
 # The block's own views for chip integration, one corner per session as for the slice
 TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEWS=$(SLICE_VIEWS_r13) \
-  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) NUM_CORES=4
-# The three corners run side by side.
-TOP_VIEWS_INPUTS := flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py \
-  build/hash/oit_slice_views_views_limit
-$(eval $(call flow_stage,oit_top,eco,views,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
-$(eval $(call flow_stage,oit_top,eco,views_fast,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
-$(eval $(call flow_stage,oit_top,eco,views_typ,finish,run,$(TOP_VIEWS_INPUTS),$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
-$(foreach stage,views views_fast views_typ,$(eval build/hash/oit_top_eco_$(stage): build/stamp/oit_slice_views_abstract))
-$(eval $(call view_limit_stage,oit_top,eco,views views_fast views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
+  VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) $(TOP_THREADS)
+# The corners run one after another: each ORFS start rewrites the top's copy of the slice
+# abstract (flow/oit_top/config.mk), and three at once overwrote each other's copy.
+$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py build/hash/oit_slice_views_views_limit,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+build/hash/oit_top_eco_views: build/stamp/oit_slice_views_abstract
+$(eval $(call flow_stage,oit_top,eco,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_top,eco,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
@@ -358,15 +368,16 @@ ir-sum:
 
 # The own checks run whatever the sign-off's verdict: in run r01 a failing top sign-off
 # stopped them. The slice's sign-off and release 1.3's slice views run beside the top's
-# flow, and the top's sign-off beside the simulations and release checks; flat timing, the
-# slice pins' edges and the IR sum read the two sign-offs' output,
+# flow, and the top's sign-off beside the top's views, the simulations and the release
+# checks, which wait for the views; flat timing, the slice pins' edges and the IR sum read
+# the two sign-offs' output,
 # and the top's sign-off reads the slice's report, so each waits for them. The exit status
 # is a failure if any part failed.
 signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \
-	$(MAKE) -k -j3 signoff-slice slice-views oit_top-eco-views_limit || status=1; \
-	$(MAKE) -k -j3 signoff-top-only verify release || status=1; \
+	$(MAKE) -k -j3 signoff-slice slice-views top || status=1; \
+	$(MAKE) -k -j4 signoff-top-only oit_top-eco-views_limit verify release || status=1; \
 	$(MAKE) -k flat-timing flat-edges ir-sum || status=1; \
 	exit $$status
 

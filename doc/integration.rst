@@ -260,9 +260,9 @@ OpenSTA 3.1.0 (``sta``)            ``read_liberty``; a wrapper module with one i
                                                                                                release-slice-arcs`` (SS) and ``make
                                                                                                release-top-arcs`` (SS and FF), whose
                                                                                                results the Figures table gives
-OpenROAD 26Q2 (``openroad``)       ``read_liberty`` of each corner's view, in ``make           pin names and directions as in the
-                                   release-views``                                             abstract and the database; a
-                                                                                               ``max_transition`` on every signal input
+OpenROAD 26Q2 (``openroad``)       ``make release-views`` parses each corner's view as text    pin names and directions as in the
+                                   beside the database; release 1.2's check does not call      abstract and the database; a
+                                   ``read_liberty`` on the views                               ``max_transition`` on every signal input
 OpenROAD 26Q2, in the top's flow   ``read_liberty -corner`` of the slice's three views, then   the slice as a macro with its arcs in
                                    the flow's timing repair and reports                        every corner of the top's flow
 Yosys 0.69, in the top's           ``read_liberty -lib`` of the slice's slow view, with the    the slice's ports for synthesis; no timing

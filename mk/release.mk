@@ -60,7 +60,7 @@ define sdc_mode
 
 endef
 
-release-sdc:
+release-sdc: slice-views
 	mkdir -p $(RELEASE_DIR)/sdc $(RELEASE_FAULTS)
 	$(foreach mode,$(RELEASE_TOP_MODES),$(call sdc_mode,oit_top,$(mode),$(RELEASE_TOP)/6_final.v,$(RELEASE_TOP)/6_final.spef))
 	$(foreach mode,$(RELEASE_SLICE_MODES),$(call sdc_mode,oit_slice,$(mode),$(RELEASE_SLICE)/6_final.v,$(RELEASE_SLICE)/6_final.spef))
@@ -120,13 +120,16 @@ RELEASE_SLICE_DRIVES := bufx4 top limit
 SLICE_EDGES := views/oit_slice_top_edges.txt
 # release_arcs SESSION CORNER DRIVE VIEWS: VIEWS is LIBERTY=... or LIBERTY_EARLY=... LIBERTY_LATE=...
 release_arcs = env SESSION=$(1) CORNER=$(2) DRIVE=$(3) EDGES=$(SLICE_EDGES) NETLIST=$(RELEASE_SLICE)/6_final.v \
-  SPEF=$(RELEASE_SLICE)/6_final.spef $(4) FIGURES=$(RELEASE_DIR)/views/slice_arcs_$(2)_$(3).figures \
+  SPEF=$(RELEASE_SLICE)/6_final.spef $(4) FIGURES=$(RELEASE_DIR)/views/slice_arcs_$(2)-$(3).figures \
   TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_slice_arcs.tcl
 release-slice-arcs: slice-views
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
 	for corner in $(RELEASE_SLICE_ARCS_CORNERS); do for drive in $(RELEASE_SLICE_DRIVES); do \
+	  $(call release_arcs,flat,$$corner,$$drive,) > $(RELEASE_DIR)/views/slice_arcs_flat_$${corner}_$$drive.log 2>&1 & \
+	done; done; wait
+	for corner in $(RELEASE_SLICE_ARCS_CORNERS); do for drive in $(RELEASE_SLICE_DRIVES); do \
 	  log=$(RELEASE_DIR)/views/slice_arcs_flat_$${corner}_$$drive.log; \
-	  $(call release_arcs,flat,$$corner,$$drive,) > $$log 2>&1 || { grep '^ARCS' $$log || tail -n 5 $$log; exit 1; }; \
+	  grep '^ARCS flat' $$log || { tail -n 5 $$log; exit 1; }; \
 	done; done
 	awk -f tests/cases/late_output.awk \
 	  $(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_late_output.lib
@@ -145,32 +148,44 @@ release-slice-arcs: slice-views
 	exit $$status
 
 # The same comparison for the top, at SS and FF, each corner in its own sessions and in both
-# forms: the top's Liberty views against flat timing of the top netlist and parasitics with every slice copy on
-# the slice's own netlist and parasitics. It adds each path from an input straight to an
-# output. The bad input is the SS view with the clock-to-output of cull_mask[0] 50 ps late,
-# which must be listed with that difference.
+# forms: the top's Liberty views against flat timing of the top netlist and parasitics with
+# every slice copy on the slice's own netlist and parasitics, at an ideal clock edge and at
+# a 40 ps one. It adds each path from an input straight to an output. The bad input is the SS
+# view with the clock-to-output of cull_mask[0] 50 ps late, which must be listed with that
+# difference.
 RELEASE_TOP_ARCS_CORNERS := slow fast
-release_top_arcs = env SESSION=$(1) CORNER=$(2) NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef \
+RELEASE_TOP_CLOCK_EDGES := ideal 40
+release_top_arcs = env SESSION=$(1) CORNER=$(2) CLOCK_SLEW=$(if $(filter ideal,$(4)),,$(4)) \
+  NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef \
   SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v SLICE_SPEF=$(RELEASE_SLICE)/6_final.spef $(3) \
-  FIGURES=$(RELEASE_DIR)/views/top_arcs_$(2).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
+  FIGURES=$(RELEASE_DIR)/views/top_arcs_$(2)_$(4).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
   FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_top_arcs.tcl
 
-release-top-arcs:
+release-top-arcs: oit_top-eco-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
-	for corner in $(RELEASE_TOP_ARCS_CORNERS); do \
-	  $(call release_top_arcs,flat,$$corner,) > $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log 2>&1 \
-	    || { grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log || tail -n 5 $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; exit 1; }; \
-	  grep '^TOP ARCS' $(RELEASE_DIR)/views/top_arcs_flat_$$corner.log; \
-	done
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for edge in $(RELEASE_TOP_CLOCK_EDGES); do \
+	  env SESSION=flat CORNER=$$corner CLOCK_SLEW=$$( [ $$edge = ideal ] || echo $$edge ) \
+	    NETLIST=$(RELEASE_TOP)/6_final.v SPEF=$(RELEASE_TOP)/6_final.spef \
+	    SLICE_NETLIST=$(RELEASE_SLICE)/6_final.v SLICE_SPEF=$(RELEASE_SLICE)/6_final.spef \
+	    FIGURES=$(RELEASE_DIR)/views/top_arcs_$${corner}_$$edge.figures FLOW_HOME=$(FLOW_HOME) \
+	    $(RELEASE_STA) scripts/check_top_arcs.tcl > $(RELEASE_DIR)/views/top_arcs_flat_$${corner}_$$edge.log 2>&1 & \
+	done; done; wait
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for edge in $(RELEASE_TOP_CLOCK_EDGES); do \
+	  log=$(RELEASE_DIR)/views/top_arcs_flat_$${corner}_$$edge.log; \
+	  grep '^TOP ARCS flat' $$log || { tail -n 5 $$log; exit 1; }; \
+	done; done
 	awk -f tests/cases/late_output.awk \
 	  $(RELEASE_TOP)/oit_top_slow.lib > $(RELEASE_FAULTS)/oit_top_late_output.lib
-	@$(call release_must_fail,top_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_top_arcs,view,slow,LIBERTY=$(RELEASE_FAULTS)/oit_top_late_output.lib))
+	@$(call release_must_fail,top_arcs_fault,^cull_mask\[0\]:max  *[-0-9.]*  *[-0-9.]*  *[45][0-9]\.,$(call release_top_arcs,view,slow,LIBERTY=$(RELEASE_FAULTS)/oit_top_late_output.lib,ideal))
 	status=0; \
-	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for form in single early_late; do \
+	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for edge in $(RELEASE_TOP_CLOCK_EDGES); do for form in single early_late; do \
 	  case $$form in single) views="LIBERTY=$(RELEASE_TOP)/oit_top_$$corner.lib";; \
 	    *) views="LIBERTY_EARLY=$(RELEASE_TOP)/oit_top_$${corner}_early.lib LIBERTY_LATE=$(RELEASE_TOP)/oit_top_$${corner}_late.lib";; esac; \
-	  log=$(RELEASE_DIR)/views/top_arcs_view_$${corner}_$$form.log; \
-	  $(call release_top_arcs,view,$$corner,$$views) > $$log 2>&1 || status=1; \
+	  log=$(RELEASE_DIR)/views/top_arcs_view_$${corner}_$${edge}_$$form.log; \
+	  env SESSION=view CORNER=$$corner CLOCK_SLEW=$$( [ $$edge = ideal ] || echo $$edge ) \
+	    NETLIST=$(RELEASE_TOP)/6_final.v $$views FIGURES=$(RELEASE_DIR)/views/top_arcs_$${corner}_$$edge.figures \
+	    TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_top_arcs.tcl \
+	    > $$log 2>&1 || status=1; \
 	  echo "$$form:"; grep -q '^port:check' $$log && sed -n '/^port:check/,$$p' $$log || tail -n 5 $$log; \
-	done; done; \
+	done; done; done; \
 	exit $$status

@@ -1,14 +1,14 @@
 # Compares the top's Liberty view with flat timing of the top, its slices included as their
 # own netlists and parasitics. Both sessions time every port against the ideal clock edge at
-# clk, with zero port delays and no uncertainty, and drive every data input with the flow
-# mode's BUFx4. Inputs are timed with the outputs unconstrained, outputs with the inputs
+# clk (or an edge of CLOCK_SLEW ps), with zero port delays and no uncertainty, and drive every
+# data input with the flow mode's BUFx4. Inputs are timed with the outputs unconstrained, outputs with the inputs
 # unconstrained, and the paths from an input straight to an output with both, so that each
 # figure comes from one kind of path.
 #   sta -no_init -exit scripts/check_top_arcs.tcl
 # Environment: SESSION (flat, then view), CORNER (slow or fast), NETLIST and SPEF (the top's),
 # SLICE_NETLIST and SLICE_SPEF (flat), LIBERTY (view), or LIBERTY_EARLY and LIBERTY_LATE
 # (the early and late views, read with -min and -max), FIGURES (written by flat, compared by
-# view), TOLERANCE_PS, OCV (off drops the derates in both sessions), FLOW_HOME, PATHS (keys
+# view), CLOCK_SLEW, TOLERANCE_PS, OCV (off drops the derates in both sessions), FLOW_HOME, PATHS (keys
 # as in the table, whose paths are reported in full).
 
 proc fail {text} {
@@ -122,6 +122,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# CLOCK_SLEW gives clk a real edge in both sessions, where the views' clock slew tables are read.
+set edge_label ""
+if {[info exists ::env(CLOCK_SLEW)] && $::env(CLOCK_SLEW) ne ""} {
+  set_input_transition $::env(CLOCK_SLEW) [get_ports clk]
+  set edge_label " at a $::env(CLOCK_SLEW) ps clock edge"
+}
 if {[info exists ::env(OCV)] && $::env(OCV) eq "off"} {
   unset_timing_derate
 }
@@ -188,7 +194,7 @@ if {$session eq "flat"} {
   set channel [open $::env(FIGURES) w]
   puts $channel $found
   close $channel
-  puts "TOP ARCS flat $::env(CORNER): [dict size $found] port checks"
+  puts "TOP ARCS flat $::env(CORNER)$edge_label: [dict size $found] port checks"
   exit 0
 }
 
@@ -259,12 +265,12 @@ if {[llength $rows] == 0} {
   fail "no port check in both sessions"
 }
 lassign [lindex $rows 0] worst_key - - worst
-puts [format "TOP ARCS %s: %d port checks compared, largest difference %.1f ps at %s, %d over %.1f ps, %d in one session only, %d ports untimed in both" \
-  $::env(CORNER) [llength $rows] $worst $worst_key $over $tolerance [llength $missing] [llength $untimed]]
+puts [format "TOP ARCS %s%s: %d port checks compared, largest difference %.1f ps at %s, %d over %.1f ps, %d in one session only, %d ports untimed in both" \
+  $::env(CORNER) $edge_label [llength $rows] $worst $worst_key $over $tolerance [llength $missing] [llength $untimed]]
 foreach key [lrange $missing 0 9] {
   puts "ONLY IN ONE SESSION $key"
 }
 if {$over > 0 || [llength $missing] > 0} {
   fail "$over port checks differ by more than $tolerance ps, [llength $missing] in one session only"
 }
-puts "TOP ARCS PASS $::env(CORNER)"
+puts "TOP ARCS PASS $::env(CORNER)$edge_label"

@@ -26,10 +26,7 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 set liberty $::env(RESULTS_DIR)/oit_top_$corner.lib
 write_timing_model -scene $corner -library_name oit_top_$corner -cell_name oit_top $liberty
-# The corners' sessions run side by side, so only the slow one writes the abstract.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/oit_top.lef
-}
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/oit_top.lef
 
 # INPUT CHECKS AND CLOCK-TO-OUTPUT, AND THE EARLY AND LATE VIEWS
 source [file join [file dirname $::env(VIEW_ARCS_SCRIPT)] view_arcs.tcl]

@@ -72,10 +72,11 @@ release-sdc: slice-views
 	  $(RELEASE_STA) scripts/handoff_sdc.tcl)
 
 # VIEWS
-# The abstract and the Liberty of each level against its final database, and the slew limit on
-# every signal input of each Liberty view. The bad inputs are a slice abstract with one pin
-# moved to another layer, a slice Liberty with one output turned into an input, and one with
-# the slew limit of quad_valid taken out.
+# The abstract and the Liberty of each level against its final database, the slew limit on
+# every signal input of each Liberty view, and each view read alone by OpenSTA without an
+# error or warning. The bad inputs are a slice abstract with one pin moved to another layer,
+# a slice Liberty with one output turned into an input, one with the slew limit of
+# quad_valid taken out, and one cut short.
 # The top's views come from their own stage, which the top's flow does not run: in run r01
 # this check found no abstract of the top.
 release-views: slice-views oit_top-eco-views_limit
@@ -90,6 +91,14 @@ release-views: slice-views oit_top-eco-views_limit
 	  $(RELEASE_OPENROAD) scripts/check_views.tcl > $(RELEASE_DIR)/views/oit_top.log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)' $(RELEASE_DIR)/views/oit_top.log; exit 1; }
 	grep '^VIEWS' $(RELEASE_DIR)/views/oit_top.log
+	for view in $(call VIEW_FILES,$(RELEASE_SLICE_VIEWS),oit_slice) $(call VIEW_FILES,$(RELEASE_TOP),oit_top); do \
+	  log=$(RELEASE_DIR)/views/read_$$(basename $$view .lib).log; \
+	  LIBERTY=$$view $(RELEASE_STA) scripts/read_view.tcl > $$log 2>&1 || { grep '^READ' $$log || tail -n 3 $$log; exit 1; }; \
+	  grep '^READ' $$log; \
+	done
+	head -c 200000 $(RELEASE_SLICE_VIEWS)/oit_slice_slow.lib > $(RELEASE_FAULTS)/oit_slice_cut.lib
+	@$(call release_must_fail,views_read_fault,READ FAIL oit_slice_cut.lib,LIBERTY=$(RELEASE_FAULTS)/oit_slice_cut.lib \
+	  $(RELEASE_STA) scripts/read_view.tcl)
 	awk '/^  PIN cull_mask\[0\]$$/ { pin = 1 } pin && /LAYER M5/ { sub(/M5/, "M4"); pin = 0 } { print }' \
 	  $(RELEASE_SLICE)/oit_slice.lef > $(RELEASE_FAULTS)/oit_slice_moved_pin.lef
 	sed '/pin("cull_mask\[0\]")/,/direction/ s/direction : output/direction : input/' \

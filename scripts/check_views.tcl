@@ -1,6 +1,6 @@
 # Holds a level's LEF abstract and Liberty views to its final layout: the same pins with the
 # same directions, and in the abstract the same shapes, layers and sides; in the Liberty,
-# which OpenROAD's read_liberty must read, a slew limit on every signal input.
+# a slew limit on every signal input.
 #   openroad -exit -no_init scripts/check_views.tcl
 # Environment: ODB (the level's final database), LEF (its abstract), LIBERTY (its views,
 # separated by spaces), INPUT_SLEW (the slew limit in ps that every signal input of a view
@@ -173,10 +173,6 @@ dict for {where count} $lef_sides {
 # direction. Supply pins are named without a direction that means anything, since the
 # timing model lists them as inputs.
 foreach liberty $::env(LIBERTY) {
-  if {[catch {read_liberty $liberty} message]} {
-    fail "[file tail $liberty]: read_liberty failed: $message"
-    continue
-  }
   set channel [open $liberty]
   set text [read $channel]
   close $channel

@@ -311,6 +311,47 @@ views give no capacitance limit.
 database: pin names, directions, shapes, layers and sides, and the slew limit on every
 signal input of each Liberty view.
 
+Release 1.3's views
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is not yet released. Its flow writes release 1.2's views again, and the
+figures below are those of run v02, on a copy of run r04's build. Each check and
+clock-to-output is measured at six clock edges at ``clk`` (5 to 280 ps) as well as the
+six data edges or seven loads, and written as a table over both. In release 1.2's views
+the slice's checks were measured at an ideal clock edge. The top's tree gives the slices'
+clock pins edges of 21 to 38 ps at SS, and at the slowest of them every check of the
+slice's view was 8.5 to 12.0 ps off (run v01). Each level and corner has three files, written from the same measurements:
+
+===========================  ==================================================  ===========================================
+File                         Form                                                Read by
+===========================  ==================================================  ===========================================
+``NAME_CORNER.lib``          one file per corner, the early clock-to-output as   the sign-off's macro table, for the top's
+                             a second arc under ``when : "clk"``                 sign-off; the top's flow and view sessions
+``NAME_CORNER_early.lib``    early delays only, no condition on any arc          ``read_liberty -min``
+``NAME_CORNER_late.lib``     late delays only, no condition on any arc           ``read_liberty -max``
+===========================  ==================================================  ===========================================
+
+The checks are the same in all three. The readers run on them in run v02:
+
+- OpenSTA 3.1.0 read each of the 18 views alone without an error or warning (``make
+  release-views``).
+- OpenSTA compared the single view, and the early and late pair read with ``-min`` and
+  ``-max``, with flat timing port by port. The slice was compared at SS and FF with a
+  BUFx4's edge, at the edges that the top's layout gives each pin and at 280 ps. The top
+  was compared at SS and FF at an ideal and a 40 ps clock edge. Both forms gave the same
+  largest differences in every case: 4.2, 0.9 and 0.1 ps for the slice at SS, 3.3, 0.4
+  and 0.0 ps at FF, and 4.5 and 4.3 ps for the top at SS, 2.5 and 2.2 ps at FF, all under
+  the 5 ps limit.
+- OpenROAD 26Q2 read the slice's single views with ``read_liberty -corner`` in the top's
+  view sessions without a warning.
+- Yosys 0.69 read all 18 with ``read_liberty -lib`` without an error.
+
+The top's sign-off reads the single views through its macro table. Its figures stand for
+the early and late pair as well, because both forms come from the same measurements and
+gave the same comparison with flat timing. On the new slice views the top's sign-off
+passed as before, with its setup at SS up from +15.4 to +21.9 ps on the path from
+``scan_in[16]`` into slice 4. Every hold was unchanged (run v02).
+
 Estimates
 ---------
 

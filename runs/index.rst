@@ -440,3 +440,25 @@ its RTL and scripts.
      - 0 (deck), 0 route violations
      - 19,825
      - 2,787
+   * - `v01 <v01_slice_view_edges.rst>`_
+     - slice
+     - 9ce014b (copy of run r04's build)
+     - the slice's comparison also at the edges that the top gives each pin and at 280 ps: release 1.2's slice views fail on 644 of 644 checks at SS (12.0 ps) and 1 at FF; cause, every check and clock-to-output measured at an ideal clock edge (``scan_in[2]`` hold 7.2 ps optimistic at ``u_slice_4``'s 28.2 ps clock edge)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `v02 <v02_views_written_again.rst>`_
+     - both
+     - d8d326e (copy of run r04's build)
+     - release 1.3's views over clock and data edges, single and early/late, on release 1.2's layout: the slice's comparison within 0.9 ps at the top's edges (4.2 ps at a BUFx4's), the top's within 4.5 ps at SS and 2.5 ps at FF in both forms; top SIGNOFF PASS (31) on the new slice views, setup +21.9 ps (r04 +15.4); no layout stage ran
+     - +21.9 (sign-off; flat +20.6)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - n/a (no layout stage)
+     - 19,825
+     - 2,787

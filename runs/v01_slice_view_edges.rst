@@ -85,16 +85,17 @@ at 158.4 ps, and ``u_slice_4``'s clock pin gets a 28.2 ps edge (SS). The hold of
 ``scan_in[2]`` (rise), measured on the slice's netlist and parasitics with the
 sign-off's derates (SS):
 
-============================  ===================  ===================
-Data edge at ``scan_in[2]``   clock edge 0 ps      clock edge 28.2 ps
-============================  ===================  ===================
-157.5 ps                      57.75 ps             64.97 ps
-158.4 ps                      57.58 ps             64.80 ps
-release 1.2's view, 158.4 ps  57.59 ps (the table over the data edge, 80 and 160 ps)
-============================  ===================  ===================
+=============================  ===============  ==================
+Hold of ``scan_in[2]`` (rise)  clock edge 0 ps  clock edge 28.2 ps
+=============================  ===============  ==================
+flat, data edge 157.5 ps       57.75 ps         64.97 ps
+flat, data edge 158.4 ps       57.58 ps         64.80 ps
+release 1.2's view, 158.4 ps   57.59 ps         57.59 ps
+=============================  ===============  ==================
 
-The view's table gives the ideal clock edge's value to 0.01 ps, so the interpolation over
-the data edge costs nothing. The 7.2 ps is the clock edge alone. In the top's timing on
+The view's table, over the data edge alone (points at 80 and 160 ps), gives the ideal
+clock edge's value to 0.01 ps at any clock edge, so the interpolation over the data edge
+costs nothing. The 7.2 ps is the clock edge alone. In the top's timing on
 the slice's view, that hold reads 3.9 ps optimistic at the top's ``scan_in[18]`` against
 flat timing of the top (slack -167.1 ps against -171.0 ps, SS, abstract mode). The top's
 own view, written from that session, reads it 6.2 ps optimistic (-164.8 ps). How the 7.2

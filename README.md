@@ -26,14 +26,23 @@ the cull queue east of the middle (green) and the resolve queue along the east e
 | 1.2 | abad5ea | r04 (`runs/r04_release.rst`) | SIGNOFF PASS at both levels, exit status 2 from the top's Liberty comparison alone. |
 
 Each release is one `make signoff` from a fresh clone with an empty `build/`, at one
-commit, at the pinned thread counts (6 for the slice, 8 for the top). Since commit
-ee85bc0, `make signoff` builds release 1.2. It first builds release 1.1's layout from
-that release's own sources at commit c02b932, read from the repository's history into
-`build/r11`, and then runs the ECO on its routed top. `make signoff-1.1` rebuilds and
-signs off release 1.1 alone, by release 1.1's own `make signoff` in `build/r11`.
+commit, at the pinned thread counts (6 for the slice, 8 for the top). At this commit
+`make signoff` builds release 1.3's flow. It first builds release 1.1's layout from that
+release's own sources at commit c02b932, read from the repository's history into
+`build/r11`, then runs release 1.2's ECO on its routed top, and then writes both levels'
+views again. Earlier releases stay buildable, each by one command. `make signoff-1.1`
+runs release 1.1's own `make signoff` in `build/r11`, and `make signoff-1.2` runs release
+1.2's own `make signoff` from commit abad5ea in `build/r12`. Neither command has been
+run. Releases 1.1 and 1.2 were each made by the `make signoff` of their own commit (runs
+r02 and r04).
 
-Release 1.3, the views of release 1.2's layout written again as an early and a late
-Liberty per corner, is in progress and not yet released.
+Release 1.3 is release 1.2's layout with its views written again: every check and
+clock-to-output over the clock's edge at `clk` as well, and an early and a late Liberty
+per corner beside the single view. It is not yet released. Its flow ran on a copy of run
+r04's build (run v02): the slice's views within 0.9 ps of flat timing at the edges that
+the top gives each pin, the top's within 4.5 ps at SS and 2.5 ps at FF in both forms,
+and the top's sign-off passing on the new slice views. The release is one `make signoff`
+from a fresh clone at one commit, still to be run.
 
 ## Targets and results
 
@@ -61,7 +70,7 @@ estimates.
 | Slew at the slices' first cells (flat) | the library's 320 ps | no pin over at SS or FF (flat electrical of the ECO'd block); every slice input at most 227.0 ps in the top's view (limit 280 ps) on release 1.1's top before the ECO | r04, `make flat-timing` and the route stage's log |
 | Slice clock pins against the top's registers | within 30 ps | +8.6 to +19.8 ps at SS, +10.7 to +19.4 ps at FF (flat) | r04 |
 | Slice Liberty against flat timing of the slice | within 5 ps (own check) | 0 of 644 port checks over 5 ps, 4.4 ps at most (SS) | r04, `make release-slice-arcs` |
-| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 10 of 758 port checks over 5 ps at SS (6.2 ps at most, `scan_in` holds), 0 at FF (2.2 ps at most); release 1.1's views failed 83 and 106 (run t24) | r04, `make release-top-arcs` |
+| Top Liberty against flat timing of the top | within 5 ps (own check) | not met: 10 of 758 port checks over 5 ps at SS (6.2 ps at most, `scan_in` holds), 0 at FF (2.2 ps at most); release 1.1's views failed 83 and 106 (run t24); release 1.3's flow: 0 over 5 ps, 4.5 ps at SS, 2.5 ps at FF (run v02) | r04, `make release-top-arcs` |
 
 ## Status
 
@@ -104,14 +113,19 @@ Open:
 - The slices' clock offsets move by several ps between runs that differ only in the
   top's route, up to +26.7 ps at FF in run t22 (`runs/r04_release.rst`, section Timing
   against release 1.1).
-- The top's Liberty views fail their comparison with flat timing (table above), so
-  `make signoff` ends with exit status 2 and `signoff/pending` lists the check. The ten
-  `scan_in` holds come through the slice's view and stay until it is written again
-  (`runs/s06_view_writer.rst`, section What is still over 5 ps).
-- The views' early clock-to-output arcs carry the condition `when : "clk"`, and only
-  OpenSTA, OpenROAD and Yosys were run on them (Integration notes, section Hand-off
-  views). Release 1.3 (in progress) rewrites them as an early and a late Liberty per
-  corner.
+- Release 1.2's top Liberty views fail their comparison with flat timing (table above),
+  so its `make signoff` ended with exit status 2. The ten `scan_in` holds came through the
+  slice's view, measured at an ideal clock edge (`runs/v01_slice_view_edges.rst`).
+  Release 1.3's flow passes the comparison (`runs/v02_views_written_again.rst`), and its
+  release run is still to be made.
+- Release 1.2's views carry each early clock-to-output arc under `when : "clk"`, and
+  only OpenSTA, OpenROAD and Yosys were run on them (Integration notes, section Hand-off
+  views). Release 1.3 adds an early and a late Liberty per corner without conditions.
+- In release 1.3's flow the top's view reads the `scan_in` setups up to 4.5 ps
+  optimistic and their holds up to 4.1 ps pessimistic at SS, inside the 5 ps. The slice's
+  view matches flat timing of the slice there, and the difference between the top's
+  session on the slice's view and flat timing of the top was not traced
+  (`runs/v02_views_written_again.rst`).
 - A GDS built again from the same sources equals the earlier one in geometry but not in
   bytes, since each structure carries its date (`runs/r04_release.rst`, section Release
   1.1 built again).
@@ -149,10 +163,14 @@ from the PDK or the flow into this repository.
 | `make sim` | the bench's twelve runs at SLOTS = 5 |
 | `make slots` | elaboration and short runs at SLOTS 3, 4 and 5 |
 | `make slice` | release 1.1's slice to GDS and views, from its own sources in `build/r11` |
-| `make top` | release 1.2's top, built as release 1.1's top in `build/r11` followed by the functional ECO on its routed database (`build/oit_top`, variant eco) |
-| `make signoff` | release 1.2 at both levels, the sign-off command on each and the own checks (verify, flat timing and flat electrical, IR sum, release) |
+| `make top` | release 1.2's top, built as release 1.1's top in `build/r11` followed by the functional ECO on its routed database (`build/oit_top`, variant eco); the views are separate stages |
+| `make slice-views` | release 1.3's slice views, written again from release 1.1's routed slice |
+| `make signoff` | release 1.3 at both levels, the sign-off command on each and the own checks (verify, flat timing and flat electrical, the slice pins' edges, IR sum, release) |
 | `make signoff-1.1` | release 1.1 alone, by its own `make signoff` in `build/r11` |
-| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC, and the UPF |
+| `make signoff-1.2` | release 1.2 alone, by its own `make signoff` from commit abad5ea in `build/r12` |
+| `make slice-pin-paths` | the worst setup and hold paths through a slice pin on release 1.1's and release 1.3's slice views, by mode and corner |
+| `make slice-pin-edges` | writes `views/oit_slice_top_edges.txt` from the sign-off's timing |
+| `make handoff` | both levels' GDS, LEF, Liberty (single, early and late per corner), netlist, SPEF and stand-alone SDC, and the UPF |
 | `make verify` | the project's own checks on the final databases |
 | `make release` | isolation, stand-alone SDC and view checks on the final databases |
 | `make verify-scan-top-slices` | the top's scan simulation with the slice netlists, the clamps in reset included, outside `make verify` (run f03) |
@@ -176,5 +194,6 @@ inputs changes.
 | `upf/` | power intent |
 | `scripts/` | the project's own checks, simulations and build scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
+| `views/` | the edges that the top's layout gives the slice's pins, generated |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |

@@ -31,7 +31,7 @@ oit_top,exceptions,3
 oit_top,hold_slack_ns,0.001946
 oit_top,period_ns,0.889
 oit_top,power_mw,219.001
-oit_top,setup_slack_ns,0.021943
+oit_top,setup_slack_ns,0.015353
 oit_top,synth_cells,16659
 oit_top,timed_endpoints,21683
 oit_top,wire_length_um,372287

@@ -362,6 +362,21 @@ slice-pin-paths:
 	  grep -q '^PATHS [a-z_]* [a-z]* hold' $$log || { echo "no paths in $$log"; tail -n 3 $$log; exit 1; }; \
 	  sed -n "s/^PATHS /$$views /p" $$log; done; done
 
+# This build's layout against another build of the same layout (REF, a build folder), as a
+# release that keeps its layout is recorded. The bad input is REF with one line added to
+# the ECO'd top's DEF, which the comparison must find.
+.PHONY: compare-layouts
+compare-layouts:
+	test -n "$(REF)" && test -d "$(REF)"
+	rm -rf build/compare_bad && mkdir -p build/compare_bad
+	for folder in r11 oit_top; do cp -rs "$$(realpath $(REF))/$$folder" build/compare_bad/; done
+	rm build/compare_bad/$(patsubst build/%,%,$(TOP_RESULTS))/6_final.def
+	sed '1a # changed' $(REF)/$(patsubst build/%,%,$(TOP_RESULTS))/6_final.def \
+	  > build/compare_bad/$(patsubst build/%,%,$(TOP_RESULTS))/6_final.def
+	! scripts/compare_layouts.sh build build/compare_bad > build/compare_bad.log 2>&1
+	grep -q 'eco/6_final.def .*DIFFERENT' build/compare_bad.log
+	scripts/compare_layouts.sh build $(REF)
+
 ir-sum:
 	! scripts/ir_sum.py tests/cases/ir_report_high.json $(SIGNOFF_OUT)/oit_slice/report.json
 	scripts/ir_sum.py $(SIGNOFF_OUT)/oit_top/report.json $(SIGNOFF_OUT)/oit_slice/report.json

@@ -82,7 +82,29 @@ setup slack 1061.5 ps flat, 1066.1 ps in the view; hold slack -292.4 ps and -296
 The slice's view matches flat timing of the slice at those edges to 0.9 ps, so the 4 ps
 lies between the top's session on the slice's view and flat timing of the top. It is the
 part that run v01 found but did not trace, with its sign reversed now that the slice's
-view no longer cancels it. It stays inside the 5 ps, and it was not traced here either.
+view no longer cancels it. The two paths of ``scan_in[6]`` (setup, SS, into
+``u_slice_1/scan_in[2]``) show where it comes from. They agree to 0.1 ps up to the slice's
+pin and differ in the clock path at the last feed buffer, ``u_slice_1_clock_feed_buffer_1``
+(BUFx4):
+
+==============================  =======================  =======================
+                                top on the slice's view  flat timing of the top
+==============================  =======================  =======================
+feed buffer delay               31.2 ps                  27.3 ps
+wire to the next cell           2.5 ps (to the pin)      13.2 ps (to
+                                                         ``clkbuf_0_clk``)
+edge at that cell               37.9 ps at the pin       56.9 ps at
+                                                         ``clkbuf_0_clk``
+==============================  =======================  =======================
+
+The view gives its clock pin the capacitance of the whole port net as one lumped load
+(10.7 fF), so the top's delay calculator sees the buffer drive it with no wire resistance
+in between, 3.9 ps slower than flat timing finds with the slice's wire as an RC network.
+The slice's share of that wire is measured inside the view from the pin, at the pin's
+edge. The clock therefore reaches the slice's registers about 4 ps later in the top's
+session than in flat timing, which makes the view's setups optimistic and its holds
+pessimistic by that much. It is the usual limit of a lumped pin load, and it stays inside
+the 5 ps.
 
 The top's sign-off on the new slice views
 -----------------------------------------
@@ -165,5 +187,5 @@ Not done
 
 ``make verify`` did not run (its simulations read no view). TT was not compared against
 flat timing at either level. No layout stage ran, so the byte-for-byte comparisons of
-release 1.3 against release 1.2 wait for the release's own run. The 4 ps between the
-top's session on the slice's view and flat timing of the top was not traced.
+release 1.3 against release 1.2 wait for the release's own run. The lumped clock pin
+load was read from one path (``scan_in[6]``), not from every slice.

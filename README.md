@@ -123,9 +123,8 @@ Open:
   views). Release 1.3 adds an early and a late Liberty per corner without conditions.
 - In release 1.3's flow the top's view reads the `scan_in` setups up to 4.5 ps
   optimistic and their holds up to 4.1 ps pessimistic at SS, inside the 5 ps. The slice's
-  view matches flat timing of the slice there, and the difference between the top's
-  session on the slice's view and flat timing of the top was not traced
-  (`runs/v02_views_written_again.rst`).
+  view gives its clock pin one lumped load, and the top's last clock feed buffer then
+  reads 3.9 ps slower than in flat timing (`runs/v02_views_written_again.rst`).
 - A GDS built again from the same sources equals the earlier one in geometry but not in
   bytes, since each structure carries its date (`runs/r04_release.rst`, section Release
   1.1 built again).

@@ -329,8 +329,8 @@ flat-timing:
 # The edges that the top's layout gives the slice's pins, which the slice's view comparison
 # reads from views/oit_slice_top_edges.txt, gathered again in the functional and shift modes
 # (the data pins from flat timing, the clock pin from the top's timing on the slice's view)
-# and compared with that file. The bad input is a copy with one edge
-# changed. make slice-pin-edges writes the file from the same sessions.
+# and compared with that file. The bad input is a copy with one edge changed. make
+# slice-pin-edges writes the file from the same sessions.
 EDGE_MODES := func shift
 SLICE_EDGES_FILE := views/oit_slice_top_edges.txt
 .PHONY: flat-edges flat-edge-sessions slice-pin-edges
@@ -384,10 +384,9 @@ ir-sum:
 # The own checks run whatever the sign-off's verdict: in run r01 a failing top sign-off
 # stopped them. The slice's sign-off and release 1.3's slice views run beside the top's
 # flow, and the top's sign-off beside the top's views, the simulations and the release
-# checks, which wait for the views; flat timing, the slice pins' edges and the IR sum read
-# the two sign-offs' output,
-# and the top's sign-off reads the slice's report, so each waits for them. The exit status
-# is a failure if any part failed.
+# checks, which wait for the views. Flat timing, the slice pins' edges and the IR sum read
+# the two sign-offs' output, and the top's sign-off reads the slice's report, so each
+# waits for them. The exit status is a failure if any part failed.
 signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \

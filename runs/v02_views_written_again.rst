@@ -182,10 +182,26 @@ Other checks
   OpenROAD read the slice's three single views in the top's view sessions without a
   warning.
 
+The whole command on this build
+-------------------------------
+
+Last, ``make signoff`` ran once on the same build, 05:29 to 06:10 UTC (41 min). No flow
+stage ran again, since every stage's inputs were current. The sign-offs and own checks
+all ran, with these results:
+
+- ``SIGNOFF PASS oit_slice: 29 passed`` and ``SIGNOFF PASS oit_top: 31 passed``.
+- Flat timing (``FLAT PASS`` in all 8 runs), the slice pins' edges (``EDGES PASS``) and
+  the IR sum (2.503%).
+- Every verify check and every release check, each bad input failing as it must. This
+  covers the slice's and the top's Liberty comparisons above and the 18 views read alone.
+- Exit status 0.
+
+It is not a release, since the build was not empty.
+
 Not done
 --------
 
-``make verify`` did not run (its simulations read no view). TT was not compared against
+TT was not compared against
 flat timing at either level. No layout stage ran, so the byte-for-byte comparisons of
 release 1.3 against release 1.2 wait for the release's own run. The lumped clock pin
 load was read from one path (``scan_in[6]``), not from every slice.

@@ -41,8 +41,9 @@ clock-to-output over the clock's edge at `clk` as well, and an early and a late 
 per corner beside the single view. It is not yet released. Its flow ran on a copy of run
 r04's build (run v02): the slice's views within 0.9 ps of flat timing at the edges that
 the top gives each pin, the top's within 4.5 ps at SS and 2.5 ps at FF in both forms,
-and the top's sign-off passing on the new slice views. The release is one `make signoff`
-from a fresh clone at one commit, still to be run.
+the top's sign-off passing on the new slice views, and `make signoff` on that build
+ending with exit status 0. The release is one `make signoff` from a fresh clone at one
+commit, still to be run.
 
 ## Targets and results
 

@@ -98,11 +98,14 @@ clock edge's value to 0.01 ps at any clock edge, so the interpolation over the d
 costs nothing. The 7.2 ps is the clock edge alone. In the top's timing on
 the slice's view, that hold reads 3.9 ps optimistic at the top's ``scan_in[18]`` against
 flat timing of the top (slack -167.1 ps against -171.0 ps, SS, abstract mode). The top's
-own view, written from that session, reads it 6.2 ps optimistic (-164.8 ps). How the 7.2
-ps at the slice's pin becomes 3.9 ps at the top's port was not traced further. The
-slice's pin sees a 28.2 ps edge in the top's session but the flat session's first cell
-sees 49.9 ps, and the two sessions apply their derates to the slice's cells under
-different constraints. At FF the same hold reads 2.2 ps optimistic at the top.
+own view, written from that session, reads it 6.2 ps optimistic (-164.8 ps). Run v02
+found the other part, which works the other way. The view's clock pin is one lumped
+load, so in the top's session the last clock feed buffer ahead of a slice reads about 4
+ps slower than in flat timing, and the slice's registers are clocked that much later
+there. The 7.2 ps of the clock edge less those 4 ps comes near the 3.9 ps. Run v02
+measured the feed buffer on another slice and path (``scan_in[6]`` into ``u_slice_1``),
+so the two parts account for the 3.9 ps only roughly. At FF the same hold reads 2.2 ps
+optimistic at the top.
 
 What follows
 ------------

@@ -32,8 +32,8 @@ release's own sources at commit c02b932, read from the repository's history into
 `build/r11`, then runs release 1.2's ECO on its routed top, and then writes both levels'
 views again. Earlier releases stay buildable, each by one command. `make signoff-1.1`
 runs release 1.1's own `make signoff` in `build/r11`, and `make signoff-1.2` runs release
-1.2's own `make signoff` from commit abad5ea in `build/r12`. Neither command has been
-run. Releases 1.1 and 1.2 were each made by the `make signoff` of their own commit (runs
+1.2's own `make signoff` from commit abad5ea in `build/r12`. Neither command has a run
+record. Releases 1.1 and 1.2 were each made by the `make signoff` of their own commit (runs
 r02 and r04).
 
 Release 1.3 is release 1.2's layout with its views written again: every check and

@@ -52,7 +52,7 @@ clean:
 # stage runs is an input of that stage, and so of those after it.
 # The stage's own variables count with the checkout's path taken out of them, so that a
 # checkout at another path over the same build folder also redoes nothing that is current.
-# The variant "eco" is release 1.2's top (below); "ci" is the landing checks' own copy through
+# The variant "base" is the top (below); "ci" is the landing checks' own copy through
 # placement.
 SLICE_RTL := $(call json,designs/oit_slice.json,d["files"])
 TOP_RTL := $(filter-out $(SLICE_RTL),$(RTL_FILES)) rtl/oit_pkg.sv
@@ -123,16 +123,13 @@ $(foreach variant,ci,$(eval $(call flow_stage,oit_top,$(variant),synth,,clean_sy
 build/hash/oit_top_ci_synth: build/stamp/oit_slice_ci_views_limit
 
 # RELEASE 1.1, FROM ITS OWN SOURCES
-# Release 1.2 is release 1.1's layout with the tile sequence number added by a functional ECO
-# on its routed top (Specification, list of RTL changes after freeze). Release 1.1's sources
-# are taken from the repository's history at its commit into build/r11/src, whose own build
-# folder is build/r11/build, and its make builds both levels there as at that commit. Its
-# slice is release 1.2's slice, and its routed top is the ECO's start.
+# The slice has not changed since release 1.1, so its layout is release 1.1's. Release 1.1's
+# sources are taken from the repository's history at its commit into build/r11/src, whose
+# own build folder is build/r11/build, and its make builds the slice there as at that commit.
 RELEASE_1_1 := c02b932e4008c5d071d8916108086e36f8ab2a6a
 R11 := build/r11
 R11_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(R11)/src
 SLICE_RESULTS := $(R11)/build/oit_slice/results/asap7/oit_slice/base
-R11_TOP := $(R11)/build/oit_top/results/asap7/oit_top/base
 SLICE_VIEWS_r11 := $(CURDIR)/$(SLICE_RESULTS)
 
 build/hash/r11_source: FORCE
@@ -144,14 +141,10 @@ build/stamp/r11_source: build/hash/r11_source
 	mkdir -p $(@D) && cp $< $@
 
 # Release 1.1's make redoes only what changed in its own build; its stages' hashes stand
-# for its results. Its slice comes first, so that the slice's sign-off can run beside its top.
-.PHONY: r11-slice r11-layout
+# for its results.
+.PHONY: r11-slice
 r11-slice: build/stamp/r11_source
 	$(R11_MAKE) slice
-r11-layout: r11-slice
-	$(R11_MAKE) top
-build/hash/r11_layout: r11-layout
-	@scripts/hash_inputs.sh $@ $(R11)/build/hash/oit_slice_base_views_limit $(R11)/build/hash/oit_top_base_finish
 
 # Release 1.1's make signoff, in its own sources and build
 .PHONY: signoff-1.1
@@ -169,45 +162,38 @@ signoff-1.2:
 	ln -s ../build $(R12)/src/build
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(R12)/src signoff
 
-# RELEASE 1.2: THE TOP'S FUNCTIONAL ECO
-# Synthesis of the new RTL, which is the sign-off's synthesis netlist and from which the
-# patch is derived; the start, release 1.1's routed top; the ECO; the finish and the views.
-# The ECO's start is taken only with a patch equal to the one that the generator writes from
-# this synthesis.
-TOP_RESULTS := build/oit_top/results/asap7/oit_top/eco
-ECO_PATCH := eco/tile_sequence.patch
-ECO_PATCH_ARGS := oit_tile_sequence u_resolve_arbiter/u_tile_sequence eco/tile_sequence.joins
-$(eval $(call flow_stage,oit_top,eco,synth,,clean_synth synth,$(TOP_RTL) build/hash/r11_layout,SLICE_VIEWS=$(SLICE_VIEWS_r11)))
-build/hash/oit_top_eco_synth: build/hash/r11_layout
-build/hash/oit_top_eco_start: build/stamp/oit_top_eco_synth FORCE
-	@scripts/hash_inputs.sh $@ build/hash/oit_top_eco_synth $(R11_TOP)/6_final.odb $(R11_TOP)/6_final.sdc \
-	  $(R11_TOP)/scan_chains.txt \
-	  eco/make_patch.py eco/tile_sequence.joins $(ECO_PATCH)
-build/stamp/oit_top_eco_start: build/hash/oit_top_eco_start
-	mkdir -p build/eco
-	eco/make_patch.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_PATCH_ARGS) build/eco/tile_sequence.patch
-	diff $(ECO_PATCH) build/eco/tile_sequence.patch \
-	  || { echo "$(ECO_PATCH) differs from the patch that synthesis of the RTL gives"; exit 1; }
-	cp $(R11_TOP)/6_final.odb $(TOP_RESULTS)/5_4_start.odb
-	cp $(R11_TOP)/6_final.sdc $(TOP_RESULTS)/5_4_start.sdc
-	cp $(R11_TOP)/scan_chains.txt $(TOP_RESULTS)/5_4_start_scan_chains.txt
-	mkdir -p $(@D) && cp $< $@
-FUNCTION_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_function_eco.tcl RUN_LOG_NAME_STEM=5_5_function_eco \
-  ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
-$(eval $(call flow_stage,oit_top,eco,function_eco,start,run,flow/scripts/top_function_eco.tcl,$(FUNCTION_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
-# The new cells are timed, and repaired where the patch broke a path, in a session of its own
-ECO_REPAIR_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_function_eco_repair.tcl RUN_LOG_NAME_STEM=5_6_function_eco_repair \
-  ECO_PATCH=$(CURDIR)/$(ECO_PATCH)
-$(eval $(call flow_stage,oit_top,eco,eco_repair,function_eco,run,flow/scripts/top_function_eco_repair.tcl,$(ECO_REPAIR_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
-$(eval $(call flow_stage,oit_top,eco,finish,eco_repair,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+# THE TOP
+# The top is built from this commit's sources on release 1.1's slice, whose views every
+# layout stage reads. The functional ECO of release 1.2 (eco/, top_function_eco.tcl and
+# top_function_eco_repair.tcl) is no part of this build; make signoff-1.2 runs it.
+TOP_RESULTS := build/oit_top/results/asap7/oit_top/base
+$(eval $(call flow_stage,oit_top,base,synth,,clean_synth synth,$(TOP_RTL) build/hash/r11_slice,SLICE_VIEWS=$(SLICE_VIEWS_r11)))
+build/hash/oit_top_base_synth: build/hash/r11_slice
+$(eval $(call flow_stage,oit_top,base,floorplan,synth,clean_floorplan do-floorplan,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,place,floorplan,clean_place do-place,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,cts,place,clean_cts do-cts,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+# Global route is a stage of its own, so that it is judged, and detailed routing restarted,
+# without repeating the other.
+# The global route ends with its own slew step, which makes the drivers of nets that its
+# incremental reroutes took on detours stronger (top_grt_slew.tcl).
+$(eval $(call flow_stage,oit_top,base,grt,cts,clean_route do-grt,flow/scripts/top_grt_slew.tcl,SLICE_VIEWS=$(SLICE_VIEWS_r11) \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_grt_slew.tcl $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+# The top's ECO repairs on extracted parasitics, on the routed database: cells on failing
+# paths and slew drivers go to the faster threshold of the same outline, and only where
+# that is not enough does a driver grow or a net get a buffer, after which the touched
+# nets and those that the route stage left with violations are routed again in their
+# guides (top_eco.tcl). It writes the database that the finish stage reads.
+TOP_ECO_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(eval $(call flow_stage,oit_top,base,eco,route,run,flow/scripts/top_eco.tcl scripts/flat_timing.tcl,$(TOP_ECO_SCRIPT) SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
+$(eval $(call flow_stage,oit_top,base,finish,eco,clean_finish do-finish do-gds,,SLICE_VIEWS=$(SLICE_VIEWS_r11) $(TOP_THREADS)))
 
-# RELEASE 1.3: THE VIEWS WRITTEN AGAIN
-# Release 1.2's layout with the Liberty views of both levels written again: checks and
-# clock-to-output over the clock's slew at clk as well, and an early and a late view per
-# corner beside the single one. The slice's views are written from release 1.1's routed
-# slice into a folder of their own, one corner a session, with release 1.1's abstract
-# copied beside them; the top's from release 1.2's routed top on them. No layout stage
-# reads them.
+# THE VIEWS
+# Both levels' Liberty views: checks and clock-to-output over the clock's slew at clk as
+# well, and an early and a late view per corner beside the single one. The slice's views
+# are written from release 1.1's routed slice into a folder of their own, one corner a
+# session, with its abstract copied beside them; the top's from the routed top on them.
+# No layout stage reads them.
 VIEW_CLOCK_SLEWS := 5,20,40,80,160,280
 SLICE_VIEWS_r13 := $(CURDIR)/build/oit_slice/results/asap7/oit_slice/views
 build/hash/r11_slice: r11-slice
@@ -229,17 +215,17 @@ TOP_VIEWS_SCRIPT = RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl SLICE_VIEW
   VIEW_CLOCK_SLEWS=$(VIEW_CLOCK_SLEWS) $(TOP_THREADS)
 # The corners run one after another: each ORFS start rewrites the top's copy of the slice
 # abstract (flow/oit_top/config.mk), and three at once overwrote each other's copy.
-$(eval $(call flow_stage,oit_top,eco,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py build/hash/oit_slice_views_views_limit,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
-build/hash/oit_top_eco_views: build/stamp/oit_slice_views_abstract
-$(eval $(call flow_stage,oit_top,eco,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
-$(eval $(call flow_stage,oit_top,eco,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
-$(eval $(call view_limit_stage,oit_top,eco,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
+$(eval $(call flow_stage,oit_top,base,views,finish,run,flow/scripts/top_abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_arcs.py build/hash/oit_slice_views_views_limit,$(TOP_VIEWS_SCRIPT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow))
+build/hash/oit_top_base_views: build/stamp/oit_slice_views_abstract
+$(eval $(call flow_stage,oit_top,base,views_fast,views,run,,$(TOP_VIEWS_SCRIPT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast))
+$(eval $(call flow_stage,oit_top,base,views_typ,views_fast,run,,$(TOP_VIEWS_SCRIPT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ))
+$(eval $(call view_limit_stage,oit_top,base,views_typ,$(CURDIR)/$(TOP_RESULTS),slow fast typ,_early _late))
 
 .PHONY: slice-place slice top
 slice-place: oit_slice-ci-place
-# The slice is release 1.1's; the top is release 1.2's, after the functional ECO.
+# The slice is release 1.1's; the top is built from this commit.
 slice: r11-slice
-top: oit_top-eco-finish
+top: oit_top-base-finish
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, parasitics and abstract, the constraints of every mode and the
@@ -247,7 +233,7 @@ top: oit_top-eco-finish
 HANDOFF := build/handoff
 .PHONY: handoff
 VIEW_FILES = $(foreach corner,slow typ fast,$(foreach form,_ _early _late,$(1)/$(2)_$(corner)$(form:_=).lib))
-handoff: slice slice-views oit_top-eco-views_limit release-sdc
+handoff: slice slice-views oit_top-base-views_limit release-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/oit_slice $(HANDOFF)/oit_top $(HANDOFF)/constraints $(HANDOFF)/upf
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
 	  $(SLICE_RESULTS)/oit_slice.lef $(call VIEW_FILES,$(SLICE_VIEWS_r13),oit_slice) $(HANDOFF)/oit_slice/
@@ -283,10 +269,9 @@ signoff-slice: slice
 	signoff run signoff/oit_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/oit_slice
 
 # The sign-off configuration must feed the grid at the bumps that the floorplan placed.
-# The ECO keeps release 1.1's grid and bumps.
-TOP_BUMPS := $(R11)/build/oit_top/reports/asap7/oit_top/base/power_sources.toml
+TOP_BUMPS := build/oit_top/reports/asap7/oit_top/base/power_sources.toml
 .PHONY: power-sources
-power-sources: r11-layout
+power-sources: oit_top-base-floorplan
 	scripts/power_sources.py $(TOP_BUMPS) signoff/oit_top.toml
 
 signoff-top: top signoff-slice
@@ -374,7 +359,7 @@ compare-layouts:
 	sed '1a # changed' $(REF)/$(patsubst build/%,%,$(TOP_RESULTS))/6_final.def \
 	  > build/compare_bad/$(patsubst build/%,%,$(TOP_RESULTS))/6_final.def
 	! scripts/compare_layouts.sh build build/compare_bad > build/compare_bad.log 2>&1
-	grep -q 'eco/6_final.def .*DIFFERENT' build/compare_bad.log
+	grep -q 'base/6_final.def .*DIFFERENT' build/compare_bad.log
 	scripts/compare_layouts.sh build $(REF)
 
 ir-sum:
@@ -391,7 +376,7 @@ signoff:
 	status=0; \
 	$(MAKE) slice || status=1; \
 	$(MAKE) -k -j3 signoff-slice slice-views top || status=1; \
-	$(MAKE) -k -j4 signoff-top-only oit_top-eco-views_limit verify release || status=1; \
+	$(MAKE) -k -j4 signoff-top-only oit_top-base-views_limit verify release || status=1; \
 	$(MAKE) -k flat-timing flat-edges ir-sum || status=1; \
 	exit $$status
 

@@ -13,12 +13,11 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
+# Shift mode and the views leave scan_en free, so that it is timed as data
+# to every scan flop's enable.
 if {$slice_mode eq "func"} {
   # Functional mode holds every scan flop on its data input.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$slice_mode eq "shift"} {
-  # Shift mode moves every chain by one flop per clock.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVE AND LOAD

@@ -13,12 +13,13 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
-if {$top_mode in {func slices_off abstract}} {
+# Shift mode leaves scan_en free, so that it is timed as data at the shift
+# period to every scan flop's enable, the slices' scan_en pins and the gates
+# in front of scan_out. The views leave it free too, so that they carry its
+# checks and its arcs to scan_out.
+if {$top_mode in {func slices_off}} {
   # Functional modes hold every scan flop on its data input.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$top_mode eq "shift"} {
-  # Shift mode moves every chain by one flop per clock.
-  set_case_analysis 1 [get_ports scan_en]
 }
 if {$top_mode eq "slices_off"} {
   # With the slices off the clamp enable register holds 1, so every slice
@@ -97,18 +98,13 @@ if {$top_mode eq "flow"} {
 }
 
 # SCAN PORTS IN THE FLOW
-# scan_en changes only while the 10 ns shift clock runs, and the functional
-# modes hold it at 0 by case analysis, so the flow gives it the shift period
-# (11 cycles for setup, the hold check stays at the launch edge). scan_in
-# keeps its functional budget at 889 ps: the functional modes do not hold
-# it, and the slice's view checks its scan inputs against clk whatever
-# scan_en is, so sign-off times it in func and slices_off. With the shift
-# period on it here the flow never repaired it, and in run t20 scan_in[0]
-# into slice 0 missed setup at SS by 2.2 ps in both modes. scan_out keeps
-# the shift period here: at 889 ps the tree stage's repair met scan_out[15]
-# at -118.4 ps and stopped on the kept slice output net in front of its
-# clamp (ODB-0372, trial after run t20), while sign-off passes those outputs
-# at 889 ps (run t20); why the two differ was not traced.
+# scan_en changes only while the 10 ns shift clock runs, so the flow gives
+# it and scan_out the shift period (11 cycles for setup, the hold check stays
+# at the launch edge). Sign-off times both in shift mode only, since the
+# functional modes hold scan_en at 0 and scan_out with it. scan_in keeps its
+# functional budget at 889 ps: the slice's view checks its scan inputs
+# against clk whatever scan_en is, so sign-off times it in func and
+# slices_off too.
 if {$top_mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]

@@ -2,7 +2,7 @@
 # The isolation, constraints and views of the routed levels, as they are handed to chip
 # integration. Every check is also run on a bad input, on which it must fail.
 RELEASE_DIR ?= build/release
-RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/eco
+RELEASE_TOP ?= build/oit_top/results/asap7/oit_top/base
 RELEASE_SLICE ?= build/r11/build/oit_slice/results/asap7/oit_slice/base
 RELEASE_SLICE_VIEWS ?= build/oit_slice/results/asap7/oit_slice/views
 RELEASE_FORMS := _ _early _late
@@ -79,7 +79,7 @@ release-sdc: slice-views
 # quad_valid taken out, and one cut short.
 # The top's views come from their own stage, which the top's flow does not run: in run r01
 # this check found no abstract of the top.
-release-views: slice-views oit_top-eco-views_limit
+release-views: slice-views oit_top-base-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
 	ODB=$(RELEASE_SLICE)/6_final.odb LEF=$(RELEASE_SLICE_VIEWS)/oit_slice.lef INPUT_SLEW=$(VIEW_SLEW_PS) \
 	  LIBERTY="$(call VIEW_FILES,$(RELEASE_SLICE_VIEWS),oit_slice)" \
@@ -170,7 +170,7 @@ release_top_arcs = env SESSION=$(1) CORNER=$(2) CLOCK_SLEW=$(if $(filter ideal,$
   FIGURES=$(RELEASE_DIR)/views/top_arcs_$(2)_$(4).figures TOLERANCE_PS=$(RELEASE_ARCS_TOLERANCE) \
   FLOW_HOME=$(FLOW_HOME) $(RELEASE_STA) scripts/check_top_arcs.tcl
 
-release-top-arcs: oit_top-eco-views_limit
+release-top-arcs: oit_top-base-views_limit
 	mkdir -p $(RELEASE_DIR)/views $(RELEASE_FAULTS)
 	for corner in $(RELEASE_TOP_ARCS_CORNERS); do for edge in $(RELEASE_TOP_CLOCK_EDGES); do \
 	  env SESSION=flat CORNER=$$corner CLOCK_SLEW=$$( [ $$edge = ideal ] || echo $$edge ) \

@@ -4,7 +4,7 @@
 # input, on which it must fail.
 VERIFY_DIR := build/verify
 VERIFY_SLICE_ODB ?= build/r11/build/oit_slice/results/asap7/oit_slice/base/6_final.odb
-VERIFY_TOP_ODB ?= build/oit_top/results/asap7/oit_top/eco/6_final.odb
+VERIFY_TOP_ODB ?= build/oit_top/results/asap7/oit_top/base/6_final.odb
 VERIFY_OPENROAD := openroad -exit -no_init -threads 1
 
 # must_fail NAME TEXT COMMAND: passes when COMMAND fails and its log holds TEXT

@@ -73,8 +73,10 @@ module oit_dispatcher
   assign all_open  = &open_entries;
 
   // A slice takes nothing one or three cycles after the last packet sent to it. A packet
-  // refused three cycles after its slice's last one waits for the fifth, not the fourth:
-  // two tiles that alternate would otherwise lock at one packet every two cycles.
+  // refused because its slice's last packet went exactly three cycles before waits for the
+  // fifth cycle after that packet, not the fourth: two tiles that alternate would otherwise
+  // lock at one packet every two cycles. A packet sent to the slice since then clears the
+  // hold, so one tile alone still goes every second cycle.
   assign wanted  = head_quad ? (hit_any ? hit : first_free) : (head_end ? hit : '0);
   assign blocked = dispatch_valid_q | sent_three_q | (sent_four_q & held_three_q);
 
@@ -118,7 +120,7 @@ module oit_dispatcher
       sent_two_q       <= dispatch_valid_q;
       sent_three_q     <= sent_two_q;
       sent_four_q      <= sent_three_q;
-      held_three_q     <= wanted & sent_three_q & ~{NUM_SLICES{pop}};
+      held_three_q     <= wanted & sent_three_q & ~dispatch_valid_q & ~sent_two_q & ~{NUM_SLICES{pop}};
     end
   end
 

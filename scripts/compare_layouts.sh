@@ -40,7 +40,7 @@ equal() {
 
 SLICE=r11/build/oit_slice/results/asap7/oit_slice/base
 R11_TOP=r11/build/oit_top/results/asap7/oit_top/base
-TOP=oit_top/results/asap7/oit_top/eco
+TOP=oit_top/results/asap7/oit_top/base
 for folder in $SLICE $R11_TOP $TOP; do
     for file in 1_2_yosys.v 6_final.v 6_final.def scan_chains.txt; do
         equal $folder $file bytes

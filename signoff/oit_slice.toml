@@ -1,7 +1,7 @@
 include = "signoff/oit_slice.limits.toml"
 design = "designs/oit_slice.json"
 
-# Release 1.2's slice is release 1.1's, built from its own sources in build/r11.
+# The slice is release 1.1's, built from its own sources in build/r11.
 [files]
 synth = "build/r11/build/oit_slice/results/asap7/oit_slice/base/1_2_yosys.v"
 odb = "build/r11/build/oit_slice/results/asap7/oit_slice/base/6_final.odb"

@@ -185,7 +185,9 @@ Findings
    * - P4
      - Three tiles in turn give a slice a gap of three, which the accept rule forbids.
      - note
-     - None; the quad waits a cycle. Only the two-tile rate is specified.
+     - None. Since row C1 the quad waits for the fifth cycle after its slice's last
+       packet, so three tiles in turn run at three quads every five cycles. Only the
+       two-tile rate is specified.
      - ``random``
    * - C1
      - Two alternating tiles at one quad per cycle, ``cull_ready`` low until all 16

@@ -27,15 +27,16 @@ Port                Dir   Width  Meaning
 ``resolve_ready``   in    1      the blend unit takes the beat
 ``srt_clamp``       in    1      clamp request from the power controller
 ``srt_rst_n``       in    1      slice reset from the power controller, synchronous, active low
-``srt_idle``        out   1      no tile and no packet is held in any slice, see `Power control`_
+``srt_idle``        out   1      no work for the slices is left, see `Power control`_
 ``scan_en``         in    1      scan shift enable
 ``scan_in``         in    36     scan chain inputs (slice ``s`` chains ``4s`` to ``4s+3``, top chains 32 to 35)
 ``scan_out``        out   36     scan chain outputs, same numbering
 ==================  ====  =====  ==========================================================
 
-``srt_idle`` comes straight from a register. ``quad_ready`` comes from a register
-through one AND gate with the ``rst_n`` pin, the block's only path from an input to an
-output. ``cull_valid``, ``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from
+``srt_idle`` comes straight from a register. The block has two kinds of path from an
+input to an output: ``quad_ready`` comes from a register through one AND gate with the
+``rst_n`` pin, and each chain's ``scan_out`` through an AND with ``scan_en`` (see
+`Scan`_). ``cull_valid``, ``cull_mask``, ``resolve_valid`` and ``resolve_data`` come from
 the output queues' registers. While a valid is low its data bits carry no meaning, but
 from the first reset edge on no output is ever unknown. ``scan_out`` is 0 while
 ``scan_en`` is low.
@@ -132,8 +133,9 @@ other       0, also every slot at or above the count
 Pixel beat ``k`` (0 to 255) is pixel ``p = k mod 4`` of the quad at address ``k div 4``,
 where the address is ``8 * quad_y + quad_x``. Depths are not sent. An empty pixel has a
 count of 0. Tiles come out in the order in which they ended (see `Tiles`_). Beats of one
-tile are never interleaved with another tile's. ``resolve_valid`` may be low between
-beats and between tiles (about six cycles between tiles in this version).
+tile are never interleaved with another tile's. ``resolve_valid`` may be low between a
+header beat and its first pixel beat, and between tiles (about six cycles between tiles
+in this version).
 
 Tile sequence number
 ~~~~~~~~~~~~~~~~~~~~
@@ -192,11 +194,16 @@ Signal         Behaviour
 ``srt_rst_n``  resets the slices. ``rst_n`` resets them too.
 ``srt_idle``   1 when no tile is open, ended or being streamed, and no accepted
                quad or TILE_END is still in the top or on its way to a slice.
+               Masks and beats waiting in the output queues do not hold it low.
+               It is registered: a packet accepted at edge ``t`` holds it low from
+               edge ``t+1``.
 =============  ===============================================================
 
 In bypass every accepted quad is answered with an all-pass mask, one quad per cycle,
 and every configuration packet except CONTROL is dropped. A packet is bypassed if the
-clamp enable is 1 when it is accepted or when it is dispatched. The slices' contents
+clamp enable is 1 when it is accepted or when it is dispatched (its value before that
+edge), so with ``srt_clamp`` first sampled low at edge ``f``, a packet accepted at edge
+``f+1`` is still bypassed. The slices' contents
 are undefined after the clamp has been on, so the power controller must reset the
 slices with ``srt_rst_n`` before it clears ``srt_clamp``. ``srt_clamp`` may be sampled
 low no earlier than the edge after the first edge at which ``srt_rst_n`` is sampled
@@ -257,7 +264,9 @@ clamp rises with work in flight                   quads in flight get all-pass m
                                                   is ended and completed by the top with empty pixel beats
                                                   (and its header if unsent); TILE_END is dropped while clamped;
                                                   tiles ended this way come out after those already ended,
-                                                  in a free order among themselves
+                                                  in a free order among themselves. Pixel beats that the
+                                                  slice returned before the loss keep their lists, and
+                                                  every later pixel beat of the tile is empty
 ``srt_rst_n`` low with work in flight             the same as the clamp for tiles and quads in flight;
                                                   ``quad_ready`` is low while the slices are in reset unless
                                                   the clamp is on
@@ -297,8 +306,9 @@ The output queues are cleared by the top's reset register, which samples ``rst_n
 ``rst_n`` is sampled low, and transfers at the first two low edges complete normally.
 Their credits are not returned, since the same register restarts the cull credit count
 at 16 and the resolve credit count at 8 with empty queues.
-Nothing that predates a reset is offered after that. A packet still in the input buffer
-when a slice reset starts is dispatched after it, against the table as it stands then.
+Nothing that predates a reset is offered after that. A packet not yet dispatched at the
+first edge that samples ``srt_rst_n`` low is dispatched after the reset, against the
+table as it stands then.
 
 Scan
 ----

@@ -28,8 +28,8 @@ or a failing test. Since the freeze:
   timing are unchanged. Reason: in run t08 the single register reached the clamps of
   all eight slices across 491 um and missed the ``scan_out`` output budget in ``func``
   by 279.8 ps.
-- A packet that the dispatcher holds because its slice was sent one three cycles
-  before waits for the fifth cycle, not the fourth. Reason: the review of the two
+- A packet refused because its slice's last packet was sent exactly three cycles
+  before waits for the fifth cycle after that packet, not the fourth. Reason: the review of the two
   changes above found that two alternating tiles lock at 50 quads per 100 cycles after
   one idle or stalled cycle, since each quad then finds its slice three cycles after
   that slice's last one (Design review, row C1; bench run ``cull_stall``).
@@ -145,9 +145,10 @@ hardware does.
 - A slice can accept a quad or a TILE_END in a cycle unless it was sent one exactly one
   or three cycles before. A quad sent at edge ``k`` reads its SRAM words at ``k+1`` and
   writes them at ``k+4``, so a gap of three would read on the edge of the earlier
-  write, and a gap of one would need a second forward path. A packet held at a gap
-  of three waits for a gap of five, so that two alternating tiles fall back into step
-  at one quad per cycle instead of locking at a gap of four each.
+  write, and a gap of one would need a second forward path. A packet refused because
+  its slice's last packet was sent exactly three cycles before waits for the fifth
+  cycle after that packet, so that two alternating tiles fall back into step at one
+  quad per cycle instead of locking at a gap of four each.
 - At a gap of two the later quad reads before the earlier one writes. If the SRAM
   address (quad x and y) is the same, the read register loads the earlier quad's
   insert B result, at the edge where that result is written to the SRAM, in place of

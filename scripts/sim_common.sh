@@ -15,7 +15,7 @@ KIT_MODELS=(
 )
 SRAM_MODEL=tb/models/fakeram7_64x256.sv
 SLICE_RESULTS=build/r11/build/oit_slice/results/asap7/oit_slice/base
-TOP_RESULTS=build/oit_top/results/asap7/oit_top/eco
+TOP_RESULTS=build/oit_top/results/asap7/oit_top/base
 SIM_TIMEOUT=${SIM_TIMEOUT:-120}
 
 passed=0

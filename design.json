@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=two_tile",
+      "+test=one_tile",
       "+test=hazard",
       "+test=backpressure",
       "+test=cull_stall",

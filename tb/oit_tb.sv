@@ -437,6 +437,54 @@ module oit_tb;
     two_tile_rate($sformatf("after a full stall released high, low, high, lead on %s", slices));
   endtask
 
+  // One tile alone runs at one quad every two cycles. Each mask leaves the cull port a fixed
+  // number of edges after its dispatch, so with cull_ready high the masks must be two edges apart.
+  task automatic check_single_gaps(string what, int edges [$], int count);
+    string seen = "";
+    int    bad = -1;
+    real   per_quad;
+    if (edges.size() != count) begin
+      bench.fail($sformatf("%s: %0d cull transfers logged for %0d quads", what, edges.size(), count));
+      return;
+    end
+    for (int i = 0; i + 1 < edges.size(); i++) begin
+      if (i < 8)
+        seen = {seen, $sformatf(" %0d", edges[i + 1] - edges[i])};
+      if (bad < 0 && edges[i + 1] - edges[i] != 2)
+        bad = i;
+    end
+    per_quad = real'(edges[edges.size() - 1] - edges[0]) / real'(edges.size() - 1);
+    $display("one tile, %s: %0d masks, %0.2f cycles per quad, first gaps%s", what, count, per_quad, seen);
+    if (bad >= 0)
+      bench.fail($sformatf("%s: gap of %0d cycles between cull masks %0d and %0d (edges %0d and %0d), expected 2; first gaps%s; %0.2f cycles per quad over %0d masks, expected 2.0",
+                           what, edges[bad + 1] - edges[bad], bad + 1, bad + 2, edges[bad], edges[bad + 1], seen,
+                           per_quad, count));
+    else if (edges[edges.size() - 1] - edges[0] != 2 * (edges.size() - 1))
+      bench.fail($sformatf("%s: %0.2f cycles per quad over %0d masks, expected 2.0", what, per_quad, count));
+  endtask
+
+  // The quads of one tile offered in every cycle from an empty pipeline, every one at the same
+  // address or each at a random address of the tile.
+  task automatic single_tile_run(tile_t tile, bit one_address, int count);
+    int    quad_x = $urandom_range(7);
+    int    quad_y = $urandom_range(7);
+    string what = one_address ? $sformatf("every quad at address (%0d,%0d)", quad_x, quad_y)
+                              : "quads at random addresses";
+    wait_sent();
+    drain();
+    cycles(20);
+    bench.cull_edges.delete();
+    bench.log_edges = 1;
+    for (int n = 0; n < count; n++)
+      bench.send(one_address ? bench.quad_at(tile, quad_x, quad_y) : bench.random_quad(tile));
+    wait_sent();
+    drain();
+    bench.log_edges = 0;
+    check_single_gaps(what, bench.cull_edges, count);
+    bench.send(bench.tile_end(tile));
+    settle();
+  endtask
+
   // Masks held back ahead of a reset. They are taken at the first low edges of the reset, or
   // cull_ready stays low into it.
   task automatic cull_before_reset(int kind);
@@ -527,6 +575,13 @@ module oit_tb;
     bench.send(bench.tile_end(pairs[3]));
     bench.send(bench.tile_end(pairs[2]));
     settle();
+  endtask
+
+  // One tile alone, after reset with the clamp low and both output ports ready, at one address
+  // and then at random addresses.
+  task automatic test_one_tile();
+    single_tile_run(bench.make_tile(90, 9), 1, 300);
+    single_tile_run(bench.make_tile(91, 9), 0, 300);
   endtask
 
   task automatic test_latency();
@@ -1329,6 +1384,7 @@ module oit_tb;
         test_two_tile();
       end
       "latency":      test_latency();
+      "one_tile":     test_one_tile();
       "hazard": begin
         test_hazard();
         test_config();

@@ -57,7 +57,6 @@
     "plusargs": [
       "+test=workload",
       "+test=two_tile",
-      "+test=one_tile",
       "+test=hazard",
       "+test=backpressure",
       "+test=cull_stall",

@@ -1382,6 +1382,7 @@ module oit_tb;
       "two_tile": begin
         test_latency();
         test_two_tile();
+        test_one_tile();
       end
       "latency":      test_latency();
       "one_tile":     test_one_tile();

@@ -82,11 +82,16 @@ Mode            Clock        Held
 ==============  ===========  ===============================================================
 ``func``        889 ps       ``scan_en`` = 0; the clamp enable is free and timed
 ``slices_off``  889 ps       ``scan_en`` = 0, clamp enables = 1; slice outputs end at the clamps
-``shift``       10 ns        ``scan_en`` = 1
+``shift``       10 ns        nothing; ``scan_en`` is timed as data
 ==============  ===========  ===============================================================
 
-The slice has ``func`` and ``shift`` only. The flow itself reads a constraint file with
-``scan_en`` free, so that repair sees both functional and shift paths.
+The slice has ``func`` and ``shift`` only. In ``shift`` ``scan_en`` is a data input with
+the 40% port budget, timed for setup and hold to every scan flop's enable, the slices'
+``scan_en`` pins and the AND gates in front of ``scan_out``, and every scan flop is
+timed on both its inputs. The Liberty views are written with ``scan_en`` free as well,
+so that they carry its checks and its arcs to ``scan_out``. The flow itself reads a
+constraint file with ``scan_en`` free, so that repair sees both functional and shift
+paths.
 
 Pixel lists
 -----------

@@ -9,13 +9,13 @@ oit_slice,cell_area_um2,3101.95
 oit_slice,core_area_um2,11780.9
 oit_slice,die_area_um2,12254.5
 oit_slice,excepted_endpoints,0
-oit_slice,exceptions,2
+oit_slice,exceptions,1
 oit_slice,hold_slack_ns,0.006225
 oit_slice,period_ns,0.889
 oit_slice,power_mw,25.7792
 oit_slice,setup_slack_ns,0.101314
 oit_slice,synth_cells,23405
-oit_slice,timed_endpoints,16852
+oit_slice,timed_endpoints,20482
 oit_slice,wire_length_um,164947
 oit_top,bench_cull_latency_cycles,10
 oit_top,bench_cycles,5331

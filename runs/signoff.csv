@@ -23,15 +23,15 @@ oit_top,bench_two_tile_quad_rate_pct,100
 oit_top,bench_workload_quad_rate_pct,100
 oit_top,bench_workload_window_end_ns,2767.5
 oit_top,bench_workload_window_start_ns,100.5
-oit_top,cell_area_um2,2787.03
+oit_top,cell_area_um2,2806.8
 oit_top,core_area_um2,121527
 oit_top,die_area_um2,123125
 oit_top,excepted_endpoints,0
-oit_top,exceptions,3
-oit_top,hold_slack_ns,0.001946
+oit_top,exceptions,2
+oit_top,hold_slack_ns,0.003647
 oit_top,period_ns,0.889
-oit_top,power_mw,219.001
-oit_top,setup_slack_ns,0.015353
-oit_top,synth_cells,16659
-oit_top,timed_endpoints,21683
-oit_top,wire_length_um,372287
+oit_top,power_mw,219.255
+oit_top,setup_slack_ns,0.014341
+oit_top,synth_cells,16674
+oit_top,timed_endpoints,24628
+oit_top,wire_length_um,381648

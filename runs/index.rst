@@ -462,3 +462,14 @@ its RTL and scripts.
      - n/a (no layout stage)
      - 19,825
      - 2,787
+   * - `t25 <t25_top_rebuilt.rst>`_
+     - both
+     - a4d5a61 (layout), 02bc8ba (sign-offs and checks; the layout's inputs unchanged)
+     - GDS of the top built again with the dispatcher mend and ``scan_en`` timed in shift, on release 1.1's slice; SIGNOFF PASS at both levels (29 and 30), flat timing, the slice pins' edges, IR sum, every verify and release check; ``make signoff`` on the same build with exit status 0; not a release
+     - +14.3 (sign-off; flat +14.3)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 (deck), 0 route violations
+     - 19,981
+     - 2,807
